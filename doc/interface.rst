@@ -185,8 +185,8 @@ A beat that arrives while ``lnk_up`` is low is dropped and returns no credit.
 sampled between the assertion and the fall of ``lnk_up`` may be dropped too.
 
 Activations are never held in the top. An activation beat captured by the
-ingress register at edge 1 is written into its banks at edge 4 in every tile,
-and the credit for every beat is returned at edge 3 at the earliest.
+ingress register at edge 1 is written into its banks at edge 4 in every tile.
+The credit of a beat is never returned before the edge that writes the beat.
 
 Weight store
 ~~~~~~~~~~~~
@@ -232,9 +232,12 @@ every side, followed by requantization and optional 2x2 max pooling.
 The tiles split the image by pairs of output rows. In round ``q`` tile ``k``
 computes output rows ``2p`` and ``2p+1`` for ``p = 4q+k``, from input rows
 ``2p-1`` to ``2p+2`` (its four rows of the round). The sender supplies input
-rows ``-1`` and ``H`` as zero rows. Rows ``2p+1`` and ``2p+2`` are halo rows,
-also needed by tile ``k+1`` in the same round, and are sent once with both
-tiles named in ``lnk_dest``. Each tile receives its rows in ascending order.
+rows ``-1`` and ``H`` as zero rows. Rows ``2p+1`` and ``2p+2`` of tiles 0 to 2
+are halo rows, also needed by tile ``k+1`` in the same round, and are sent
+once with both tiles named in ``lnk_dest``. Rows ``2p+1`` and ``2p+2`` of tile
+3 are the first two rows of tile 0 in round ``q+1``. They may be sent once to
+both tiles when the release rule below allows it for both, or separately.
+Each tile receives its rows in ascending order.
 
 Tile row storage
 ~~~~~~~~~~~~~~~~
@@ -382,8 +385,11 @@ Resets
 Both resets assert asynchronously. Each is synchronized in a two-stage
 synchronizer and then passed through two plain flops, and all synchronous
 logic of its domain is reset from the second, so that assertion and release
-both reach the logic on a clock edge. In ``test_mode`` the logic takes the
-reset port directly.
+both reach the logic on a clock edge. The tiles take the core reset through
+one more register in their mouth stations. In ``test_mode`` the synchronizer
+is bypassed and the reset port feeds the plain flops, so the reset is
+controlled from the port during scan capture. A reset must be held low for at
+least four ``clk`` cycles with the clock running.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +426,8 @@ Where requests meet
    * - Link write and broadcast read on one store macro pair
      - The write wins, the read is repeated in the next cycle
    * - Two idle lanes on one lane FIFO
-     - The lower-numbered idle lane takes its second entry, the other stays idle
+     - The lower-numbered idle lane takes its second entry. The other takes
+       the next eligible FIFO in its own order, or stays idle if none is left
    * - AXI write and read of one register in one AXI cycle
      - The read returns the value before the write
    * - ``START`` while ``BUSY``

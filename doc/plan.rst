@@ -1,8 +1,88 @@
 Clatskanie-NPU cluster plan
 ===========================
 
-.. The sections above the tile microarchitecture are filled in from the
-   interface and the floorplan work.
+The Clatskanie-NPU cluster (``npu_cluster``) is the sparse int8 convolution
+engine of the edge vision chip. It computes 3x3 convolutions in four
+identical tiles (``npu_tile``, instances ``u_tile0`` in the west to
+``u_tile3`` in the east), which are hardened once and placed four times in a
+west-east row. Activations and weights arrive from the west on a
+credit-based 256-bit link, and every tile returns int8 results in its own
+64-bit slot of a 256-bit bus that leaves at the east edge. The top level owns
+the shared weight store, the long buses, the AXI4-Lite registers, the clock
+and the resets. The cluster is built in ASAP7 for 1.06 GHz.
+
+What is seen at the ports and in the registers is specified in the interface
+specification (``doc/interface.rst``). Where the two documents differ, the
+interface specification wins.
+
+Dataflow
+--------
+
+A layer is split across the tiles by pairs of output rows. In round ``q``
+tile ``k`` computes output rows ``2p`` and ``2p+1``, with ``p = 4q+k``, from
+the four input rows ``2p-1`` to ``2p+2``. All four tiles work on the same
+output channel at the same time, so one weight broadcast serves all of them.
+A tile's last two input rows are the first two of the next tile (for tile
+3, of tile 0 in the next round), so almost every input row is needed by two
+tiles. Such a halo
+row is sent once, with both tiles named in ``lnk_dest``, and is written into
+both at the same edge. For a layer of 16 rows (``ROUNDS = 2``) the first
+round looks like this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Output rows
+     - Input rows
+     - Shared with
+   * - 0
+     - 0, 1
+     - -1 to 2
+     - rows 1 and 2 with tile 1
+   * - 1
+     - 2, 3
+     - 1 to 4
+     - rows 3 and 4 with tile 2
+   * - 2
+     - 4, 5
+     - 3 to 6
+     - rows 5 and 6 with tile 3
+   * - 3
+     - 6, 7
+     - 5 to 8
+     - rows 7 and 8 with tile 0, as its first rows of round 1
+
+Rows -1 and 16 are the padding and are sent as zero rows. Each tile keeps
+eight row slots, enough for its current round and the next, and releases a
+round's four slots when it has read them for the last time.
+
+Weights are staged in the top. The sender fills one half of the
+weight store while the broadcast reads the other. A half holds channel
+records, each a parameter word (scale and shift of one output channel)
+followed by its filter words. The broadcast reads one record at a time and
+writes it into a staging buffer of every tile. Each tile has two staging
+buffers, so it computes one channel while the next is loaded, and the
+parameters travel with their filter. A tile frees a buffer only when its
+requantizer has taken the channel's last accumulator, and the broadcast
+sends a record only when every tile has a free buffer.
+
+Results leave in slots. Tile ``k`` drives bits ``64k+63:64k`` of ``res_data``
+and bit ``k`` of ``res_valid``. A row of ``n`` results takes ``ceil(n/8)``
+beats and never shares a beat with the next row, so a row of 6 pooled results
+(``WIDTH`` 12 with pooling) is one beat with bytes 6 and 7 zero.
+
+The figure of merit is offered pairs. Every step offers each lane two
+activation-weight pairs, so 16 lanes are offered 32 pairs a cycle when steps
+never stall. Pairs with a zero operand are dropped before the multipliers,
+so on sparse data a lane can retire more than one offered pair a cycle. On
+a 3x3 layer with 64 input channels and 55% zero activations a tile must
+retire 27 of the 32 offered pairs a cycle (a step rate of 0.84), of which
+only about 12 reach a multiplier. The loss comes from uneven zero patterns
+that fill one FIFO while its neighbours run dry, from bank writes that take
+a read cycle, and from the holds described below. The reference model
+(``doc/model.rst``) measures this rate with the exact FIFO depth, two-pair
+fill and stealing rule of the tile.
 
 Tile microarchitecture
 ----------------------
@@ -44,7 +124,7 @@ Bank writes
 
 An activation word in the tile input register is written into all four banks
 at the next edge, whatever the window is doing. The controller sees the word
-in the input register a cycle ahead and issues no read for that edge, so the
+in the input register a cycle ahead and starts no read at that edge, so the
 read is made one cycle later. A step stalls only if the window it needs is
 not complete.
 
@@ -79,7 +159,7 @@ carries the pair's tag. The group's adder tree sums the four products of a
 cycle separately for each tag, and the sums are added into the group's two
 32-bit accumulators, one per tag.
 
-A pixel is finished in a group when the controller has issued the pixel
+A pixel is finished in a group when the controller has offered the pixel
 group's last step and no entry with its tag is left in the group's FIFOs,
 multipliers or adder tree. Each group counts its in-flight entries per tag
 for that purpose. A finished accumulator is handed to the requantizer and
@@ -100,3 +180,453 @@ output row 1), the channel's staging buffer is freed. With pooling, the
 results of output row 0 are kept and combined with row 1 into 2x2 maxima.
 The packer collects eight results per 64-bit beat and flushes at the end of
 each row.
+
+Pipeline and long buses
+-----------------------
+
+Three buses run along the cluster: activations from the link ingress to the
+tiles, weights from the store to the tiles, and results from the tiles to the
+east edge. Each is one set of wires along the top's strip north of the
+tiles, tapped by four mouth stations, one register stage directly above each
+tile's pins. Every tile passes through the same number of stations, so the
+latencies are equal for all four tiles by construction and only the wire
+lengths differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Stations
+     - Latency (edges)
+     - Limit
+   * - West beat to bank write
+     - ingress register at the west edge, mouth station, tile input
+       register, bank write
+     - 4 for every tile
+     - 5, equal for all tiles
+   * - Weight store read to staging write
+     - store read register, mouth station, tile input register, regfile
+       write
+     - 4 for every tile
+     - equal for all tiles
+   * - Tile result register to east edge
+     - mouth station, east output register
+     - 2 for every tile
+     - 4, equal for all tiles
+
+The activation bus carries one valid for each tile, taken from ``lnk_dest``,
+so the mouth station of tile ``k`` loads only the beats that name tile ``k``,
+and a halo beat reaches two tiles at the same edge.
+On the result bus each slot has its own wires from its mouth station to the
+east output register, so no merge logic is needed. The layer control
+(``cfg_*``) and status (``sts_*``) lines are few and not latency-critical.
+They run in the same strip and are registered at the tile pins like every
+data port.
+
+The longest hop runs from the ingress register at the west edge to tile
+3's mouth station, whose pins are centred 487 um from the west edge. The
+hop from tile 0's mouth station to the east output register is about 410 um.
+We plan every hop as a 500 um repeated wire on M4, the slower of the two bus
+layers. From the setRC figures (M4 20 ohm/um and 0.19 fF/um, M6 12 ohm/um and
+0.18 fF/um) an 83 um segment on M4 has about 1.7 kohm and 16 fF, and a
+``BUFx4f`` at SS drives it in about 58 ps. Six such segments, the first
+driven by the launching flop, come to about 350 ps. The cycle then has room
+to spare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Clock period
+     - 943
+   * - Setup uncertainty
+     - -28
+   * - Flop clock-to-output and setup at SS
+     - -80
+   * - OCV, 5% of the launch and data path
+     - -20
+   * - Repeated 500 um wire
+     - -350
+   * - Left for the station's own logic and detours
+     - about 450
+
+So no hop needs a mid station. The unused cycles (one on the activation path,
+two on the result path) are held in reserve for a mid station if a hop fails
+after routing. Using one changes the latency given in the interface
+specification, within its limit. The bus plan table will list, for each bus,
+its stations, layers, repeaters and any feedthrough, with the worst stage
+slack from the flat extracted run.
+
+No bus feeds through a tile, since a feedthrough in a partition placed four
+times would exist in every copy. The buses run west to east in the top's
+strip on M4 and M6 (both horizontal) and drop into the tiles' north pins on
+M5. Over the tiles the top has only M7, which runs north to south and
+carries the top's power straps and nothing else.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macro
+     - Count
+     - Organization
+   * - Weight store (top)
+     - ``fakeram_256x128``
+     - 4
+     - 512 words of 256 bits, two macros side by side per word. Half 0
+       (words 0 to 255) and half 1 alternate between link writes and
+       broadcast reads
+   * - Feature banks (tile)
+     - ``fakeram_256x64``
+     - 4 per tile
+     - 8-channel pixel words, bank ``j`` holds columns ``4m+j``, eight row
+       slots of 32 words. Single port, a write wins over a read
+   * - Weight staging (tile)
+     - ``fakeregfile_64x64``
+     - 4 per tile
+     - 1R1W, buffer A at addresses 0 to 31 and B at 32 to 63 of every
+       regfile, so one 256-bit filter word writes one 64-bit word in each
+
+That gives 4 + 4 x 8 = 36 macros. Every macro sits behind a wrapper module
+(``npu_store_ram`` for the four store macros, ``npu_bank`` and
+``npu_stage_rf`` for one bank or regfile each), which keeps the macro's pin
+names and tie-offs out of the datapath. The
+regfile write masks are tied high, because a filter word always fills whole
+words.
+
+The memories are simulated with the project's own models in ``macros/``.
+The kit's Verilog model of ``fakeregfile_64x64`` has the single-port pins of
+a ``fakeram``, while its LEF and Liberty have separate read and write ports
+with a bit mask, so ``macros/fakeregfile_64x64.v`` is written from the LEF and
+Liberty. The kit's ``fakeram`` models OR a write into the old word. Row
+slots, staging buffers and store halves are rewritten all the time, so our
+models overwrite, as the memories themselves do.
+
+Floorplan
+---------
+
+The die is a west-east rectangle of about 545 x 186 um (2.9:1), in the
+NPU column's slot of the chip. Inputs arrive on the west edge, results leave
+on the east edge, and AXI4-Lite, clock, reset and scan come in on the north
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (first estimate)
+     - Contents
+   * - West bay (top)
+     - 75 x 186 um
+     - link ingress against the west edge, the four weight-store macros in
+       two stacked pairs with pins facing east, broadcast read logic
+   * - North strip (top)
+     - 470 x 40 um
+     - the bus channel, mouth stations and repeaters, AXI4-Lite registers
+       and clock entry at mid-length, result egress at the east end
+   * - Tile row
+     - four tiles of about 108 x 146 um, 10 um channels
+     - south edge of the tiles on the die's south edge
+
+The sizes follow from a few counts.
+
+* **Strip height.** At its widest, just west of tile 3's mouth station, the
+  strip carries the activation bus (266 bits with a valid for each tile), the
+  weight bus (265), three result slots (195) and the layer control and
+  status (about 45). That is about 770 bits, and we size for 800. M4 has
+  20.8 tracks per um and M6 15.6, so at 60% use the two layers carry 21.8
+  bits per um and 800 bits need about 37 um. The strip is 40 um high, and
+  the stations and repeaters stand under the bus tracks.
+
+* **Tile height.** Each macro column holds two banks (42 um each) and two
+  regfiles (28 um each), 140 um in all, plus 3 um at each end, so 146 um.
+
+* **Tile area.** A tile has about 25,000 cells before hold repair. With the
+  scan flops and about 3,000 hold buffers that comes to about 3,800 um2
+  (0.135 um2 a cell on average). The eight macros cover 4 x 702 + 4 x 234 =
+  3,745 um2. At 48% utilization, counted as signoff counts it (standard
+  cells, taps and macros over the core area), the core is
+  (3,800 + 3,745) / 0.48 = about 15,700 um2, and 15,700 / 146 gives a width
+  of about 108 um.
+
+* **Die width.** Four tiles and three 10 um channels take 462 um, and the
+  strip overhangs the row by 4 um at each end, so 470 um. The west bay is
+  75 um wide: two macro columns of 16.7 um and about 40 um of logic. The
+  channels between tiles carry only power and are at most 12 um.
+
+* **Die height.** The strip (40 um) plus a tile (146 um) gives 186 um.
+
+* **Tile pins.** A tile has about 640 pins, all on the north edge on M5.
+  Between the macro columns the edge is about 74 um long and has about
+  1,540 M5 tracks, so the pins use about 40% of them.
+
+The west bay's macros stand in two columns of two, 168 um high. Their pins
+are on M4 and they block M1 to M4 only, so the western column's wires cross
+the eastern column on M5 and M6.
+
+Inside a tile the four banks and four regfiles stand in two columns along the
+west and east edges, mirrored so that their pins face the centre (western
+column ``MY``, eastern column ``R0``, since the macros' pins are on their
+west side). Between the pin edges are about 74 um of logic. The crossbar
+sits near the top, the lanes and FIFOs below it in four groups, and the
+adder trees, accumulators, requantizer and pooling further south. Port
+registers line the north edge.
+
+Every fakeram and regfile input needs 50 ps of hold at every corner. At
+about five hold buffers an input, the 296 bank inputs and 312 regfile inputs
+(write masks tied) need about 3,000 cells a tile, unless the clock tree
+clocks the macros ahead of their input registers. The macros' pin edges
+beside the crossbar keep room for them either way. The store's 552 inputs
+need about 2,800 more in the west bay. The area estimate is redone from the
+first placed tile.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period
+     - Use
+   * - ``clk``
+     - ``func``
+     - 0.9434 ns (1.06 GHz)
+     - every register
+   * - ``clk`` qualified by ``axi_clk_en``
+     - ``func``
+     - 1.8868 ns (530 MHz)
+     - the AXI4-Lite slave, loading only on qualified edges
+   * - ``clk``
+     - ``shift``
+     - 10 ns (100 MHz)
+     - scan shift
+
+There is one clock. The AXI4-Lite slave runs on ``clk`` and acts only on the
+edges that end a cycle with ``axi_clk_en`` high, so its ports are timed over
+two core cycles and ``axi_clk_en`` itself is a single-cycle input.
+
+The clock enters at the north edge at mid-length. The top builds a balanced
+trunk along the strip to the four tile clock pins (at the north edge centre
+of each tile) and to its own register clusters: the ingress and store in the
+west bay, the mouth stations, the AXI registers and the east egress. Top
+registers that talk to a tile are balanced to the tile's internal insertion
+delay, taken from the tile's timing view, and not to the tile's clock pin.
+A mouth station clocked at the tile's pin would run 250 ps ahead of the
+tile's registers, which would take 250 ps from every result hop and make
+every input hop a hold risk. The first budget is 250 ps of
+insertion inside the tile and 200 ps for the top's trunk at SS, so the top's
+boundary registers sit near 450 ps. The weight store's clock pins in the
+west bay are padded to the same point.
+
+Reset
+-----
+
+There are two reset domains, the core (``rst_n``) and the AXI4-Lite
+interface (``axi_rst_n``), both on ``clk``. Each reset port feeds a
+synchronizer, two flops with asynchronous clear, so assertion takes effect
+at once and release is synchronized. The synchronizer's output then passes
+through two plain flops, and every synchronous register of the domain is
+reset from the second. The tiles take the core reset from one more register
+beside each tile, so they enter and leave reset one edge after the top's
+logic. In test mode the reset port reaches the logic directly, bypassing
+the synchronizer, the plain flops and the register beside each tile.
+
+The two plain flops are there because a reset that asserts between clock
+edges reaches synchronously reset flops at different times. For example,
+if ``axi_rst_n`` falls just before the edge that commits a ``START`` write,
+the geometry registers near the reset buffer may clear at that edge while
+the start register, on a longer path, still loads 1. Outputs such as
+``lnk_credit`` and ``res_valid`` could likewise glitch in front of live
+receivers. Neither zero-delay simulation nor static timing shows this. With
+the plain flops the reset reaches every synchronous flop on a clock edge,
+like any other data, and is timed as such.
+
+A core reset alone clears the tiles, the link ingress and credits, the
+store's full flags and the broadcast, and aborts a running layer. It keeps
+the AXI registers and the store's contents. ``lnk_up`` falls within three
+edges of the assertion and rises when the top and all four tiles are out of
+reset. The sender zeroes its credit count while ``lnk_up`` is low, and the
+top then returns its eight initial credits one per cycle, so the two sides
+agree on the count after every reset. An AXI reset alone clears the AXI
+channel state and every AXI register, while a running layer goes on with
+the values it latched at ``START``. No port accepts a transfer while the
+logic behind it is in reset. The exact edges are in the interface
+specification.
+
+Scan and test
+-------------
+
+The cluster has full scan and clock gating. The RTL uses synchronous resets
+everywhere apart from the synchronizers, because no ASAP7 scan flop has an
+asynchronous reset. The synchronizer flops stay off the chains, and test
+mode bypasses them. Flops are swapped for scan flops and the chains stitched
+by a project script on the database, since ``scan_replace`` fails on ASAP7.
+
+Each tile has four chains. The top has sixteen, each a segment of top flops
+followed by one tile chain, with a lockup latch where a chain enters and
+where it leaves a tile. Clock gates are ICG cells behind a wrapper
+(``npu_clock_gate``) whose test enable is held by ``test_mode``, so every
+gated flop sees the shift clock.
+
+The tile's ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and scan pins are
+not registered at the tile edge. A register on ``test_mode`` or
+``scan_en`` would itself become a scan flop, so during shift its output would
+follow the shift data. On ``test_mode`` that drives the clock gates' test
+enable, and on ``scan_en`` it ends the shift in mid-load. In test mode the
+reset must come straight from the port, and the scan pins are the chains
+themselves.
+
+Power
+-----
+
+The tile has M1 and M2 followpin rails, M5 vertical and M6 horizontal
+straps, and its supply pins on M6. The macros' supply rails are on M4, where
+the M5 straps crossing the macro columns pick them up. The top adds M7 straps
+at a pitch that leaves most M7 tracks free, and M8 and M9 form a mesh over
+the whole die. The mesh is fed at the chip's bump sites on M9, each given as
+the bump pad's footprint on the M9 straps beneath it and not as a point.
+
+The static IR-drop limit is 3% per rail in all, shared as 0.6% inside a tile
+and 2.4% at the top. The two drops add, and the top carries the whole
+cluster's current, so it gets most of the share. Macro power for the
+analysis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Power
+     - Count
+   * - ``fakeram_256x64``
+     - 2.0 mW
+     - 16
+   * - ``fakeregfile_64x64``
+     - 1.5 mW
+     - 16
+   * - ``fakeram_256x128``
+     - 3.0 mW
+     - 4
+
+Standard cells are LVT. SLVT is used only where a path needs it, and never
+for more than 25% of the cells.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Clock
+     - 1.06 GHz (0.9434 ns) at SS, 0.63 V, 100 C, with 5% OCV
+   * - Hold
+     - at SS and at FF
+   * - Clock uncertainty
+     - 28 ps setup, 8 ps hold
+   * - Scan shift
+     - 100 MHz
+   * - Pair rate per tile, 3x3 layer, 64 channels, 55% zero activations
+     - 27 of 32 offered pairs a cycle at 16 lanes, in proportion at other
+       lane counts (20.25 of 24 at 12, 33.75 of 40 at 20)
+   * - Latencies
+     - as in `Pipeline and long buses`_
+   * - Static IR drop
+     - 3% per rail
+   * - SLVT share
+     - at most 25% of cells
+
+The lane count is ``LANES`` in ``npu_pkg`` (16 planned, 12 or 20 accepted
+after trial synthesis).
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Tile
+     - Top
+   * - Cells (estimate)
+     - 25,000 before hold repair
+     - 14,000 own
+   * - Macros
+     - 8
+     - 4
+   * - Signal layers
+     - M1 to M6
+     - M1 to M7
+   * - Static IR drop
+     - 0.6%
+     - 2.4%
+   * - Clock insertion at SS (first budget)
+     - 250 ps
+     - 200 ps trunk
+   * - Utilization
+     - 48%
+     - no target
+
+With four tiles the cluster has about 114,000 cells before hold repair and
+36 macros.
+
+The tile's data ports keep about 250 ps of the cycle on the tile's side of
+their boundary registers, from pin to input register and from output
+register to pin, and give the rest (690 ps) to the top. The cluster's port
+budgets are the delays outside the cluster, and the rest is ours:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Cycles
+     - Inside
+   * - ``lnk_valid``, ``lnk_kind``, ``lnk_dest``, ``lnk_addr``, ``lnk_data``
+     - 380 ps input
+     - 1
+     - 563 ps
+   * - ``lnk_credit``, ``lnk_up``
+     - 380 ps output
+     - 1
+     - 563 ps
+   * - ``res_valid``, ``res_data``
+     - 425 ps output
+     - 1
+     - 518 ps
+   * - ``s_axi_*``
+     - 940 ps each way
+     - 2
+     - 947 ps
+   * - ``axi_clk_en``
+     - 380 ps input, 0 for hold
+     - 1
+     - 563 ps
+
+``axi_clk_en`` changes every core cycle, so it cannot share the two-cycle
+AXI budget and has its own.
+
+Risks
+-----
+
+* **Bus width.** About 800 bus bits run the length of the cluster, and the
+  far tiles' activations and results must cross all of it in one cycle a
+  hop. The strip is sized for them at 60% track use, and each hop keeps its
+  spare cycle.
+* **M7 only over the tiles.** The top can route nothing but its north-south
+  power straps over the tiles, so every bus stays in the strip. A bus that
+  does not fit has no second route.
+* **Crossbar-to-FIFO fan.** Each of the 16 lane FIFOs takes two pairs a cycle
+  from the window, right beside the macro pins and their hold buffers. Its
+  placement density is watched on the congestion map from the first
+  placement.
+* **Steal and pop in one cycle.** An idle lane looks at every FIFO of its
+  group, picks one and takes its second entry in the same cycle as the
+  owner's pop, and the step's accept check counts both pops. We expect it
+  to be the longest logic path in the tile.
