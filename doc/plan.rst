@@ -116,8 +116,14 @@ Each bank has its own address, so one read cycle fetches one column from each
 bank, and the ``G+2`` columns take two read cycles for ``G`` of 3, 4 or 5.
 Columns ``-1`` and ``WIDTH`` are zero and are not read. The window is double
 buffered, so the next ``(kr, b)`` is fetched while the three steps of the
-current one run. Two reads per three steps leave one free read cycle, which
-absorbs a bank write.
+current one run. A read is usable by a step two cycles after it starts, so
+with two window buffers the fetch has no slack while steps run unstalled,
+and a bank write on one of the two read cycles delays the next window. The
+reference model puts the cost at about half a cycle per bank write. A round
+brings each tile ``WIDTH*CB`` row words against tens of thousands of compute
+cycles, which costs about 0.2%, but a tile written at link rate (about 0.4
+words a cycle) drops below the target for the length of the burst. A third
+window buffer would remove that loss.
 
 Bank writes
 ~~~~~~~~~~~
