@@ -386,9 +386,9 @@ Both resets assert asynchronously. Each is synchronized in a two-stage
 synchronizer and then passed through two plain flops, and all synchronous
 logic of its domain is reset from the second, so that assertion and release
 both reach the logic on a clock edge. The tiles take the core reset through
-one more register in their mouth stations. In ``test_mode`` the synchronizer
-is bypassed and the reset port feeds the plain flops, so the reset is
-controlled from the port during scan capture. A reset must be held low for at
+one more register in their mouth stations. In ``test_mode`` the reset port
+drives the logic directly (the tiles still through their mouth register), so
+the reset is controlled from the port during scan capture. A reset must be held low for at
 least four ``clk`` cycles with the clock running.
 
 .. list-table::
