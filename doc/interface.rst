@@ -10,8 +10,9 @@ seen at the ports and in the registers. The names of internal units appear
 only where a rule needs them.
 
 The tile count is fixed at four. The lane count is ``LANES`` in package
-``npu_pkg`` (16), in ``G = LANES/4`` groups of four lanes. Values below are
-given for 16 lanes where they depend on it.
+``npu_pkg`` (12), in ``G = LANES/4`` groups of four lanes (3 groups).
+Values below hold for any of 12, 16 or 20 lanes unless a lane count is
+named.
 
 Conventions
 -----------

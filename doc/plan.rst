@@ -73,8 +73,8 @@ beats and never shares a beat with the next row, so a row of 6 pooled results
 (``WIDTH`` 12 with pooling) is one beat with bytes 6 and 7 zero.
 
 The figure of merit is offered pairs. Every step offers each lane two
-activation-weight pairs, so 16 lanes are offered 32 pairs a cycle when steps
-never stall. Pairs with a zero operand are dropped before the multipliers,
+activation-weight pairs, so 16 lanes would be offered 32 pairs a cycle when
+steps never stall, and the 12 lanes that the tile has are offered 24. Pairs with a zero operand are dropped before the multipliers,
 so on sparse data a lane can retire more than one offered pair a cycle. On
 a 3x3 layer with 64 input channels and 55% zero activations a tile must
 retire 27 of the 32 offered pairs a cycle (a step rate of 0.84), of which
@@ -548,8 +548,10 @@ Targets
    * - SLVT share
      - at most 25% of cells
 
-The lane count is ``LANES`` in ``npu_pkg`` (16 planned, 12 or 20 accepted
-after trial synthesis).
+The lane count is ``LANES`` in ``npu_pkg``. Sixteen were planned, with 12
+or 20 accepted after trial synthesis, and the setting nearest the planned
+25,000 cells a tile was chosen: 12 lanes (``runs/tile_first_synthesis.rst``).
+The pair rate target is then 20.25 of 24 offered pairs a cycle.
 
 Budgets
 -------

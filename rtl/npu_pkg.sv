@@ -1,7 +1,7 @@
 package npu_pkg;
 
   // lane sizing
-  localparam int LANES = 16;
+  localparam int LANES = 12;
   localparam int GROUPS = LANES / 4;
   localparam int TILES = 4;
 
