@@ -1,0 +1,103 @@
+# Clatskanie-NPU cluster: tile and top, from RTL through detailed placement
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+VT_TAGS ?= L SL
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+VIEW_SOURCE ?= placed
+export PLATFORM_DIR VT_TAGS
+
+RTL_npu_tile := $(shell python3 flow/common/rtl_files.py npu_tile)
+RTL_npu_cluster := $(shell python3 flow/common/rtl_files.py npu_cluster)
+SDC_npu_tile ?= constraints/npu_tile.sdc
+SDC_npu_cluster ?= constraints/npu_cluster.sdc
+
+TILE_VIEWS := build/npu_tile/npu_tile.lef build/npu_tile/npu_tile_slow.lib build/npu_tile/npu_tile_fast.lib
+VIEWS_npu_cluster := $(TILE_VIEWS)
+
+.PHONY: all tile cluster views ci ci-flow check-floorplan clean-flow FORCE
+all: tile cluster
+tile: build/npu_tile/placed.odb build/npu_tile/placed.png views
+views: $(TILE_VIEWS)
+cluster: build/npu_cluster/placed.odb build/npu_cluster/placed.png
+FORCE:
+
+# $(call run_openroad,LEVEL,LOG,SCRIPT,EXTRA_ENV)
+run_openroad = mkdir -p build/$(1)/logs && LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=$(SDC_$(1)) \
+  NPU_SDC_USE=flow $(4) openroad -no_init -exit -threads $(THREADS) $(3) \
+  > build/$(1)/logs/$(2).log 2>&1 \
+  || { grep -h '^FAIL' build/$(1)/logs/$(2).log; tail -5 build/$(1)/logs/$(2).log; exit 1; }
+
+# Synthesis with the ORFS make flow and the project's own Yosys script
+define synthesis
+build/$(1)/synth.hash: FORCE
+	@STAGE_VARS="$(DONT_USE_CELLS) $(FLOW_HOME)" scripts/stage_hash.sh $$@ \
+	  $(RTL_$(1)) $(SDC_$(1)) flow/$(1)/config.mk flow/common/synth.tcl
+
+build/$(1)/synth.v: build/$(1)/synth.hash
+	rm -rf build/$(1)/orfs
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk NPU_FLOW=$(CURDIR)/flow \
+	  WORK_HOME=$(CURDIR)/build/$(1)/orfs NUM_CORES=$(THREADS) \
+	  VERILOG_FILES="$(addprefix $(CURDIR)/,$(RTL_$(1)))" SDC_FILE=$(CURDIR)/$(SDC_$(1)) \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  $(CURDIR)/build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v \
+	  > build/$(1)/logs/synth.log 2>&1 || { tail -20 build/$(1)/logs/synth.log; exit 1; }
+	cp build/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt build/$(1)/reports/synth_stat.txt
+	python3 flow/common/synth_cells.py build/$(1)/reports/synth_stat.txt > build/$(1)/reports/synth_cells.txt
+	cp build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
+endef
+
+# One OpenROAD stage: LEVEL, STAGE, INPUT, SCRIPT, SCRIPTS_IT_SOURCES
+define openroad_stage
+build/$(1)/$(2).hash: $(3) FORCE
+	@STAGE_VARS="$(THREADS) $(VT_TAGS)" scripts/stage_hash.sh $$@ $(3) $(4) $(5) \
+	  flow/common/setup.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(VIEWS_$(1))
+
+build/$(1)/$(2).odb: build/$(1)/$(2).hash
+	$$(call run_openroad,$(1),$(2),$(4))
+endef
+
+# Layout picture of a placed level
+define picture
+build/$(1)/placed.png: build/$(1)/placed.odb flow/common/image.tcl flow/common/image.py flow/common/setup.tcl
+	$$(call run_openroad,$(1),image,flow/common/image.tcl)
+endef
+
+$(foreach level,npu_tile npu_cluster,$(eval $(call synthesis,$(level))))
+$(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),floorplan,build/$(level)/synth.v,flow/$(level)/floorplan.tcl,flow/common/netlist.tcl flow/common/scan.tcl)))
+$(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),pdn,build/$(level)/floorplan.odb,flow/$(level)/pdn.tcl)))
+$(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),global,build/$(level)/pdn.odb,flow/common/global_place.tcl,flow/common/netlist.tcl flow/common/scan.tcl)))
+$(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),placed,build/$(level)/global.odb,flow/common/place.tcl,flow/common/reports.tcl)))
+$(foreach level,npu_tile npu_cluster,$(eval $(call picture,$(level))))
+
+# Tile views for the top, each corner in a run of its own
+build/npu_tile/views.hash: build/npu_tile/$(VIEW_SOURCE).odb FORCE
+	@STAGE_VARS="$(THREADS) $(VT_TAGS)" scripts/stage_hash.sh $@ \
+	  build/npu_tile/$(VIEW_SOURCE).odb flow/common/views.tcl \
+	  flow/common/setup.tcl flow/npu_tile/settings.tcl $(SDC_npu_tile)
+
+$(TILE_VIEWS) &: build/npu_tile/views.hash
+	$(call run_openroad,npu_tile,views_slow,flow/common/views.tcl,VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=slow)
+	$(call run_openroad,npu_tile,views_fast,flow/common/views.tcl,VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=fast)
+
+# CI: sources and benches, the tile through global placement with its checks,
+# and the early sign-off runs of both levels
+ci: ci-flow build/npu_cluster/synth.v
+	signoff run signoff/npu_tile.toml --only lock,design
+	signoff run signoff/npu_cluster.toml --only lock,design,bench
+	signoff run signoff/npu_tile.toml --early build/npu_tile/global.odb
+	signoff run signoff/npu_cluster.toml --early build/npu_cluster/synth.v
+
+ci-flow: build/npu_tile/global.odb
+	$(call run_openroad,npu_tile,ci_check,flow/common/ci_check.tcl,CHECK_STAGE=global)
+	$(call run_openroad,npu_tile,check_floorplan,scripts/check_floorplan.tcl,CHECK_STAGE=global)
+
+check-floorplan: build/npu_tile/placed.odb build/npu_cluster/placed.odb
+	$(call run_openroad,npu_tile,check_floorplan,scripts/check_floorplan.tcl,CHECK_STAGE=placed)
+	$(call run_openroad,npu_cluster,check_floorplan,scripts/check_floorplan.tcl,CHECK_STAGE=placed)
+
+clean-flow:
+	rm -rf build/npu_tile build/npu_cluster

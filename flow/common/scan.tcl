@@ -1,0 +1,252 @@
+# Scan: flop swap after the floorplan, chain stitching after global placement
+
+# Every plain flop becomes the scan flop of the same drive and threshold
+# flavour (DFFHQNxN to SDFHxN), with SE on scan_en. The kit's scan_replace
+# fails on ASAP7, so the swap is done here. Flops with an asynchronous reset
+# (the reset synchronizers) have no scan twin and stay out of the chains.
+proc swap_scan_flops { } {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable_net [$block findNet scan_en]
+  if { $enable_net eq "NULL" } {
+    error "no scan_en net in [$block getName]"
+  }
+
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if { ![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $name -> drive flavour] } {
+      continue
+    }
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_${flavour}]
+    if { $scan_master eq "NULL" } {
+      error "no scan flop for $name"
+    }
+    replace_flop $inst $scan_master $enable_net
+    incr swapped
+  }
+
+  set left 0
+  foreach inst [$block getInsts] {
+    if { [regexp {^DFFHQN} [[$inst getMaster] getName]] } {
+      incr left
+    }
+  }
+  if { $left > 0 } {
+    error "$left plain flops were not swapped"
+  }
+  puts "Scan flops swapped: $swapped"
+  return $swapped
+}
+
+# swapMaster refuses masters with more pins, so the scan flop is a new
+# instance under the old name, on the same nets and in the same place.
+proc replace_flop { inst scan_master enable_net } {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    lappend nets $pin [[$inst findITerm $pin] getNet]
+  }
+  set location [$inst getLocation]
+  set status [$inst getPlacementStatus]
+  set orient [$inst getOrient]
+  odb::dbInst_destroy $inst
+
+  set scan_flop [odb::dbInst_create $block $scan_master $name]
+  foreach {pin net} $nets {
+    if { $net ne "NULL" } {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  [$scan_flop findITerm SE] connect $enable_net
+  $scan_flop setOrient $orient
+  $scan_flop setLocation {*}$location
+  if { $status ne "NONE" } {
+    $scan_flop setPlacementStatus $status
+  }
+}
+
+# Chains are cut from one serpentine walk over the placed flops, in bands of
+# ten rows (or, for the wide top, columns of the same width from west to
+# east), so that each chain stays local and the walk has no long jumps.
+# A chain runs from scan_in[k] through its flops to scan_out[k]. SDFH has
+# only QN, so each stage inverts, which the shift simulation allows for.
+proc stitch_scan_chains { chain_count } {
+  set ends [stitch_scan_chains_to $chain_count rows]
+  for { set chain 0 } { $chain < $chain_count } { incr chain } {
+    connect_scan_out scan_out\[$chain\] [lindex $ends $chain]
+  }
+}
+
+# Stitches the segments and returns the net at the end of each.
+proc stitch_scan_chains_to { chain_count walk } {
+  set block [ord::get_db_block]
+  set band [expr 10 * 270]
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if { ![string match SDFH* [[$inst getMaster] getName]] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if { $walk eq "columns" } {
+      lassign [list $y $x] x y
+    }
+    set row [expr $y / $band]
+    set key [expr { $row % 2 ? -$x : $x }]
+    lappend flops [list $row $key $inst]
+  }
+  set flops [lsort -integer -index 1 $flops]
+  set flops [lsort -integer -index 0 $flops]
+  set total [llength $flops]
+  if { $total < $chain_count } {
+    error "only $total scan flops for $chain_count chains"
+  }
+
+  set ends {}
+  for { set chain 0 } { $chain < $chain_count } { incr chain } {
+    set first [expr $chain * $total / $chain_count]
+    set last [expr ($chain + 1) * $total / $chain_count - 1]
+
+    set in_net [scan_port_net scan_in\[$chain\]]
+    set previous $in_net
+    for { set index $first } { $index <= $last } { incr index } {
+      set inst [lindex [lindex $flops $index] 2]
+      set data_in [$inst findITerm SI]
+      $data_in disconnect
+      $data_in connect $previous
+      set previous [flop_output_net $inst]
+    }
+    lappend ends $previous
+    puts "Chain $chain: [expr $last - $first + 1] flops"
+  }
+  return $ends
+}
+
+# Ports may already have their own buffers (buffer_ports), so a chain
+# starts at the input buffer's output and ends at the output buffer's input.
+proc scan_port_net { port } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if { $bterm eq "NULL" } {
+    error "no port $port"
+  }
+  set net [$bterm getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create $block $port]
+    $bterm connect $net
+  }
+  set buffer [port_buffer $net input]
+  if { $buffer ne "" } {
+    set net [[lindex [buffer_pins $buffer] 1] getNet]
+  }
+  return $net
+}
+
+proc port_buffer { net direction } {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set is_output [$iterm isOutputSignal]
+    if { ($direction eq "input" && !$is_output) || ($direction eq "output" && $is_output) } {
+      return $inst
+    }
+  }
+  return ""
+}
+
+proc buffer_pins { inst } {
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      set input $iterm
+    } elseif { [$iterm isOutputSignal] } {
+      set output $iterm
+    }
+  }
+  return [list $input $output]
+}
+
+# A flop whose QN drives nothing (its register was kept for the chain only)
+# gets a net of its own.
+proc flop_output_net { inst } {
+  set output [$inst findITerm QN]
+  set net [$output getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
+    $output connect $net
+  }
+  return $net
+}
+
+# The RTL ties scan_out low. The port, or its output buffer, is moved onto
+# the last flop's output, and a tie cell left without loads is removed.
+proc connect_scan_out { port net } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if { $bterm eq "NULL" } {
+    error "no port $port"
+  }
+  set port_net [$bterm getNet]
+  set buffer ""
+  if { $port_net ne "NULL" } {
+    set buffer [port_buffer $port_net output]
+  }
+  if { $buffer ne "" } {
+    set buffer_input [lindex [buffer_pins $buffer] 0]
+    set old_net [$buffer_input getNet]
+    $buffer_input disconnect
+    $buffer_input connect $net
+  } else {
+    set old_net $port_net
+    $bterm disconnect
+    $bterm connect $net
+  }
+  if { $old_net ne "NULL" && $old_net ne $net } {
+    remove_unloaded_tie $old_net
+  }
+}
+
+# Top chains: chain k is a segment of top flops from scan_in[k] into the
+# scan input (k mod 4) of tile k/4, cut from a west-to-east walk so that
+# each segment lies near its tile, and that tile chain's output drives
+# scan_out[k]. Lockup latches at the tile boundary come with the clock tree.
+proc stitch_cluster_chains { tile_chains } {
+  set block [ord::get_db_block]
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "npu_tile" } {
+      lappend tiles [list [lindex [$inst getLocation] 0] $inst]
+    }
+  }
+  set tiles [lsort -integer -index 0 $tiles]
+  set chain_count [expr [llength $tiles] * $tile_chains]
+  if { $chain_count == 0 } {
+    error "no npu_tile instances"
+  }
+
+  # top segments first, each ending on the tile's scan input
+  set segment_ends [stitch_scan_chains_to $chain_count columns]
+  for { set chain 0 } { $chain < $chain_count } { incr chain } {
+    set tile [lindex [lindex $tiles [expr $chain / $tile_chains]] 1]
+    set bit [expr $chain % $tile_chains]
+    set tile_in [$tile findITerm scan_in\[$bit\]]
+    set old_net [$tile_in getNet]
+    $tile_in disconnect
+    $tile_in connect [lindex $segment_ends $chain]
+    if { $old_net ne "NULL" && [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0 } {
+      odb::dbNet_destroy $old_net
+    }
+    set tile_out [$tile findITerm scan_out\[$bit\]]
+    set out_net [$tile_out getNet]
+    if { $out_net eq "NULL" } {
+      set out_net [odb::dbNet_create $block "[$tile getName]_scan_out_$bit"]
+      $tile_out connect $out_net
+    }
+    connect_scan_out scan_out\[$chain\] $out_net
+  }
+}

@@ -1,0 +1,23 @@
+# Abstract and timing view of the tile for the top, one corner a run
+source [file join [file dirname [info script]] setup.tcl]
+
+# With several corners loaded the fast view would get the slow clock to
+# output, which hides hold at the top, so each corner runs alone. The view
+# constraints drop set_driving_cell, which write_timing_model would count into
+# every arc.
+set corner $::env(VIEW_CORNER)
+set ::env(NPU_SDC_USE) view
+read_db $build_dir/$::env(VIEW_SOURCE).odb
+read_liberty_corners $corner
+read_constraints
+
+estimate_parasitics -placement
+if { $::env(VIEW_SOURCE) ni {floorplan pdn global placed} } {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name npu_tile_$corner -cell_name npu_tile $build_dir/npu_tile_$corner.lib
+
+if { $corner eq "slow" } {
+  write_abstract_lef -bloat_occupied_layers $build_dir/npu_tile.lef
+}

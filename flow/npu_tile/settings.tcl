@@ -1,0 +1,8 @@
+# tile memories and layers
+set macro_masters {fakeram_256x64 fakeregfile_64x64}
+set block_views {}
+
+set min_signal_layer M2
+set max_signal_layer M6
+set min_clock_layer M4
+set place_density 0.60

@@ -1,0 +1,74 @@
+Flow checks on damaged input
+============================
+
+Each check of ``flow/common/ci_check.tcl`` and ``scripts/check_floorplan.tcl``
+was run once on a copy of the sized tile (``tile_first_placement.rst``) with
+one fault planted, to show that it fails. The copies and the throwaway
+script that damaged them lived in ``build/`` only. Both scripts passed on the
+undamaged copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault planted
+     - Script
+     - Tool's line
+   * - West bank 0 turned from MY to R0
+     - check_floorplan
+     - ``FAIL orientation/g_bank\[0\].u_bank/u_ram: R0, expected MY``
+   * - Bank 0 moved down by 0.024 um
+     - check_floorplan
+     - ``FAIL macro_on_track/g_bank\[0\].u_bank/u_ram: 139 signal pins off their layer's tracks``
+   * - Bank 1 moved onto bank 0
+     - check_floorplan
+     - ``FAIL macro_overlap/g_bank\[0\].u_bank/u_ram/g_bank\[1\].u_bank/u_ram``
+   * - ``act_data[5]`` moved to the south edge
+     - check_floorplan
+     - ``FAIL pin_sides: 1 of 640 pins off their side``
+   * - ``act_data[5]`` redrawn on M4
+     - check_floorplan
+     - ``FAIL pin_layers: 1 pins off M3 M5``
+   * - A cell moved next to bank 0
+     - check_floorplan
+     - ``FAIL keep_out_cells: 1 cells within 2.0 um of a macro``
+   * - Every second standard cell deleted
+     - check_floorplan
+     - ``FAIL utilization: 31.2% (...), target 42 to 52%``
+   * - One clock gate's SE disconnected
+     - check_floorplan
+     - ``FAIL gate_test_enable: 1 of 53 clock gates off test_mode``
+   * - A ``DFFHQx4`` added
+     - check_floorplan
+     - ``FAIL scan_twins: 1 flops without a scan twin``
+   * - Two thirds of the cells swapped to SLVT
+     - check_floorplan
+     - ``FAIL slvt_share: 66.7% of 46227 cells``
+   * - ``max_signal_layer`` set to M7 in a copy of the settings
+     - check_floorplan
+     - ``FAIL routing_layers: signals up to M7, target M6``
+   * - ``set_false_path -from [get_ports no_such_port]`` added to a copy of
+       the SDC
+     - ci_check
+     - ``FAIL sdc_matches: 2 warnings while reading ...``
+   * - Input delays of ``act_*``, ``wgt_*``, ``cfg_*`` removed from a copy of
+       the SDC
+     - ci_check
+     - ``FAIL check_setup: 2 warnings``
+   * - One cell's VDD pin disconnected
+     - ci_check
+     - ``FAIL supply_pins: 1 supply pins without a net``
+   * - A ``PDN-0110`` warning added to the grid's log
+     - ci_check
+     - ``FAIL log/pdn: 1 unexpected warnings or errors``
+
+Two of the faults showed more than the check aimed at. Turning bank 0 also
+moved its rows' cut off the memory, so ``keep_out_rows`` and
+``keep_out_cells`` failed with it, and deleting half the cells took nine
+clock gates' test-mode buffers along.
+
+``check_power_grid`` passed on the copy with the disconnected VDD pin,
+because it only follows the cells that are on the net. The supply check in
+``ci_check.tcl`` counts supply pins without a net for that reason. An
+overlap of two memories also passed ``check_placement``, which judges the
+standard cells, so illegal macros are left to ``check_floorplan.tcl``, and
+``make ci-flow`` runs both.

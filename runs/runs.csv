@@ -1,0 +1,10 @@
+run,level,stage,core_um,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,note
+tile_first_placement,npu_tile,placed,124.20x170.10,51381,5957,45.9,12.1,0,,,,"48,520 cells at synthesis; WNS -99.2 before setup repair"
+tile_sized,npu_tile,placed,130.03x159.84,46227,5491,44.4,16.6,0,,,,"width from cell area; WNS -8.4 before setup repair"
+tile_sized_later_rtl,npu_tile,placed,131.33x159.84,45746,5579,44.4,20.1,0,,0,,"overflow and WNS -19.2 from a trial global route"
+cluster_first_placement,npu_cluster,placed,627.97x212.49,19165,,,12.0,0,,,,"tile 126.36x172.26; WNS -99.1 before setup repair"
+cluster_new_rtl,npu_cluster,placed,627.97x212.49,18921,,,-7.4,-26.1,,,,"WNS -112.9 before setup repair"
+cluster_sized_tile,npu_cluster,placed,638.33x202.23,19088,2078,72.3,-13.2,-60.7,,,,"tile 132.19x162.00; WNS -141.5 before setup repair"
+cluster_later_tile,npu_cluster,placed,643.52x202.23,18716,2009,72.3,3.7,0,,0,,"tile 133.49x162.00; overflow and WNS -50.0 from a trial global route"
+tile_lanes12,npu_tile,placed,117.50x159.84,38591,4683,44.9,13.8,0,,0,,"LANES 12; WNS -25.7 before setup repair; -4.6 from a trial global route"
+cluster_lanes12,npu_cluster,placed,588.22x202.23,18287,1952,71.5,11.3,0,,0,,"tile 119.66x162.00; WNS -25.7 before setup repair; -34.5 from a trial global route"
