@@ -83,13 +83,9 @@ $(TILE_VIEWS) &: build/npu_tile/views.hash
 	$(call run_openroad,npu_tile,views_slow,flow/common/views.tcl,VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=slow)
 	$(call run_openroad,npu_tile,views_fast,flow/common/views.tcl,VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=fast)
 
-# CI: sources and benches, the tile through global placement with its checks,
-# and the early sign-off runs of both levels
-ci: ci-flow build/npu_cluster/synth.v
-	signoff run signoff/npu_tile.toml --only lock,design
-	signoff run signoff/npu_cluster.toml --only lock,design,bench
-	signoff run signoff/npu_tile.toml --early build/npu_tile/global.odb
-	signoff run signoff/npu_cluster.toml --early build/npu_cluster/synth.v
+# CI: the project's test command (scripts/ci.sh)
+ci:
+	scripts/ci.sh
 
 ci-flow: build/npu_tile/global.odb
 	$(call run_openroad,npu_tile,ci_check,flow/common/ci_check.tcl,CHECK_STAGE=global)

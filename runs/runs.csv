@@ -8,3 +8,5 @@ cluster_sized_tile,npu_cluster,placed,638.33x202.23,19088,2078,72.3,-13.2,-60.7,
 cluster_later_tile,npu_cluster,placed,643.52x202.23,18716,2009,72.3,3.7,0,,0,,"tile 133.49x162.00; overflow and WNS -50.0 from a trial global route"
 tile_lanes12,npu_tile,placed,117.50x159.84,38591,4683,44.9,13.8,0,,0,,"LANES 12; WNS -25.7 before setup repair; -4.6 from a trial global route"
 cluster_lanes12,npu_cluster,placed,588.22x202.23,18287,1952,71.5,11.3,0,,0,,"tile 119.66x162.00; WNS -25.7 before setup repair; -34.5 from a trial global route"
+tile_scan,npu_tile,placed,117.50x159.84,38696,5062,46.9,14.2,0,,,,"scan flops swapped after floorplan and 4 chains stitched after global placement; WNS -42.2 before setup repair"
+cluster_scan,npu_cluster,placed,588.22x202.23,,2236,71.8,-12.4,-53.9,,,,"16 chains through the tiles; all failing paths from lnk_kind and lnk_addr pins into the store and broadcast state"

@@ -297,6 +297,68 @@ foreach inst [$block getInsts] {
 verdict [expr $loose == 0] gate_test_enable "$loose of $gates clock gates off test_mode"
 verdict [expr $no_twin == 0] scan_twins "$no_twin flops without a scan twin"
 
+# Chains: traced back from each scan_out through buffers, scan flops and
+# tile chains to its own scan_in. Every scan flop of the level lies on
+# exactly one chain, and no plain flop is left.
+proc trace_chain { block port } {
+  set net [[$block findBTerm $port] getNet]
+  set flops {}
+  for { set steps 0 } { $net ne "NULL" && $steps < 100000 } { incr steps } {
+    foreach bterm [$net getBTerms] {
+      if { [string match scan_in* [$bterm getName]] } {
+        return [list [$bterm getName] $flops]
+      }
+    }
+    set driver NULL
+    set driver_pin NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+        set driver_pin [[$iterm getMTerm] getName]
+      }
+    }
+    if { $driver eq "NULL" } {
+      return [list "" $flops]
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match BUF* $master] } {
+      set net [[$driver findITerm A] getNet]
+    } elseif { [string match SDFH* $master] } {
+      lappend flops [$driver getName]
+      set net [[$driver findITerm SI] getNet]
+    } elseif { $master eq "npu_tile" && [regexp {scan_out\[(\d+)\]} $driver_pin -> bit] } {
+      set net [[$driver findITerm scan_in\[$bit\]] getNet]
+    } else {
+      return [list "" $flops]
+    }
+  }
+  return [list "" $flops]
+}
+set scan_flops 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [string match SDFH* $master] } {
+    incr scan_flops
+  } elseif { [regexp {^DFFHQN} $master] } {
+    incr plain_flops
+  }
+}
+verdict [expr $plain_flops == 0] scan_swap "$plain_flops plain flops left, $scan_flops scan flops"
+set on_chains {}
+set broken 0
+for { set chain 0 } { $chain < $scan_out } { incr chain } {
+  lassign [trace_chain $block scan_out\[$chain\]] start flops
+  if { $start ne "scan_in\[$chain\]" } {
+    incr broken
+    puts "  chain $chain ends at '$start' after [llength $flops] flops"
+  }
+  lappend on_chains {*}$flops
+}
+set unique [llength [lsort -unique $on_chains]]
+verdict [expr $broken == 0 && $unique == $scan_flops && [llength $on_chains] == $scan_flops] scan_chains \
+  "$scan_out chains, $broken broken, [llength $on_chains] flops on chains of $scan_flops"
+
 if { $failures > 0 } {
   puts "check_floorplan $level $stage: $failures failed"
   exit 1
