@@ -60,6 +60,9 @@ undamaged copy.
    * - A ``PDN-0110`` warning added to the grid's log
      - ci_check
      - ``FAIL log/pdn: 1 unexpected warnings or errors``
+   * - The scan input of one flop disconnected in the placed tile
+     - check_floorplan
+     - ``FAIL scan_chains: 4 chains, 1 broken, 3898 flops on chains of 4972``
 
 Two of the faults showed more than the check aimed at. Turning bank 0 also
 moved its rows' cut off the memory, so ``keep_out_rows`` and
