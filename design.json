@@ -66,7 +66,9 @@
       "+test=layers +axi_phase=1",
       "+test=core_reset +axi_phase=1",
       "+test=axi_reset",
-      "+test=axi_regs +axi_phase=1"
+      "+test=axi_regs +axi_phase=1",
+      "+test=wide",
+      "+test=tall"
     ]
   },
   "spec": "doc/interface.rst",

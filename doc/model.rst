@@ -245,7 +245,9 @@ lane count. A configuration meets it when its worst seed does.
      - yes
 
 The planned core reaches the target at all three lane counts, with about
-13% to spare on the worst seed. Stealing and counting this cycle's pops each
+13% to spare on the worst seed. The tile is built with 12 lanes, where the
+target is 20.25 of the 24 pairs offered a cycle and the worst seed gives
+23.3. Stealing and counting this cycle's pops each
 carry it past the target alone, and without both it is missed. A depth of
 two misses by a wide margin, and a depth of eight gains only 3% over four,
 so four entries is the right size.
@@ -261,23 +263,27 @@ bypass of the read data straight into the step (read latency 1) would make
 the free cycle real.
 
 In normal operation this does not matter. A tile receives ``WIDTH*CBLOCKS``
-row words a round, 128 for the study layer, against about 38,000 cycles of
-compute for a round of 64 output channels. That is an average of 0.003
-writes a cycle and a loss near 0.2%. Bursts do cost while they last: when
+row words a round, 96 for the 64-channel layer at ``WIDTH`` 12 (the widest
+that fits a row slot), against about 38,000 cycles of compute for a round
+of 64 output channels at 12 lanes. That is an average of 0.003 writes a
+cycle and a loss near 0.1%. Bursts do cost while they last: when
 the link carries only activation beats, a tile takes 4 of the 10 rows of a
 round, about 0.4 writes a cycle. No change is needed for the target. If
 layers with few output channels turn out to stream their next rows at
 such rates, the smallest fix is a third window buffer of ``G+2`` pixel words
-(384 flops at 16 lanes). It holds the target at 0.4 writes a cycle and
+(320 flops at 12 lanes). It holds the target at 0.4 writes a cycle and
 also covers a bank read latency of three cycles.
 
 Bench vectors
 -------------
 
-``python3 model/npu_model.py cases`` writes five cases with fixed seeds.
-They assume 16 lanes: every ``WIDTH`` is a multiple of 4 but not all are
-multiples of 3 or 5. Every file starts with one ``//`` line that names the
-command and is read with ``$readmemh``, one hex word a line.
+``python3 model/npu_model.py cases`` writes seven cases with fixed seeds. They
+are made for the lane count that the generator reads from
+``rtl/npu_pkg.sv``. Every ``WIDTH`` must then be a multiple of 4 and of
+``G``, so of 12 at 12 lanes, and the generator stops on a case that does
+not fit. The cycle model runs at the same lane count. Every file starts
+with one ``//`` line that names the command and is read with ``$readmemh``,
+one hex word a line.
 
 .. list-table::
    :header-rows: 1
@@ -322,8 +328,8 @@ command and is read with ``$readmemh``, one hex word a line.
      - zero
 
 Scale and shift of each channel are chosen from the spread of its sums, so
-that the results cover the int8 range and 4% to 9% of them saturate. In
-every case 40% to 51% of the sums are negative, the ReLU cases included.
+that the results cover the int8 range and 2% to 7% of them saturate. In
+every case 41% to 52% of the sums are negative, the ReLU cases included.
 
 .. list-table::
    :header-rows: 1
@@ -334,48 +340,75 @@ every case 40% to 51% of the sums are negative, the ReLU cases included.
      - Image, records, beats a tile
      - Model, slowest tile
    * - ``workload``
-     - ``WIDTH`` 16, ``CBLOCKS`` 8, ``OCHAN`` 13, ``ROUNDS`` 1, ReLU
+     - ``WIDTH`` 12, ``CBLOCKS`` 8, ``OCHAN`` 13, ``ROUNDS`` 1, ReLU
      - 55% zero activations, independent per value
-     - 1024, 247, 52
-     - 7742 cycles, 30.9 pairs a cycle
+     - 768, 247, 52
+     - 7680 cycles, 23.4 pairs a cycle
    * - ``boundary``
-     - 8, 2, 6, 2, pooling, ``HALF_CHANNELS`` 4
+     - 36, 2, 6, 2, pooling, ``HALF_CHANNELS`` 4
      - zero pixels, dense pixels, zero channel blocks and random masks. In
-       round 0 tile 1 ends every channel on an all-zero pixel group, and
-       round 1 opens on a dense one. Channel 2 has no nonzero weight,
-       channel 3 is 60% zero weights, channel 4 has scale 0 and channel 5
-       has a zero kernel row and a zero channel block
-     - 256, 36, 12
-     - 1138 cycles, 24.3
+       round 0 tile 1 ends every channel on an all-zero pixel group
+       (pixels 33 to 35 of row 3), and round 1 opens on a dense one. Channel
+       2 has no nonzero weight, channel 3 is 60% zero weights, channel 4
+       has scale 0 and channel 5 has a zero kernel row and a zero channel
+       block. A pooled row of 18 results ends in a beat with two results
+     - 1152, 36, 36
+     - 6129 cycles, 20.3
    * - ``dense_tile``
-     - 16, 4, 8, 1, pooling and ReLU
+     - 12, 4, 8, 1, pooling and ReLU
      - the input rows of tile 2 (3 to 6) dense, all others 85% zero. In
-       the model tile 2 takes 4618 cycles and the others 2315 to 3302
-     - 512, 80, 8
-     - 4618 cycles, 16.0
+       the model tile 2 takes 4617 cycles and the others 2314 to 3292
+     - 384, 80, 8
+     - 4617 cycles, 12.0
    * - ``stream``
      - 12, 1, 20, 3, pooling and ReLU, ``HALF_CHANNELS`` 8
      - 50% zero activations. Pooled rows of 6 results, store halves that
-       change inside a round and at its end. In round 1 tile 2 runs a dense
-       pixel group, an all-zero one and a dense one in turn, with nine steps
-       a group, which needs the hold. Channel 7 has shift 0 and unit
-       weights, channel 9 shift 47
+       change inside a round and at its end. In round 1 tile 2 runs, for
+       every channel, a pixel group that starts empty and ends dense
+       (pixels 9 to 11 of row 12), an all-zero one and a mostly dense one,
+       with nine steps a group, and the third waits in the hold. Channel 7
+       has shift 0 and unit weights, channel 9 shift 47
      - 288, 80, 60
-     - 3841 cycles, 27.0
+     - 4746 cycles, 21.9
    * - ``small``
-     - 4, 1, 3, 2, no pooling, no ReLU
+     - 12, 1, 3, 2, no pooling, no ReLU
      - 40% zero activations, for the reset runs
-     - 64, 12, 12
-     - 161 cycles, 21.5
+     - 192, 12, 24
+     - 552 cycles, 18.8
+   * - ``wide``
+     - 120, 1, 4, 1, pooling, no ReLU
+     - 40% zero activations. Rows of 30 words, 40 pixel groups a row and
+       pooled rows of 60 results (seven full beats and one half full), so
+       the pooling row buffer is used to position 59
+     - 960, 16, 32
+     - 3659 cycles, 18.9
+   * - ``tall``
+     - 24, 1, 1, 17, no pooling, no ReLU, ``HALF_CHANNELS`` 1
+     - 40% zero activations. Seventeen rounds of one channel, so that the
+       round counts pass 16, every row slot is used more than twice and
+       every record fills a store half. Rows of 24 results end in a full
+       beat
+     - 3264, 4, 102
+     - 3038 cycles, 19.3
 
 The model columns come from ``python3 model/npu_model.py core CASE`` and
 count the core alone, with no row writes during compute.
 
-The all-zero pixel group of ``boundary`` does not need the hold in the
-model: with 18 steps a group, the dense group before it has drained and
-been requantized before the next one starts. The ``stream`` case, with nine
-steps a group, is the one that does. With the hold removed the model's
-sums for tile 2 go wrong there.
+The all-zero pixel group of ``boundary`` does not reach the hold: with 18
+steps a group, the dense group before it has drained and been requantized
+before the next one starts. The ``stream`` case, with nine steps a group,
+does reach it, 19 times in tile 2.
+
+At 12 lanes the hold only delays the step, and no case can show that it is
+needed. Let the dense group's last step advance in cycle ``T``. Its FIFOs
+hold at most four entries a lane, so its sums are finished by ``T+8`` and
+the requantizer takes its three sums by ``T+10``. The empty group needs
+nine cycles, so the third group's first step comes at ``T+10`` at the
+earliest, and its pairs are pushed at the end of that cycle, after the last
+of the three sums has been taken. With
+four groups (16 lanes) the fourth sum is taken at ``T+11``, one cycle too
+late, and the self-test keeps a 16-lane layer with the same pattern whose
+sums go wrong without the hold.
 
 Self-test
 ---------
@@ -388,7 +421,9 @@ layout, the steal rule on fixed FIFO patterns and the cycle model at depths
 2 and 4, with and without stealing and pop counting, with row writes and at
 12 and 20 lanes. It
 then reads back every case in ``tests/cases/`` and checks it against its
-generator and the layer model.
+generator, the layer model and the lane count of ``rtl/npu_pkg.sv``. It
+also checks that ``stream`` still reaches the hold, and that the 16-lane
+layer above needs it.
 
 ``selftest --fault NAME`` injects a known error first (``records``: kernel
 row and column swapped in the step order, ``rounding``: no rounding term,

@@ -17,7 +17,7 @@ The bench is built with Verilator from the project root:
 
 .. code-block:: sh
 
-   verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal \
+   verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal \
        --Mdir build/bench/obj --top-module npu_cluster_tb -o npu_cluster_tb \
        rtl/npu_pkg.sv $(ls rtl/*.sv | grep -v npu_pkg.sv) macros/*.v tb/*.sv
    build/bench/obj/npu_cluster_tb +test=workload +period_ns=0.9434
@@ -83,6 +83,10 @@ Checks in every run
 
    * - Check
      - Rule
+   * - Case
+     - The case fits the lane count of ``npu_pkg``: ``WIDTH`` is a multiple
+       of 4 and of ``G``, a row has at most 32 words, and every file holds
+       the number of words that ``layer.hex`` gives
    * - Results
      - Every beat of tile ``k`` equals the next word of ``expect_k.hex``, and
        the counts match at the end. A beat after the last one fails
@@ -166,7 +170,7 @@ Runs
      - ``START`` first, then rows and weights at full rate during compute
      - Back-to-back row beats and halo rows during compute, rows of round
        ``q+1`` while round ``q`` runs, row release flow control, store
-       halves refilled during the layer
+       halves refilled during the layer, the tag hold
    * - ``row_wait``
      - stream
      - Round 0 preloaded, then ``START``. Tile 0 gets the first three rows
@@ -183,16 +187,21 @@ Runs
      - Row slots, store halves and staging buffers that start on odd
        parities, and counts that run on across layers
    * - ``core_reset``
-     - small
+     - small, workload
      - ``rst_n`` alone, asserted while results flow, beats are in flight and
        the sender holds credits. Stray beats with random kinds and all
        ``lnk_dest`` bits set are driven while ``lnk_up`` is low, up to the
        edge where it rises. ``START`` is written during the reset. The
-       layer is then rerun from the start, with ``+axi_phase=1``
+       layer is then rerun from the start, with ``+axi_phase=1``. After
+       that the workload layer is started twice and ``rst_n`` asserted 80
+       and 155 cycles after ``START``, each time followed by a whole layer
+       of the small case
      - ``lnk_up`` within three edges, ``res_valid`` low, ``STATUS`` showing
        ``CORE_RESET`` and no ``BUSY`` or ``HALF_FULL``, registers kept,
        ``START`` ignored, eight credits back, a beat in the first cycle after
-       ``lnk_up`` rises, no stray beat written
+       ``lnk_up`` rises, no stray beat written. Resets while the lane
+       pipelines hold pairs of one pixel tag and then of the other, with no
+       state left behind
    * - ``axi_reset``
      - stream
      - ``axi_rst_n`` alone in mid-layer, while a write response and a read
@@ -209,8 +218,21 @@ Runs
        address before data and data before address, a write held back by a
        waiting ``bvalid``, ``START`` ignored with each shape register zero,
        with no strobes and while ``BUSY``
+   * - ``wide``
+     - wide
+     - Preloaded, then ``START``
+     - Rows of 120 columns and 30 words, pooled rows of 60 results through
+       the pooling row buffer, rows of eight beats
+   * - ``tall``
+     - tall
+     - ``START`` first, then rows and weights at full rate
+     - Seventeen rounds of one channel: round counts past 16, row slots and
+       store halves reused many times, rows that end in a full beat
 
-The ten runs take about 3 seconds of simulation on the RTL together.
+The twelve runs take about 3 seconds of simulation on the RTL together.
+The sign-off goal asks the workload run for 1687.5 offered pairs per 1000
+cycles and lane, which is 20,250 at 12 lanes. On the RTL the slowest tile
+(tile 1, 7715 cycles from ``START`` to its last beat) gives 23,293.
 
 Readings of the specification
 -----------------------------
@@ -240,7 +262,37 @@ store macro pair, because a sender that keeps the half rules never writes
 a half that is being read. Scan (``scan_en``, ``test_mode``, ``scan_out``)
 is held low and left to the scan shift simulation. ``scan_out`` is not
 checked, because the netlist drives it from the chains. Neither the 16-bit
-wrap of ``ROWS_RELEASED_k`` nor ``WIDTH`` above 16 or ``OCHAN`` above 20 is
-reached, since the runs use only the five cases of the reference model.
+wrap of ``ROWS_RELEASED_k`` nor ``OCHAN`` above 20 or ``ROUNDS`` above 17 is
+reached, since the runs use only the seven cases of the reference model.
 The latencies from the west pins to a bank and from a tile to the east pins
 are not visible at the ports.
+
+At 12 lanes the tag hold is reached (``stream``, ``row_wait`` and
+``axi_reset``), but no run can show that it is needed. A pixel group that
+follows an empty one cannot push its pairs before the sums of the group two
+back have been taken, with or without the hold (see the reference model).
+
+The mutant runs leave some faults that no run can catch, because the logic
+makes no difference at the ports with legal settings:
+
+* clock-gate enables of registers whose value is unused while they are
+  not loaded (lane operand registers, late window columns), and extra reads
+  of a staging regfile, whose data is only captured after a requested read,
+* the fourth column of the first window read, which lies inside the image
+  for every ``WIDTH`` that is a multiple of 12,
+* the requantizer's product carries above bit 42, which a sum within the
+  layer limits (below ``2**24``) never sets,
+* the start flag of one tile in the top's busy logic, because all four
+  tiles report busy on the same edge, and the reset values of a tile's
+  layer settings, which every ``START`` loads before they are used,
+* the write edge of a staging regfile, because a buffer is never read in
+  the cycle in which it is written,
+* registers that are loaded again with the value they hold (a window
+  buffer's tag and flags on its second read, the weight rotation of a
+  waiting read),
+* the end of a layer in the tile's fetch, after which it only waits for
+  rows.
+
+The specification does not give the edge at which ``lnk_up`` rises after a
+core reset, only that the tiles must be out of reset, so the bench does not
+check it. In the runs it rises six cycles after ``rst_n`` is released.

@@ -183,9 +183,25 @@ def check_core():
 def check_hold():
     # the stream case has a dense pixel group, an empty one and a dense one in a row
     layer = make_cases.stream()
-    result = tile_core.simulate(layer, 2, tile_core.CoreConfig())
+    result = tile_core.simulate(layer, 2, tile_core.CoreConfig(lanes=make_cases.LANES))
     assert tile_core.check_sums(layer, result) == 0, "sums corrupted across an empty pixel group"
     assert result.stalls["hold"] > 0, "the case no longer reaches the hold"
+
+    # At 16 lanes the fourth sum is taken a cycle later, so the same pattern
+    # corrupts the sums of tile 2 without the hold.
+    rng = np.random.default_rng(5)
+    geometry = make_cases.geometry_of(12, 1, 6, 2, 1, 1, 6)
+    image = make_cases.sparse_int8(rng, (16, 12, 8), 0.5)
+    image[11:13, 7:12] = 0
+    image[13, 7:12] = make_cases.nonzero_int8(rng, (5, 8))
+    image[12:15, 0:5] = 0
+    image[12:15, 5:9] = make_cases.nonzero_int8(rng, (3, 4, 8))
+    weights = make_cases.nonzero_int8(rng, (6, 3, 3, 8))
+    layer = make_cases.finish_layer(rng, geometry, image, weights)
+    held = tile_core.simulate(layer, 2, tile_core.CoreConfig(lanes=16))
+    assert tile_core.check_sums(layer, held) == 0, "sums corrupted across an empty pixel group at 16 lanes"
+    unheld = tile_core.simulate(layer, 2, tile_core.CoreConfig(lanes=16, hold=False))
+    assert tile_core.check_sums(layer, unheld) > 0, "the 16-lane pattern no longer needs the hold"
 
 
 def check_case_files():
@@ -195,6 +211,7 @@ def check_case_files():
         assert os.path.isdir(directory), f"{directory} is missing, run the cases command"
         layer, registers = make_cases.read_case(directory)
         assert registers == npu_model.layer_words(layer)
+        make_cases.check_lanes(name, layer)
         built = build()
         assert layer.records == built.records and np.array_equal(layer.image, built.image), \
             f"{name} differs from its generator"

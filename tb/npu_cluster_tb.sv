@@ -217,7 +217,8 @@ module npu_cluster_tb;
     lc.offered_pairs = longint'(layer_file[12][31:0]);
     lc.filter_words = (9 * lc.cblocks + 3) / 4;
     lc.row_words = (lc.width / 4) * lc.cblocks;
-    if (lc.width == 0 || lc.width % 4 != 0 || lc.cblocks < 1 || lc.cblocks > 8 || lc.row_words > SLOT_WORDS
+    if (lc.width == 0 || lc.width % 4 != 0 || lc.width % GROUPS != 0
+        || lc.cblocks < 1 || lc.cblocks > 8 || lc.row_words > SLOT_WORDS
         || lc.ochan < 1 || lc.rounds < 1 || lc.half_channels < 1
         || lc.half_channels * (1 + lc.filter_words) > STORE_WORDS / 2)
       fail($sformatf("%s: layer shape out of range", dir));
@@ -1156,6 +1157,7 @@ module npu_cluster_tb;
 
   task automatic test_core_reset();
     LayerCase lc = load_case("small");
+    LayerCase busy = load_case("workload");
     logic [31:0] value;
     int unsigned assert_cycle;
     int unsigned deadline;
@@ -1233,6 +1235,35 @@ module npu_cluster_tb;
     start_layer(lc);
     finish_layer(lc, 1'b1);
     wait_link_idle();
+
+    // The first record (19 words) has to reach the staging buffers before the
+    // first step, and the workload's pixel groups take 72 steps at about one a
+    // cycle. These resets land in its first and its second pixel group, with
+    // the lane pipelines full of pairs of one tag and then of the other. A
+    // whole layer follows each, since the next reset would clear what the
+    // last one left behind.
+    for (int group = 0; group < 2; group++) begin
+      configure(busy);
+      launch_senders(busy);
+      wait_preloaded();
+      start_layer(busy);
+      reset_in_compute(80 + 75 * group);
+      run_layer(lc, 1'b0, 100);
+    end
+  endtask
+
+  // Asserts the core reset a given number of cycles after START and releases it
+  task automatic reset_in_compute(int unsigned delay);
+    wait_cycles(delay);
+    $display("core reset asserted %0d cycles after START", cycle - start_cycle);
+    assert_core_reset();
+    while (lnk_up_seen)
+      @(posedge clk);
+    results_open = 1'b0;
+    layer_started = 1'b0;
+    wait_cycles(6);
+    #(period_ns * 0.7) rst_n = 1'b1;
+    wait_up(64);
   endtask
 
   task automatic check_registers(LayerCase lc, string when);
@@ -1537,6 +1568,8 @@ module npu_cluster_tb;
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
       "axi_regs": test_axi_regs();
+      "wide": test_simple("wide", 1'b0, 100);
+      "tall": test_simple("tall", 1'b1, 100);
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     poll_enable = 1'b0;
