@@ -1,11 +1,11 @@
-# Clatskanie-NPU cluster: tile and top, from RTL through detailed placement
+# Clatskanie-NPU cluster: tile and top, from RTL to GDS, and their sign-off
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS ?= 8
 VT_TAGS ?= L SL
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-VIEW_SOURCE ?= placed
+VIEW_SOURCE ?= final
 export PLATFORM_DIR VT_TAGS
 
 RTL_npu_tile := $(shell python3 flow/common/rtl_files.py npu_tile)
@@ -13,14 +13,16 @@ RTL_npu_cluster := $(shell python3 flow/common/rtl_files.py npu_cluster)
 SDC_npu_tile ?= constraints/npu_tile.sdc
 SDC_npu_cluster ?= constraints/npu_cluster.sdc
 
-TILE_VIEWS := build/npu_tile/npu_tile.lef build/npu_tile/npu_tile_slow.lib build/npu_tile/npu_tile_fast.lib
+TILE_VIEWS := build/npu_tile/npu_tile.lef build/npu_tile/npu_tile_slow.lib build/npu_tile/npu_tile_fast.lib \
+  build/npu_tile/npu_tile_typical.lib
 VIEWS_npu_cluster := $(TILE_VIEWS)
 
-.PHONY: all tile cluster views ci ci-flow check-floorplan clean-flow FORCE
+.PHONY: all tile cluster placed views ci ci-flow check-floorplan signoff clean-flow FORCE
 all: tile cluster
-tile: build/npu_tile/placed.odb build/npu_tile/placed.png views
+tile: build/npu_tile/final.gds build/npu_tile/final.png views build/npu_tile/npu_tile.gds
 views: $(TILE_VIEWS)
-cluster: build/npu_cluster/placed.odb build/npu_cluster/placed.png
+cluster: build/npu_cluster/final.gds build/npu_cluster/final.png
+placed: build/npu_tile/placed.png build/npu_cluster/placed.png
 FORCE:
 
 # $(call run_openroad,LEVEL,LOG,SCRIPT,EXTRA_ENV)
@@ -60,10 +62,10 @@ build/$(1)/$(2).odb: build/$(1)/$(2).hash
 	$$(call run_openroad,$(1),$(2),$(4))
 endef
 
-# Layout picture of a placed level
+# Layout picture of a level at a stage
 define picture
-build/$(1)/placed.png: build/$(1)/placed.odb flow/common/image.tcl flow/common/image.py flow/common/setup.tcl
-	$$(call run_openroad,$(1),image,flow/common/image.tcl)
+build/$(1)/$(2).png: build/$(1)/$(2).odb flow/common/image.tcl flow/common/image.py flow/common/setup.tcl
+	$$(call run_openroad,$(1),image_$(2),flow/common/image.tcl,IMAGE_STAGE=$(2))
 endef
 
 $(foreach level,npu_tile npu_cluster,$(eval $(call synthesis,$(level))))
@@ -71,7 +73,22 @@ $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),floor
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),pdn,build/$(level)/floorplan.odb,flow/$(level)/pdn.tcl)))
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),global,build/$(level)/pdn.odb,flow/common/global_place.tcl,flow/common/netlist.tcl flow/common/scan.tcl)))
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),placed,build/$(level)/global.odb,flow/common/place.tcl,flow/common/reports.tcl)))
-$(foreach level,npu_tile npu_cluster,$(eval $(call picture,$(level))))
+$(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),cts,build/$(level)/placed.odb,flow/common/cts.tcl,flow/common/clock.tcl flow/common/reports.tcl)))
+$(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),groute,build/$(level)/cts.odb,flow/common/groute.tcl,flow/common/reports.tcl)))
+$(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),droute,build/$(level)/groute.odb,flow/common/droute.tcl)))
+$(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),eco,build/$(level)/droute.odb,flow/common/eco.tcl,flow/common/reports.tcl)))
+$(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),final,build/$(level)/eco.odb,flow/common/final.tcl,flow/common/reports.tcl)))
+$(foreach level,npu_tile npu_cluster,$(foreach stage,placed final,$(eval $(call picture,$(level),$(stage)))))
+
+# GDS of a level; the top's takes the tile's
+build/npu_tile/final.gds: build/npu_tile/final.odb flow/common/gds.sh
+	flow/common/gds.sh npu_tile > build/npu_tile/logs/gds.log 2>&1 || { tail -20 build/npu_tile/logs/gds.log; exit 1; }
+
+build/npu_cluster/final.gds: build/npu_cluster/final.odb flow/common/gds.sh build/npu_tile/npu_tile.gds
+	flow/common/gds.sh npu_cluster > build/npu_cluster/logs/gds.log 2>&1 || { tail -20 build/npu_cluster/logs/gds.log; exit 1; }
+
+build/npu_tile/npu_tile.gds: build/npu_tile/final.gds
+	cp $< $@
 
 # Tile views for the top, each corner in a run of its own
 build/npu_tile/views.hash: build/npu_tile/$(VIEW_SOURCE).odb FORCE
@@ -82,6 +99,7 @@ build/npu_tile/views.hash: build/npu_tile/$(VIEW_SOURCE).odb FORCE
 $(TILE_VIEWS) &: build/npu_tile/views.hash
 	$(call run_openroad,npu_tile,views_slow,flow/common/views.tcl,VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=slow)
 	$(call run_openroad,npu_tile,views_fast,flow/common/views.tcl,VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=fast)
+	$(call run_openroad,npu_tile,views_typical,flow/common/views.tcl,VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=typical)
 
 # CI: the project's test command (scripts/ci.sh)
 ci:

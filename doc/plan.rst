@@ -67,6 +67,13 @@ parameters travel with their filter. A tile frees a buffer only when its
 requantizer has taken the channel's last accumulator, and the broadcast
 sends a record only when every tile has a free buffer.
 
+A weight beat is registered in the store at the ingress edge, with its
+command only, and the beat itself is copied from the ingress register one
+edge later. The macro is written on the edge after that. The link ports
+then drive just that command register, because the first placement showed
+the port-to-flag and port-to-broadcast paths, 13 to 15 cells deep, at
+-34.5 ps with global-route parasitics (runs/cluster_first_placement.rst).
+
 Results leave in slots. Tile ``k`` drives bits ``64k+63:64k`` of ``res_data``
 and bit ``k`` of ``res_valid``. A row of ``n`` results takes ``ceil(n/8)``
 beats and never shares a beat with the next row, so a row of 6 pooled results

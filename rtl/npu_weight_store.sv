@@ -1,8 +1,10 @@
 // Weight store: link writes, broadcast reads, the full flags and the read
-// register that drives the weight bus. Macro commands are registered here
-// from the link port and the broadcast's request, so every macro input
-// comes straight from a flop. A link write into the half that the broadcast
-// wants in the same cycle wins, and the broadcast repeats the read.
+// register that drives the weight bus. A link write is first registered
+// with its own copy of the beat, so the link ports drive only that stage,
+// and the macro commands are registered from it and from the broadcast's
+// request, so every macro input comes straight from a flop. A link write
+// into the half that the broadcast wants in the same cycle wins, and the
+// broadcast repeats the read.
 module npu_weight_store (
   input  logic         clk,
   input  logic         rst_n,
@@ -36,6 +38,12 @@ module npu_weight_store (
   logic [1:0][7:0]   macro_address;
   logic [1:0][255:0] macro_data;
 
+  logic         pending_write;
+  logic         pending_close;
+  logic [8:0]   pending_address;
+  logic [255:0] pending_data;
+  logic         pending_clk;
+
   logic       access_valid;
   logic       access_half;
   logic [1:0] access_kind;
@@ -46,10 +54,39 @@ module npu_weight_store (
   logic [5:0] output_tag;
   logic       data_clk;
 
+  // link write stage
+  // write_data is the ingress beat register, loaded on the edge that
+  // registers the request here, so the copy is taken one edge later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_write <= 1'b0;
+    end else begin
+      pending_write <= write_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_request) begin
+      pending_close <= write_close;
+      pending_address <= write_address;
+    end
+  end
+
+  npu_clock_gate u_pending_gate (
+    .clk      (clk),
+    .enable   (pending_write),
+    .test_mode(test_mode),
+    .gated_clk(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_data <= write_data;
+  end
+
   // arbitration
-  assign write_here[0] = write_request & ~write_address[8];
-  assign write_here[1] = write_request & write_address[8];
-  assign read_granted = read_request & ~(write_request & (write_address[8] == read_half));
+  assign write_here[0] = pending_write & ~pending_address[8];
+  assign write_here[1] = pending_write & pending_address[8];
+  assign read_granted = read_request & ~(pending_write & (pending_address[8] == read_half));
   assign read_here[0] = read_granted & ~read_half;
   assign read_here[1] = read_granted & read_half;
 
@@ -67,7 +104,7 @@ module npu_weight_store (
   for (genvar half = 0; half < 2; half++) begin : gen_address
     always_ff @(posedge clk) begin
       if (write_here[half]) begin
-        macro_address[half] <= write_address[7:0];
+        macro_address[half] <= pending_address[7:0];
       end else if (read_here[half]) begin
         macro_address[half] <= read_address;
       end
@@ -79,7 +116,7 @@ module npu_weight_store (
     .half_enable (macro_enable),
     .half_write  (macro_write),
     .half_address(macro_address),
-    .write_data  (write_data),
+    .write_data  (pending_data),
     .read_data   (macro_data)
   );
 
@@ -90,7 +127,7 @@ module npu_weight_store (
     if (!rst_n) begin
       half_full <= '0;
     end else begin
-      half_full <= (half_full & ~half_clear) | (write_here & {2{write_close}});
+      half_full <= (half_full & ~half_clear) | (write_here & {2{pending_close}});
     end
   end
 

@@ -21,10 +21,14 @@ proc um { value } {
 }
 
 # Targets. The tile's utilization is held before the clock tree and hold
-# repair, which add about 3 points on the way to the planned 48%.
+# repair, which add about 3 points on the way to the planned 48%, and again
+# on the routed tile, fillers aside.
 set targets [dict create \
   npu_tile {utilization {42 52} max_layer M6 pin_layers {M3 M5} halo 2.0 scan_ports 4} \
   npu_cluster {utilization {0 100} max_layer M7 pin_layers {M3 M4 M5 M6} halo 2.0 scan_ports 16}]
+if { $stage eq "final" } {
+  dict set targets npu_tile utilization {45 51}
+}
 if { ![dict exists $targets $level] } {
   error "no targets for $level"
 }
@@ -46,7 +50,7 @@ foreach inst [$block getInsts] {
   set area [expr [um [$master getWidth]] * [um [$master getHeight]]]
   if { [$master isBlock] } {
     set macro_area [expr $macro_area + $area]
-  } else {
+  } elseif { [$master getType] ne "CORE_SPACER" } {
     set cell_area [expr $cell_area + $area]
     incr cells
     if { [string match *_ASAP7_75t_SL [$master getName]] } {
@@ -62,6 +66,28 @@ verdict [expr $utilization >= $low && $utilization <= $high] utilization \
      $utilization $cell_area $macro_area $core_area $low $high]
 set share [expr $cells ? 100.0 * $slvt / $cells : 0]
 verdict [expr $share <= 25.0] slvt_share [format "%.1f%% of %d cells" $share $cells]
+
+# Outline and channels of the top: a west-east rectangle near 3:1, and
+# plain channels of at most 12 um between the tiles
+if { $level eq "npu_cluster" } {
+  set aspect [expr double([$die dx]) / [$die dy]]
+  verdict [expr $aspect >= 2.5 && $aspect <= 3.5] outline_aspect [format "%.2f:1 (%.1f x %.1f um)" \
+    $aspect [um [$die dx]] [um [$die dy]]]
+  set tile_boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "npu_tile" } {
+      lappend tile_boxes [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+  }
+  set tile_boxes [lsort -integer -index 0 $tile_boxes]
+  set widest 0
+  for { set i 1 } { $i < [llength $tile_boxes] } { incr i } {
+    set gap [expr [lindex $tile_boxes $i 0] - [lindex $tile_boxes [expr $i - 1] 1]]
+    set widest [expr max($widest, $gap)]
+  }
+  verdict [expr [llength $tile_boxes] == 4 && [um $widest] <= 12.0] channels \
+    [format "%d tiles, widest channel %.2f um" [llength $tile_boxes] [um $widest]]
+}
 
 # A pin is on track when its centre lies on a track of its layer, across the
 # layer's direction.
@@ -326,6 +352,9 @@ proc trace_chain { block port } {
     } elseif { [string match SDFH* $master] } {
       lappend flops [$driver getName]
       set net [[$driver findITerm SI] getNet]
+    } elseif { [string match DLLx* $master] && [string match scan_lockup_* [$driver getName]] } {
+      incr ::lockups_seen
+      set net [[$driver findITerm D] getNet]
     } elseif { $master eq "npu_tile" && [regexp {scan_out\[(\d+)\]} $driver_pin -> bit] } {
       set net [[$driver findITerm scan_in\[$bit\]] getNet]
     } else {
@@ -347,8 +376,14 @@ foreach inst [$block getInsts] {
 verdict [expr $plain_flops == 0] scan_swap "$plain_flops plain flops left, $scan_flops scan flops"
 set on_chains {}
 set broken 0
+set lockup_misses 0
 for { set chain 0 } { $chain < $scan_out } { incr chain } {
+  set ::lockups_seen 0
   lassign [trace_chain $block scan_out\[$chain\]] start flops
+  if { $::lockups_seen != ($level eq "npu_cluster" ? 1 : 0) } {
+    incr lockup_misses
+    puts "  chain $chain passes $::lockups_seen lockup latches"
+  }
   if { $start ne "scan_in\[$chain\]" } {
     incr broken
     puts "  chain $chain ends at '$start' after [llength $flops] flops"
@@ -358,6 +393,7 @@ for { set chain 0 } { $chain < $scan_out } { incr chain } {
 set unique [llength [lsort -unique $on_chains]]
 verdict [expr $broken == 0 && $unique == $scan_flops && [llength $on_chains] == $scan_flops] scan_chains \
   "$scan_out chains, $broken broken, [llength $on_chains] flops on chains of $scan_flops"
+verdict [expr $lockup_misses == 0] lockup_latches "$lockup_misses chains without exactly one lockup latch at the tile boundary"
 
 if { $failures > 0 } {
   puts "check_floorplan $level $stage: $failures failed"

@@ -1,5 +1,5 @@
 # npu_cluster sign-off, the top with four npu_tile copies
-include = "signoff/npu_cluster.limits.toml"
+include = ["signoff/npu_cluster.limits.toml", "signoff/npu_cluster.power.toml"]
 design = "design.json"
 
 [files]
@@ -65,3 +65,8 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each top scan segment enters its tile through a lockup latch, because the two ends are clocked from different trees"

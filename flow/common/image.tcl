@@ -1,8 +1,9 @@
-# Layout picture of the placed level, drawn by klayout from a DEF
+# Layout picture of a level at a stage, drawn by klayout from a DEF
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build_dir/placed.odb
-write_def $build_dir/placed.def
+set stage $::env(IMAGE_STAGE)
+read_db $build_dir/$stage.odb
+write_def $build_dir/$stage.image.def
 
 set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
 foreach vt $vt_tags {
@@ -15,7 +16,7 @@ foreach {name lef libs} $block_views {
   lappend lefs [file normalize $lef]
 }
 set ::env(IMAGE_LEFS) [join $lefs]
-set ::env(IMAGE_DEF) $build_dir/placed.def
-set ::env(IMAGE_PNG) $build_dir/placed.png
+set ::env(IMAGE_DEF) $build_dir/$stage.image.def
+set ::env(IMAGE_PNG) $build_dir/$stage.png
 exec klayout -zz -r $flow_dir/common/image.py
-file delete $build_dir/placed.def
+file delete $build_dir/$stage.image.def

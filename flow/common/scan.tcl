@@ -214,7 +214,9 @@ proc connect_scan_out { port net } {
 # Top chains: chain k is a segment of top flops from scan_in[k] into the
 # scan input (k mod 4) of tile k/4, cut from a west-to-east walk so that
 # each segment lies near its tile, and that tile chain's output drives
-# scan_out[k]. Lockup latches at the tile boundary come with the clock tree.
+# scan_out[k]. The top's last flop and the tile's first are clocked from
+# different trees, so each segment enters its tile through a lockup latch
+# that is open while the clock is low.
 proc stitch_cluster_chains { tile_chains } {
   set block [ord::get_db_block]
   set tiles {}
@@ -237,7 +239,7 @@ proc stitch_cluster_chains { tile_chains } {
     set tile_in [$tile findITerm scan_in\[$bit\]]
     set old_net [$tile_in getNet]
     $tile_in disconnect
-    $tile_in connect [lindex $segment_ends $chain]
+    $tile_in connect [lockup_latch $chain [lindex $segment_ends $chain] $tile_in]
     if { $old_net ne "NULL" && [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0 } {
       odb::dbNet_destroy $old_net
     }
@@ -249,4 +251,36 @@ proc stitch_cluster_chains { tile_chains } {
     }
     connect_scan_out scan_out\[$chain\] $out_net
   }
+}
+
+# DLLx1 beside the tile's scan input, on the root clock net; the detailed
+# placer legalizes it.
+proc lockup_latch { chain data_net tile_pin } {
+  global primary_vt
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster DLLx1_ASAP7_75t_$primary_vt]
+  set latch [odb::dbInst_create $block $master scan_lockup_$chain]
+  [$latch findITerm D] connect $data_net
+  [$latch findITerm CLK] connect [[$block findBTerm clk] getNet]
+  set out_net [odb::dbNet_create $block scan_lockup_${chain}_q]
+  [$latch findITerm Q] connect $out_net
+
+  # just outside the tile edge nearest the pin
+  set micron [$block getDbUnitsPerMicron]
+  set pin [$tile_pin getBBox]
+  set tile [[$tile_pin getInst] getBBox]
+  set x [expr ([$pin xMin] + [$pin xMax]) / 2]
+  set y [expr ([$pin yMin] + [$pin yMax]) / 2]
+  set gaps [list [expr $x - [$tile xMin]] [expr [$tile xMax] - $x] \
+    [expr $y - [$tile yMin]] [expr [$tile yMax] - $y]]
+  set nearest [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+  switch $nearest {
+    0 { set x [expr [$tile xMin] - 2 * $micron] }
+    1 { set x [expr [$tile xMax] + $micron] }
+    2 { set y [expr [$tile yMin] - 2 * $micron] }
+    3 { set y [expr [$tile yMax] + $micron] }
+  }
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  return $out_net
 }

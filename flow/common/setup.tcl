@@ -15,7 +15,7 @@ set primary_vt [lindex $vt_tags 0]
 
 proc corner_libs { corner } {
   global platform_dir vt_tags macro_masters block_views
-  set tag [dict get {slow SS fast FF} $corner]
+  set tag [dict get {slow SS fast FF typical TT} $corner]
   set files {}
   foreach vt $vt_tags {
     lappend files {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}VT_${tag}_nldm_2*]]

@@ -11,9 +11,11 @@ read_db $build_dir/$::env(VIEW_SOURCE).odb
 read_liberty_corners $corner
 read_constraints
 
-estimate_parasitics -placement
-if { $::env(VIEW_SOURCE) ni {floorplan pdn global placed} } {
+if { $::env(VIEW_SOURCE) in {floorplan pdn global placed} } {
+  estimate_parasitics -placement
+} else {
   set_propagated_clock [all_clocks]
+  read_spef $build_dir/$::env(VIEW_SOURCE).spef
 }
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name npu_tile_$corner -cell_name npu_tile $build_dir/npu_tile_$corner.lib

@@ -6,3 +6,8 @@ set min_signal_layer M2
 set max_signal_layer M6
 set min_clock_layer M4
 set place_density 0.60
+
+# clock tree and hold
+set cts_arguments {}
+set hold_margin 15
+set route_adjustment 0.25

@@ -1,0 +1,51 @@
+# Clock tree, then setup and hold repair at both corners
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/common/clock.tcl
+source $flow_dir/common/reports.tcl
+
+load_stage placed {slow fast}
+apply_platform_dont_use
+restrict_to_primary_vt
+set_routing_layers -signal $min_signal_layer-$max_signal_layer \
+  -clock $min_clock_layer-$max_signal_layer
+
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed
+# on M4 and M5 (19 ohm/um on M5).
+set_wire_rc -clock -layer M5
+
+# tree
+set memory_clocks [detach_memory_clocks]
+set clock_buffers {}
+foreach size {4 8 12} {
+  lappend clock_buffers BUFx${size}_ASAP7_75t_$primary_vt
+}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary_vt -buf_list $clock_buffers \
+  -sink_clustering_enable {*}$cts_arguments
+reattach_memory_clocks $memory_clocks
+repair_clock_nets
+detailed_placement
+
+# Port budgets now count from the registers' mean arrival, so the
+# constraints are read again on the built tree.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew > [report_path cts].skew.rpt
+report_clock_latency -include_internal_latency > [report_path cts].latency.rpt
+report_stage_timing tree
+
+# setup, then hold at both corners with margin for flat timing
+release_other_vt
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# supplies of the cells added here
+global_connect
+
+report_stage_timing cts
+report_worst_slack -min -digits 1
+report_flavour_share
+save_stage cts

@@ -1,0 +1,98 @@
+# Timing ECO on the routed database, judged on extracted parasitics
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/common/reports.tcl
+
+load_stage droute {slow fast}
+set ::clock_tree_built 1
+read_constraints
+apply_platform_dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer \
+  -clock $min_clock_layer-$max_signal_layer
+set rules $platform_dir/rcx_patterns.rules
+
+proc routed_slack { } {
+  global rules build_dir
+  extract_parasitics -ext_model_file $rules
+  write_spef $build_dir/eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/eco.spef
+  }
+  return [list [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+# Pins and places of every net's cells, to find the nets that an edit touched
+proc net_signatures { } {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+lassign [routed_slack] setup hold
+puts [format "Routed before ECO: setup %.1f ps, hold %.1f ps" $setup $hold]
+report_stage_timing routed
+
+set rounds 0
+while { ($setup < 0 || $hold < 0) && $rounds < 2 } {
+  incr rounds
+  set before [net_signatures]
+
+  # Only new and resized cells may move.
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
+  }
+
+  global_route -start_incremental
+  release_other_vt
+  if { $setup < 0 } {
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5
+  }
+  repair_timing -hold -hold_margin 5 -allow_setup_violations
+  detailed_placement
+  set block [ord::get_db_block]
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if { $inst ne "NULL" } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # the wires of every touched net are rebuilt
+  set after [net_signatures]
+  set touched 0
+  dict for {name pins} $after {
+    if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
+      set net [$block findNet $name]
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr touched
+    }
+  }
+  puts "ECO round $rounds: $touched nets touched"
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
+    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+    -or_seed 1 -verbose 1
+
+  lassign [routed_slack] setup hold
+  puts [format "Routed after ECO round %d: setup %.1f ps, hold %.1f ps" $rounds $setup $hold]
+}
+
+report_stage_timing eco
+report_flavour_share
+save_stage eco

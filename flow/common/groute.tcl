@@ -1,0 +1,36 @@
+# Global route, and repair on its parasitics
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/common/reports.tcl
+
+load_stage cts {slow fast}
+set ::clock_tree_built 1
+read_constraints
+apply_platform_dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer \
+  -clock $min_clock_layer-$max_signal_layer
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_adjustment
+set_wire_rc -clock -layer M5
+
+pin_access
+global_route -congestion_report_file [report_path groute].congestion.rpt \
+  -congestion_iterations 100 -verbose
+estimate_parasitics -global_routing
+report_stage_timing routed_globally
+
+# repair on global-route parasitics, then the moved nets routed again
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_path groute].congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# antenna diodes where the rules ask for them
+repair_antennas -ratio_margin 30
+
+global_connect
+report_stage_timing groute
+report_worst_slack -min -digits 1
+report_flavour_share
+save_stage groute
