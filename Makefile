@@ -17,7 +17,7 @@ TILE_VIEWS := build/npu_tile/npu_tile.lef build/npu_tile/npu_tile_slow.lib build
   build/npu_tile/npu_tile_typical.lib
 VIEWS_npu_cluster := $(TILE_VIEWS)
 
-.PHONY: all tile cluster placed views ci ci-flow check-floorplan signoff clean-flow FORCE
+.PHONY: all tile cluster placed views ci ci-flow check-floorplan check-final bumps signoff clean-flow FORCE
 all: tile cluster
 tile: build/npu_tile/final.gds build/npu_tile/final.png views build/npu_tile/npu_tile.gds
 views: $(TILE_VIEWS)
@@ -112,6 +112,18 @@ ci-flow: build/npu_tile/global.odb
 check-floorplan: build/npu_tile/placed.odb build/npu_cluster/placed.odb
 	$(call run_openroad,npu_tile,check_floorplan,scripts/check_floorplan.tcl,CHECK_STAGE=placed)
 	$(call run_openroad,npu_cluster,check_floorplan,scripts/check_floorplan.tcl,CHECK_STAGE=placed)
+
+check-final: build/npu_tile/final.odb build/npu_cluster/final.odb
+	$(call run_openroad,npu_tile,check_final,scripts/check_floorplan.tcl,CHECK_STAGE=final)
+	$(call run_openroad,npu_cluster,check_final,scripts/check_floorplan.tcl,CHECK_STAGE=final)
+
+# Bump sites of the top as sign-off power sources (a committed, generated file)
+bumps: build/npu_cluster/pdn.odb
+	$(call run_openroad,npu_cluster,bumps,flow/npu_cluster/bumps.tcl)
+
+# Sign-off of both levels and the project's own checks (hours)
+signoff:
+	scripts/signoff.sh
 
 clean-flow:
 	rm -rf build/npu_tile build/npu_cluster

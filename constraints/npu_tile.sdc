@@ -68,6 +68,15 @@ set data_inputs [get_ports {act_* wgt_* cfg_*}]
 set data_outputs [get_ports {sts_* res_*}]
 set_input_delay {*}$outside -max $data_delay $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
+
+# The three valid pins also enable the clock gates of their input registers, and a gate is clocked about 150 ps
+# ahead of the registers it feeds, so the split is 400 ps outside. The top drives them from the mouth station
+# register directly above the pins.
+set valid_delay 400
+if {$sdc_mode eq "shift"} {
+    set valid_delay [expr {0.30 * $clk_period}]
+}
+set_input_delay {*}$outside -max $valid_delay [get_ports {act_valid wgt_valid cfg_start}]
 set_output_delay {*}$outside -max $data_delay $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 

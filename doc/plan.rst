@@ -482,8 +482,13 @@ mode bypasses them. Flops are swapped for scan flops and the chains stitched
 by a project script on the database, since ``scan_replace`` fails on ASAP7.
 
 Each tile has four chains. The top has sixteen, each a segment of top flops
-followed by one tile chain, with a lockup latch where a chain enters and
-where it leaves a tile. Clock gates are ICG cells behind a wrapper
+followed by one tile chain. The segment enters the tile through a lockup
+latch (``DLLx1``, open while the clock is low), because the top's last flop
+and the tile's first hang on different trees. The tile chain leaves straight
+to a top scan port, so no latch is needed there. The chains are stitched by
+location after global placement, and stitched again once the clock tree is
+built, in the order of the tree's drivers, so that consecutive flops share
+a clock buffer and the shift paths need few hold buffers. Clock gates are ICG cells behind a wrapper
 (``npu_clock_gate``) whose test enable is held by ``test_mode``, so every
 gated flop sees the shift clock.
 
@@ -593,7 +598,13 @@ With four tiles the cluster has about 114,000 cells before hold repair and
 
 The tile's data ports keep about 250 ps of the cycle on the tile's side of
 their boundary registers, from pin to input register and from output
-register to pin, and give the rest (690 ps) to the top. The cluster's port
+register to pin, and give the rest (690 ps) to the top. The three valid
+pins (``act_valid``, ``wgt_valid``, ``cfg_start``) are the exception. Each
+also enables the clock gate of its input registers, and the gate is clocked
+about 150 ps ahead of the registers behind it, so the top gets 400 ps of
+them. The first clock tree showed the gating checks 97 ps short with the
+common split. The top drives these pins from the mouth station register
+directly above them, which needs far less. The cluster's port
 budgets are the delays outside the cluster, and the rest is ours:
 
 .. list-table::

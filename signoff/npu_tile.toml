@@ -35,6 +35,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and the chains stitched on the database after floorplan, so the netlists differ from the RTL only with scan_en and test_mode high"
 
+# The valid pins also enable their input registers' clock gates, which are clocked ahead of the registers, so the
+# top gets 400 ps of them; it drives them from the mouth station register directly above the pins.
+[[timing.port]]
+name = ["act_valid", "wgt_valid", "cfg_start"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
 # Port budgets of the tile. Data pins are registered beside the pin, and the tile keeps about 250 ps of the
 # cycle inside, so the top has 943.4 - 250 = 693.4 ps, taken as 690 ps.
 [[timing.port]]

@@ -1,6 +1,8 @@
 # Clock tree, then setup and hold repair at both corners
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/clock.tcl
+source $flow_dir/common/netlist.tcl
+source $flow_dir/common/scan.tcl
 source $flow_dir/common/reports.tcl
 
 load_stage placed {slow fast}
@@ -14,22 +16,36 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer \
 set_wire_rc -clock -layer M5
 
 # tree
+# Dummy loads are left out, since the builder finds no physical master for
+# the inverter it picks for them (CTS-0118).
 set memory_clocks [detach_memory_clocks]
 set clock_buffers {}
 foreach size {4 8 12} {
   lappend clock_buffers BUFx${size}_ASAP7_75t_$primary_vt
 }
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary_vt -buf_list $clock_buffers \
-  -sink_clustering_enable {*}$cts_arguments
-reattach_memory_clocks $memory_clocks
-repair_clock_nets
-detailed_placement
+  -sink_clustering_enable -dont_use_dummy_load {*}$cts_arguments
 
 # Port budgets now count from the registers' mean arrival, so the
 # constraints are read again on the built tree.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+reattach_memory_clocks $memory_clocks $memory_clock_lead
+estimate_parasitics -placement
+repair_clock_nets
+
+# scan chains again, in the order of the tree's drivers
+if { $level eq "npu_tile" } {
+  stitch_scan_chains 4 1
+} else {
+  restitch_cluster_chains 16
+}
+remove_unloaded_buffers
+detailed_placement
+read_constraints
+estimate_parasitics -placement
+write_db $build_dir/cts_tree.odb
 report_clock_skew > [report_path cts].skew.rpt
 report_clock_latency -include_internal_latency > [report_path cts].latency.rpt
 report_stage_timing tree

@@ -72,15 +72,20 @@ proc replace_flop { inst scan_master enable_net } {
 # east), so that each chain stays local and the walk has no long jumps.
 # A chain runs from scan_in[k] through its flops to scan_out[k]. SDFH has
 # only QN, so each stage inverts, which the shift simulation allows for.
-proc stitch_scan_chains { chain_count } {
-  set ends [stitch_scan_chains_to $chain_count rows]
+proc stitch_scan_chains { chain_count { by_clock 0 } } {
+  set ends [stitch_scan_chains_to $chain_count rows $by_clock]
   for { set chain 0 } { $chain < $chain_count } { incr chain } {
     connect_scan_out scan_out\[$chain\] [lindex $ends $chain]
   }
 }
 
-# Stitches the segments and returns the net at the end of each.
-proc stitch_scan_chains_to { chain_count walk } {
+# Stitches the segments and returns the net at the end of each. Once the
+# clock tree is built (by_clock), the walk goes over the flops' clock
+# drivers instead, and takes every flop of one driver in a row, so that a
+# shift path crosses between branches of the tree only where the walk moves
+# on to the next driver. Elsewhere the skew between branches costs hold
+# buffers on the shift paths.
+proc stitch_scan_chains_to { chain_count walk { by_clock 0 } } {
   set block [ord::get_db_block]
   set band [expr 10 * 270]
 
@@ -90,13 +95,21 @@ proc stitch_scan_chains_to { chain_count walk } {
       continue
     }
     lassign [$inst getLocation] x y
+    set driver ""
+    if { $by_clock } {
+      set driver [clock_driver $inst]
+      lassign [$driver getLocation] x y
+      set driver [$driver getName]
+    }
     if { $walk eq "columns" } {
       lassign [list $y $x] x y
     }
     set row [expr $y / $band]
     set key [expr { $row % 2 ? -$x : $x }]
-    lappend flops [list $row $key $inst]
+    lappend flops [list $row $key $driver [lindex [$inst getLocation] 0] $inst]
   }
+  set flops [lsort -integer -index 3 $flops]
+  set flops [lsort -index 2 $flops]
   set flops [lsort -integer -index 1 $flops]
   set flops [lsort -integer -index 0 $flops]
   set total [llength $flops]
@@ -112,7 +125,7 @@ proc stitch_scan_chains_to { chain_count walk } {
     set in_net [scan_port_net scan_in\[$chain\]]
     set previous $in_net
     for { set index $first } { $index <= $last } { incr index } {
-      set inst [lindex [lindex $flops $index] 2]
+      set inst [lindex [lindex $flops $index] end]
       set data_in [$inst findITerm SI]
       $data_in disconnect
       $data_in connect $previous
@@ -283,4 +296,54 @@ proc lockup_latch { chain data_net tile_pin } {
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
   return $out_net
+}
+
+# The cell that drives a flop's clock pin: a tree buffer, or a clock gate
+proc clock_driver { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return $inst
+}
+
+# Top chains again in clock-tree order, each still entering its tile
+# through the lockup latch of the first stitch
+proc restitch_cluster_chains { chain_count } {
+  set block [ord::get_db_block]
+  set segment_ends [stitch_scan_chains_to $chain_count columns 1]
+  for { set chain 0 } { $chain < $chain_count } { incr chain } {
+    set data_in [[$block findInst scan_lockup_$chain] findITerm D]
+    $data_in disconnect
+    $data_in connect [lindex $segment_ends $chain]
+  }
+}
+
+# Buffers that fed the old chain order and now drive nothing
+proc remove_unloaded_buffers { } {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while { $found } {
+    set found 0
+    foreach inst [$block getInsts] {
+      if { ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
+        continue
+      }
+      lassign [buffer_pins $inst] input output
+      set net [$output getNet]
+      if { $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0) } {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if { $net ne "NULL" } {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  puts "Unloaded buffers removed: $removed"
 }

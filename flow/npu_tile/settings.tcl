@@ -10,4 +10,5 @@ set place_density 0.60
 # clock tree and hold
 set cts_arguments {}
 set hold_margin 15
+set memory_clock_lead 100
 set route_adjustment 0.25

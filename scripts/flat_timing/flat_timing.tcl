@@ -126,6 +126,8 @@ foreach line [split [string trimright $annotation] \n] {
   } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
     set partial $count
     set section partial
+  } elseif {$with_spef && $section eq "partial" && [regexp {^  (\S+)$} $line]} {
+    # a load pin of the partially annotated driver above
   } elseif {$with_spef && $section ne "" && [regexp {^ (\S+)$} $line -> name]} {
     set pin [driver_pin $name]
     if {$section eq "partial" || [wire_loads $pin] > 0} {
@@ -142,13 +144,14 @@ if {$with_spef && $loaded_unannotated > 0} {
   problem "$loaded_unannotated loaded nets without parasitics"
 }
 if {!$with_spef} {
-  set loaded_unannotated $unannotated
+  set loaded_unannotated unchecked
 }
 
 # Long-bus stages
 # Every bus stage runs from one rank of registers to the next. They are found by hierarchy: the strip's
 # sources (ingress beat register, store read register, layer control), the mouth stations above each tile
-# (tile_* towards the tile, bus_* back to the strip), the tile's pins and the east egress register.
+# (tile_* towards the tile, bus_* back to the strip), the tile's pins, the registers that take the status
+# and result slots back (control, broadcast, east egress) and the result ports.
 set registers {}
 foreach cell [all_registers -cells] {
   dict lappend registers [lindex [split [get_full_name $cell] /] 0] $cell
@@ -192,16 +195,10 @@ proc station_pins {index} {
   return [data_pins $cells]
 }
 
-set strip_cells {}
-dict for {top cells} $registers {
-  if {![string match u_tile* $top] && ![string match u_mouth* $top]} {
-    lappend strip_cells {*}$cells
-  }
-}
-set strip_pins [data_pins $strip_cells]
 set bus_sources [registers_of u_ingress/* u_store/* u_control/*]
+set bus_sinks [data_pins [registers_of u_control/* u_broadcast/* u_egress/*]]
 
-set stages [list link_to_ingress [list -from [get_ports -filter "direction == input" lnk_*]]]
+set stages [list link_to_west_bay [list -from [get_ports -filter "direction == input" lnk_*]]]
 foreach index {0 1 2 3} {
   set station [station_pins $index]
   set tile u_tile$index
@@ -210,7 +207,7 @@ foreach index {0 1 2 3} {
     [list -from [registers_of u_mouth$index/tile_*] -through [get_pins [list $tile/act_* $tile/wgt_* $tile/cfg_*]]]
   lappend stages tile${index}_to_mouth$index \
     [list -through [get_pins [list $tile/res_* $tile/sts_*]] -to $station]
-  lappend stages mouth${index}_to_strip [list -from [registers_of u_mouth$index/bus_*] -to $strip_pins]
+  lappend stages mouth${index}_to_strip [list -from [registers_of u_mouth$index/bus_*] -to $bus_sinks]
 }
 lappend stages egress_to_port [list -from [registers_of u_egress/*] -to [get_ports res_*]]
 
@@ -262,10 +259,10 @@ set stage_names [dict keys $stages]
 
 set csv [open $out_dir/${mode}_$corner.csv w]
 puts $csv [join [list mode corner check parasitics clocks worst_slack_ps tns_ps failing_endpoints \
-                   unannotated_loaded {*}$stage_names] ,]
+                   unannotated_drivers unannotated_loaded {*}$stage_names] ,]
 foreach {check side} $checks {
   set row [list $mode $corner $check $parasitics $clocks [ps $worst($check)] [ps $tns($check)] \
-             $failing($check) $loaded_unannotated]
+             $failing($check) $unannotated $loaded_unannotated]
   foreach stage $stage_names {
     lappend row [ps $stage_worst($check,$stage)]
   }
@@ -281,7 +278,8 @@ puts $report [format "%-18s %s" "Cluster netlist" $::env(FLAT_CLUSTER_NETLIST)]
 if {$with_spef} {
   puts $report [format "%-18s %s" "Tile SPEF" "$::env(FLAT_TILE_SPEF) (read into [join $tiles {, }])"]
   puts $report [format "%-18s %s" "Cluster SPEF" $::env(FLAT_CLUSTER_SPEF)]
-  puts $report [format "%-18s %s" "Unannotated" "$unannotated drivers, $loaded_unannotated of them loaded, $partial partially"]
+  puts $report [format "%-18s %s" "Unannotated" \
+                  "$unannotated drivers, $partial partly, $loaded_unannotated of these with loads"]
 } else {
   puts $report "NO PARASITICS: no SPEF was read, every net is a bare pin load ($unannotated unannotated drivers)"
 }
@@ -301,11 +299,18 @@ foreach {check side} $checks {
 }
 
 puts $report ""
-puts $report [format "%-18s %10s %10s  %s" stage setup_ps hold_ps "worst setup path"]
+puts $report [format "%-18s %10s %10s" stage setup_ps hold_ps]
 foreach stage $stage_names {
-  lassign $stage_path(setup,$stage) slack start end
-  puts $report [format "%-18s %10s %10s  %s" $stage [ps $stage_worst(setup,$stage)] \
-                  [ps $stage_worst(hold,$stage)] "$start -> $end"]
+  puts $report [format "%-18s %10s %10s" $stage [ps $stage_worst(setup,$stage)] [ps $stage_worst(hold,$stage)]]
+}
+
+foreach {check side} $checks {
+  puts $report ""
+  puts $report "Worst $check path of each stage"
+  foreach stage $stage_names {
+    lassign $stage_path($check,$stage) slack start end
+    puts $report [format "%-18s %10s  %s" $stage [ps $slack] "$start -> $end"]
+  }
 }
 
 foreach {check side} $checks {

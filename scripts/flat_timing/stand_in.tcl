@@ -1,13 +1,19 @@
-# Placed netlist of one level, standing in for the routed one
+# Placed netlist and placement-estimated parasitics of one level, standing in for the routed views
 read_db $::env(STAND_IN_ODB)
+write_verilog $::env(STAND_IN_NETLIST)
 
-# Tap cells have no timing view and would link as black boxes.
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if { [string match TAPCELL_* [$master getName]] } {
-      lappend physical_only [$master getName]
-    }
+# Parasitics from the placement, one estimate for both corners
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {L SL} {
+  foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}VT_SS_nldm_2*]] {
+    read_liberty $file
   }
 }
-write_verilog -remove_cells $physical_only $::env(STAND_IN_NETLIST)
+foreach macro {fakeram_256x64 fakeregfile_64x64 fakeram_256x128} {
+  read_liberty $lib_dir/$macro.lib
+}
+if { $::env(STAND_IN_BLOCK_LIB) ne "" } {
+  read_liberty $::env(STAND_IN_BLOCK_LIB)
+}
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement -spef_file $::env(STAND_IN_SPEF)

@@ -30,26 +30,29 @@ def main(log_path, period_ns):
         for line in log:
             if not line.startswith("LATENCY "):
                 continue
-            fields = line.split()
-            kind = fields[1]
-            time_ns = float(fields[2])
-            if kind == "ACT":
-                dest = int(fields[3], 16)
-                for tile in range(4):
-                    if dest >> tile & 1:
-                        acts[tile].append(time_ns)
-            elif kind == "EAST":
-                east_results[int(fields[3])].append(time_ns)
-            elif kind in ("TILERES", "BANKW"):
-                match = tile_pattern.search(fields[3])
-                if not match:
-                    fail(f"no tile instance in path: {line.strip()}")
-                tile = int(match.group(1))
-                if kind == "TILERES":
-                    tile_results[tile].append(time_ns)
-                elif not bank_edges[tile] or bank_edges[tile][-1] != time_ns:
-                    bank_edges[tile].append(time_ns)
-            else:
+            try:
+                fields = line.split()
+                kind = fields[1]
+                time_ns = float(fields[2])
+                if kind == "ACT":
+                    dest = int(fields[3], 16)
+                    for tile in range(4):
+                        if dest >> tile & 1:
+                            acts[tile].append(time_ns)
+                elif kind == "EAST":
+                    east_results[int(fields[3])].append(time_ns)
+                elif kind in ("TILERES", "BANKW"):
+                    match = tile_pattern.search(fields[3])
+                    if not match:
+                        fail(f"no tile instance in path: {line.strip()}")
+                    tile = int(match.group(1))
+                    if kind == "TILERES":
+                        tile_results[tile].append(time_ns)
+                    elif not bank_edges[tile] or bank_edges[tile][-1] != time_ns:
+                        bank_edges[tile].append(time_ns)
+                else:
+                    fail(f"unparsed line: {line.strip()}")
+            except (IndexError, ValueError, KeyError):
                 fail(f"unparsed line: {line.strip()}")
 
     west = {}
@@ -78,4 +81,7 @@ def main(log_path, period_ns):
 if __name__ == "__main__":
     if len(sys.argv) != 3:
         fail("usage: measure_latency.py LOG PERIOD_NS")
-    main(sys.argv[1], float(sys.argv[2]))
+    try:
+        main(sys.argv[1], float(sys.argv[2]))
+    except OSError as error:
+        fail(f"cannot read the log: {error}")

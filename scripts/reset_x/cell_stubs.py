@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Empty modules for the pinless physical cells of a netlist (taps, fillers).
-
-Usage: cell_stubs.py OUT.v MODEL.v... -- NETLIST.v...
-Fails if a cell with pins has no model.
-"""
+"""Empty modules for the pinless physical cells of a netlist (taps, fillers)."""
 import re
 import sys
 

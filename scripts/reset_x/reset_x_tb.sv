@@ -1,12 +1,12 @@
 `timescale 1ps/1fs
 
-// Four-state reset bench: X inputs until the resets assert, then both
-// resets together, the core reset alone and the AXI reset alone, with every
-// control output of the cluster and every control port of the tiles checked
-// for X and Z in each cycle from the fourth edge of the first reset on.
+// Four-state reset check of npu_cluster and its tiles
 module reset_x_tb;
 
   localparam realtime PERIOD = 943.4;
+
+  // Checking starts at the fourth edge after the resets assert, because a
+  // reset may be as short as four cycles.
   localparam int RESET_EDGES = 4;
   localparam int CLUSTER_CHECKS = 10;
   localparam int CHECKS = CLUSTER_CHECKS + 4 * 8;
@@ -183,13 +183,13 @@ module reset_x_tb;
     end
   endtask
 
-  // lnk_up must be back after every core reset, or the outputs were only
-  // ever seen in reset.
+  // lnk_up must fall in every core reset and be back after it, or the
+  // outputs were never seen on both sides of a reset.
   int link_failures = 0;
 
-  task automatic expect_link_up(input string phase);
-    if (lnk_up !== 1'b1) begin
-      $display("RESETX lnk_up is %b at the end of %s", lnk_up, phase);
+  task automatic expect_link(input logic level, input string phase);
+    if (lnk_up !== level) begin
+      $display("RESETX lnk_up is %b at the end of %s, expected %b", lnk_up, phase, level);
       link_failures++;
     end
   endtask
@@ -213,19 +213,21 @@ module reset_x_tb;
     $display("RESETX checking from %t", $realtime - PERIOD / 4);
     drive_idle();
     wait_cycles(8);
+    expect_link(1'b0, "the first reset");
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
     $display("RESETX resets released at edge %0d", edge_count - reset_edge);
     wait_cycles(80);
-    expect_link_up("the first reset");
+    expect_link(1'b1, "the first release");
 
     // core reset alone
     rst_n = 1'b0;
     $display("RESETX rst_n alone asserted at edge %0d", edge_count - reset_edge);
     wait_cycles(8);
+    expect_link(1'b0, "the core reset");
     rst_n = 1'b1;
     wait_cycles(60);
-    expect_link_up("the core reset");
+    expect_link(1'b1, "the core release");
 
     // AXI reset alone
     axi_rst_n = 1'b0;
@@ -233,7 +235,7 @@ module reset_x_tb;
     wait_cycles(8);
     axi_rst_n = 1'b1;
     wait_cycles(60);
-    expect_link_up("the AXI reset");
+    expect_link(1'b1, "the AXI release");
 
     // report
     $display("RESETX edges counted from the first assertion of rst_n and axi_rst_n, checked from edge %0d to %0d",
@@ -264,7 +266,7 @@ module reset_x_tb;
     if (failures > 0)
       $display("RESET X FAIL: %0d signals X or Z after reset, first %s", failures, reason);
     else if (link_failures > 0)
-      $display("RESET X FAIL: lnk_up low at the end of %0d reset phases", link_failures);
+      $display("RESET X FAIL: lnk_up wrong at the end of %0d reset phases", link_failures);
     else
       $display("RESET X PASS");
     $finish;

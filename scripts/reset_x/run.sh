@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 
 usage="usage: run.sh [--rtl | --netlist CLUSTER.v TILE.v | --placed | --self-test]"
 out=build/reset_x
-time_limit="${RESET_X_TIME_LIMIT:-1800}"
+time_limit="${RESET_X_TIME_LIMIT:-600}"
 flow_home="${FLOW_HOME:-/opt/orfs/flow}"
 bench=scripts/reset_x/reset_x_tb.sv
 macro_models="macros/fakeram_256x64.v macros/fakeram_256x128.v macros/fakeregfile_64x64.v macros/icg_model.v"
@@ -25,6 +25,14 @@ need_files() {
   for file in "$@"; do
     [ -s "$file" ] || fail "missing file $file"
   done
+}
+
+# Icarus 12 was seen to hang on the RTL, so older versions are refused.
+need_icarus() {
+  need_tools iverilog vvp python3 timeout
+  local major
+  major=$(iverilog -V 2>&1 | sed -n '1s/^Icarus Verilog version \([0-9]*\)\..*/\1/p')
+  [ -n "$major" ] && [ "$major" -ge 13 ] || fail "Icarus Verilog 13 or later needed, found: $(iverilog -V 2>&1 | head -1)"
 }
 
 rtl_files() {
@@ -67,7 +75,7 @@ simulate() {
     echo "RESET X FAIL: simulator exit status $status"
     return 2
   fi
-  echo "compile $((compiled - start)) s, simulation $((SECONDS - compiled)) s"
+  echo "compile $((compiled - start)) s, simulation $((SECONDS - compiled)) s${RESET_X_PLUSARGS:+, plusargs $RESET_X_PLUSARGS}"
 
   grep "^RESETX" "$dir/sim.log" | sed 's/^RESETX //'
 
@@ -83,10 +91,10 @@ simulate() {
   local check_from late_errors early_errors
   check_from=$(sed -n 's/^RESETX checking from \([0-9]*\) fs$/\1/p' "$dir/sim.log")
   [ -n "$check_from" ] || { echo "RESET X FAIL: no check start in $dir/sim.log"; return 2; }
-  early_errors=$(awk -v from="$check_from" '/^ERROR:/ { error = 1; next }
-    error && /Time:/ { if ($2 + 0 < from) count++; error = 0 } END { print count + 0 }' "$dir/sim.log")
-  late_errors=$(awk -v from="$check_from" '/^ERROR:/ { error = 1; next }
-    error && /Time:/ { if ($2 + 0 >= from) count++; error = 0 } END { print count + 0 }' "$dir/sim.log")
+  read -r early_errors late_errors < <(awk -v from="$check_from" '
+    /^ERROR:/ { error = 1; next }
+    error && /Time:/ { if ($2 + 0 < from) early++; else late++; error = 0 }
+    END { print early + 0, late + 0 }' "$dir/sim.log")
   if [ "$early_errors" -gt 0 ]; then
     echo "$early_errors RTL assertion messages before the first checked edge (not counted)"
   fi
@@ -110,7 +118,8 @@ simulate() {
   esac
 }
 
-# Cell models from the kit's SS Liberty, ICG from the project's own model
+# Cell models from the kit's SS Liberty. read_liberty skips the clock gate,
+# whose model comes with the macro models (macros/icg_model.v).
 build_cells() {
   local lib_dir="$flow_home/platforms/asap7/lib/NLDM"
   local libs=()
@@ -134,7 +143,8 @@ build_cells() {
 run_netlist() {
   local cluster="$1"
   local tile="$2"
-  need_tools iverilog vvp yosys python3 timeout
+  need_icarus
+  need_tools yosys
   need_files "$cluster" "$tile" $macro_models
   build_cells
   mkdir -p "$out/netlist"
@@ -147,7 +157,7 @@ run_netlist() {
 mode="${1:---rtl}"
 case "$mode" in
   --rtl)
-    need_tools iverilog vvp python3 timeout
+    need_icarus
     files=$(rtl_files) || fail "cannot read design.json"
     need_files $files $macro_models
     simulate rtl $files $macro_models
@@ -161,7 +171,8 @@ case "$mode" in
     ;;
 
   --placed)
-    need_tools openroad
+    need_icarus
+    need_tools yosys openroad
     need_files build/npu_tile/placed.odb build/npu_cluster/placed.odb
     mkdir -p "$out/placed"
     for level in npu_tile npu_cluster; do
@@ -177,7 +188,7 @@ case "$mode" in
 
   --self-test)
     # A copy of the link ingress whose lnk_credit has lost its reset must fail.
-    need_tools iverilog vvp python3 timeout
+    need_icarus
     files=$(rtl_files) || fail "cannot read design.json"
     need_files $files $macro_models
     mkdir -p "$out/self_test"

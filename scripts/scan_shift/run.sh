@@ -17,11 +17,11 @@
 #
 # The last line is "SCAN SHIFT PASS" or "SCAN SHIFT FAIL: reason".
 set -uo pipefail
-cd "$(dirname "$0")/../.."
+root=$(realpath "$(dirname "$0")/../..")
 
 here=scripts/scan_shift
-build_timeout=1800
-run_timeout=900
+build_timeout=${SCAN_SHIFT_BUILD_TIMEOUT:-1800}
+run_timeout=${SCAN_SHIFT_RUN_TIMEOUT:-900}
 self_test=0
 work=""
 
@@ -44,6 +44,16 @@ while [ $# -gt 0 ]; do
   esac
 done
 [ $# -ge 1 ] || fail "no netlist given (usage: $0 [--self-test] [--work DIR] NETLIST [BLOCK_NETLIST...])"
+
+# Paths as given, from the repository root on
+netlists=()
+for netlist in "$@"; do
+  netlists+=("$(realpath -ms --relative-to="$root" "$netlist")")
+done
+set -- "${netlists[@]}"
+[ -n "$work" ] && work=$(realpath -ms --relative-to="$root" "$work")
+self="$root/scripts/scan_shift/run.sh"
+cd "$root"
 
 for tool in python3 yosys verilator timeout; do
   command -v "$tool" >/dev/null 2>&1 || fail "tool $tool not found"
@@ -79,12 +89,12 @@ if [ "$self_test" -eq 1 ]; then
   # Cell models first, to trace the chain that is cut.
   yosys -q -l "$work/yosys.log" -p "$(printf 'read_liberty -ignore_miss_func %s; ' "${libs[@]}") write_verilog -noattr $work/cells.v" \
     >/dev/null 2>&1 || fail "Yosys could not read the Liberty files (see $work/yosys.log)"
-  cut_line=$(python3 "$here/scan_shift.py" cut "$work" "$work/cells.v" "$@" | tail -1)
+  cut_line=$(python3 "$here/scan_shift.py" cut "$work" "$work/cells.v" "$1" 1 "${@:2}" | tail -1)
   read -r tag chain victim cut_netlist <<<"$cut_line"
   [ "$tag" = "CUT" ] || fail "self-test: the netlist could not be cut: $cut_line"
   echo "Self-test: scan input of $victim (chain $chain) disconnected in $cut_netlist"
   shift
-  "$0" --work "$work/run" "$cut_netlist" "$@" | tee "$work/self_test.log"
+  "$self" --work "$work/run" "$cut_netlist" "$@" | tee "$work/self_test.log"
   status=${PIPESTATUS[0]}
   last=$(tail -1 "$work/self_test.log")
   chain_line=$(awk -v c="$chain" '$1 == c && NF > 5' "$work/self_test.log" | head -1)
@@ -106,8 +116,12 @@ yosys -q -l "$work/yosys.log" -p "$(printf 'read_liberty -ignore_miss_func %s; '
   >/dev/null 2>&1 || fail "Yosys could not read the Liberty files (see $work/yosys.log)"
 
 # Chain trace and bench include
-python3 "$here/scan_shift.py" prepare "$work" "$work/cells.v" "$@" | tee "$work/prepare.log"
-[ "${PIPESTATUS[0]}" -eq 0 ] || fail "$(reason "$work/prepare.log")"
+python3 "$here/scan_shift.py" prepare "$work" "$work/cells.v" "$@" 2>&1 | tee "$work/prepare.log"
+# on failure its last line, already shown, is the verdict
+if [ "${PIPESTATUS[0]}" -ne 0 ]; then
+  [[ "$(tail -1 "$work/prepare.log")" == "SCAN SHIFT FAIL"* ]] && exit 1
+  fail "the chain trace crashed (see $work/prepare.log)"
+fi
 echo "Prepared in $((SECONDS - start)) s"
 
 # Verilator build, two threads at most. The C++ is compiled without
@@ -134,9 +148,13 @@ for seed in 1 2; do
   pids+=($!)
   logs+=("$log")
 done
+statuses=()
 for index in 0 1; do
   wait "${pids[$index]}"
-  status=$?
+  statuses+=($?)
+done
+for index in 0 1; do
+  status=${statuses[$index]}
   [ "$status" -eq 124 ] && fail "simulation run $((index + 1)) timed out after $run_timeout s"
   [ "$status" -eq 0 ] || { tail -5 "${logs[$index]}"; fail "simulation run $((index + 1)) exited with $status (see ${logs[$index]})"; }
 done

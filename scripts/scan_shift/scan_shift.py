@@ -529,17 +529,16 @@ def trace_level(design, top):
             results[number] = result
             on_chains.extend(result["flops"])
         unique = set(on_chains)
+        other = [cell for cell, _ in design.cells[module_name].values() if OTHER_FLOP.match(cell)]
         summary = {
             "chains": len(chains),
             "scan_flops": len(local),
             "flattened_scan_flops": tracer.flattened_flops(module_name),
             "on_chains": len(unique),
             "on_two_chains": len(on_chains) - len(unique),
-            "other_flops": sorted({cell for cell, _ in design.cells[module_name].values()
-                                   if OTHER_FLOP.match(cell)}),
+            "other_flops": sorted(set(other)),
+            "other_flop_count": len(other),
         }
-        other_count = sum(1 for cell, _ in design.cells[module_name].values() if OTHER_FLOP.match(cell))
-        summary["other_flop_count"] = other_count
         report["modules"][module_name] = summary
         if summary["on_two_chains"]:
             report["errors"].append(f"{module_name}: {summary['on_two_chains']} scan flops on two chains")
@@ -575,7 +574,8 @@ def trace_level(design, top):
             for block in result["blocks"]:
                 sub = design.cells[top][block["instance"]][0]
                 count = sub_chains[sub]
-                expected_instance = instances[sub][number // count] if number // count < len(instances[sub]) else None
+                expected_instance = instances[sub][number // count] \
+                    if number // count < len(instances[sub]) else None
                 expected_in = f"scan_in[{number % count}]"
                 if block["instance"] != expected_instance or block["in"] != expected_in:
                     entry["error"] = (f"passes {block['instance']} {block['in']}, expected "
@@ -591,8 +591,10 @@ def natural_key(text):
 
 
 def load_design(model_paths, netlist_paths):
+    """Models and netlist modules; the top is the first netlist's first module."""
     models = model_ports(model_paths)
     modules = {}
+    top = None
     for path in netlist_paths:
         for name, module in parse_netlist(path).items():
             if name in modules:
@@ -600,17 +602,12 @@ def load_design(model_paths, netlist_paths):
             if name in models:
                 raise ParseError(f"module {name} of {path} is also a cell model")
             modules[name] = module
-    used = {cell for module in modules.values() for cell, _, _, _ in module.instances}
-    tops = [name for name in modules if name not in used]
-    first = next(iter(parse_netlist_names(netlist_paths[0])))
-    if first not in tops:
-        raise ParseError(f"{first} of {netlist_paths[0]} is instantiated by another netlist")
-    return modules, models, first
-
-
-def parse_netlist_names(path):
-    text = strip_comments(Path(path).read_text())
-    return re.findall(r"\bmodule\s+(\\\S+|\w+)", text)
+            top = top or name
+    if top is None:
+        raise ParseError(f"no module in {netlist_paths[0]}")
+    if any(cell == top for module in modules.values() for cell, _, _, _ in module.instances):
+        raise ParseError(f"{top} of {netlist_paths[0]} is instantiated by another module")
+    return modules, models, top
 
 
 def stub_models(modules, models, icg_model):
@@ -642,7 +639,7 @@ def stub_models(modules, models, icg_model):
     return "\n".join(lines), notes
 
 
-def bench_include(module, chain_count, cycles, flush):
+def bench_include(module, chain_count, cycles):
     """Declarations, drivers and the DUT instance for scan_shift_tb.sv.
 
     The mode inputs are variables set at run time, not constants, so that
@@ -651,7 +648,6 @@ def bench_include(module, chain_count, cycles, flush):
     lines = [f"// Generated for {module.name}.",
              f"localparam int CHAINS = {chain_count};",
              f"localparam int CYCLES = {cycles};",
-             f"localparam int FLUSH = {flush};",
              "logic [CHAINS-1:0] scan_in_bits;",
              "wire  [CHAINS-1:0] scan_out_bits;"]
     roles = {}
@@ -664,7 +660,7 @@ def bench_include(module, chain_count, cycles, flush):
         decl = "" if msb is None else f"[{msb}:{lsb}] "
         if name == "clk":
             roles[name] = "clock"
-            connections.append(f".clk(clk)")
+            connections.append(".clk(clk)")
         elif name == "scan_in":
             roles[name] = "scan pattern"
             connections.append(".scan_in(scan_in_bits)")
@@ -687,7 +683,8 @@ def bench_include(module, chain_count, cycles, flush):
             lines.append(f"logic {decl}{signal};")
             words = (width + 31) // 32
             parts = ", ".join("next_random()" for _ in range(words))
-            drive.append(f"  {signal} = {width}'({{{parts}}});" if words > 1 else f"  {signal} = {width}'(next_random());")
+            value = f"{{{parts}}}" if words > 1 else parts
+            drive.append(f"  {signal} = {width}'({value});")
             connections.append(f".{name}({signal})")
         else:
             roles[name] = "open"
@@ -727,7 +724,7 @@ def command_prepare(out_dir, models_path, netlists):
         fail(f"no scan flops in {top}")
     cycles = bound + FLUSH_MARGIN
     try:
-        include, roles = bench_include(module, len(chains), cycles, bound)
+        include, roles = bench_include(module, len(chains), cycles)
     except ParseError as error:
         fail(str(error))
     (out / "dut.svh").write_text(include)
@@ -762,6 +759,8 @@ def read_log(path, chains, cycles):
     done = False
     with open(path) as log:
         for line in log:
+            if re.match(r"\s*%(Error|Fatal)", line) or "Assertion" in line:
+                raise ParseError(f"{path}: {line.strip()}")
             fields = line.split()
             if not fields or fields[0] not in ("SHIFT", "SHIFT_DONE"):
                 continue
@@ -802,12 +801,14 @@ def hex_bits(text, width):
 def measure(ins, outs, flush, cycles):
     """Fit out[t] = in[t - d] ^ inv on the window after the flush.
 
-    Returns (length, inversion, bad_bits, x_bits) or (None, None, reason, ...).
+    Returns (length, inversion, problem): the length and inversion are None
+    when no fit exists. The problem names X bits or bits that differ from the
+    pattern once the chain is full, or why no length fits.
     """
     window = outs[flush:cycles]
-    x_after = sum(1 for bit in window if bit == "x")
-    if x_after:
-        return None, None, f"{x_after} X bits on scan_out after the flush", x_after
+    x_window = sum(1 for bit in window if bit == "x")
+    if x_window:
+        return None, None, f"{x_window} X bits on scan_out after the flush"
     pattern = int("".join(reversed(ins)), 2)
     observed = int("".join(reversed(window)), 2)
     size = cycles - flush
@@ -820,16 +821,21 @@ def measure(ins, outs, flush, cycles):
         elif shifted ^ mask == observed:
             matches.append((delay, 1))
     if not matches:
-        constant = len(set(window)) == 1
-        reason = f"length unknown, scan_out stuck at {window[0]}" if constant else \
-            "length unknown, the response matches no delay of the pattern"
-        return None, None, reason, 0
+        if len(set(window)) == 1:
+            return None, None, f"length unknown, scan_out stuck at {window[0]}"
+        return None, None, "length unknown, the response matches no delay of the pattern"
     if len(matches) > 1:
-        return None, None, f"length ambiguous: {matches[:4]}", 0
+        return None, None, f"length ambiguous: {matches[:4]}"
     delay, inversion = matches[0]
+    x_bits = sum(1 for t in range(delay, cycles) if outs[t] == "x")
     bad = sum(1 for t in range(delay, cycles)
-              if outs[t] == "x" or int(outs[t]) != int(ins[t - delay]) ^ inversion)
-    return delay, inversion, bad, 0
+              if outs[t] != "x" and int(outs[t]) != int(ins[t - delay]) ^ inversion)
+    problems = []
+    if x_bits:
+        problems.append(f"{x_bits} X bits on scan_out after the chain was full")
+    if bad:
+        problems.append(f"{bad} bits differ from the pattern")
+    return delay, inversion, "; ".join(problems)
 
 
 def command_check(out_dir, logs):
@@ -851,6 +857,7 @@ def command_check(out_dir, logs):
         fail("no simulation log")
 
     failures = []
+    measured_total = 0
     print(f"{'chain':>5} {'length':>7} {'traced':>7} {'parity':>6} {'latches':>7}  {'path':<34} result")
     for k in range(chains):
         traced = report["chains"][str(k)]
@@ -858,17 +865,18 @@ def command_check(out_dir, logs):
         for ins, outs in runs:
             measured.append(measure(ins[k], outs[k], flush, cycles))
         reasons = []
-        lengths = {m[0] for m in measured}
-        inversions = {m[1] for m in measured}
-        length = measured[0][0]
-        inversion = measured[0][1]
-        for index, (delay, inv, detail, _) in enumerate(measured):
-            if delay is None:
-                reasons.append(f"run {index + 1}: {detail}")
-            elif detail:
-                reasons.append(f"run {index + 1}: {detail} bits differ from the pattern")
-        if len(lengths) > 1 or len(inversions) > 1:
-            reasons.append("the runs from two initial states disagree (X after the flush)")
+        for index, (delay, inv, problem) in enumerate(measured):
+            if problem:
+                reasons.append(f"run {index + 1}: {problem}")
+        length, inversion = measured[0][0], measured[0][1]
+        if any(m[:2] != (length, inversion) for m in measured):
+            length = inversion = None
+        first = min((m[0] for m in measured if m[0] is not None), default=flush)
+        differ = sum(1 for t in range(first, cycles)
+                     if len({outs[k][t] for _, outs in runs}) > 1)
+        if differ:
+            reasons.append(f"{differ} bits differ between the runs from two initial states "
+                           f"(X after the flush)")
         if length == 0:
             reasons.append("length zero")
         if traced["error"] is not None:
@@ -894,6 +902,11 @@ def command_check(out_dir, logs):
               f"{path:<34} {verdict}")
         if reasons:
             failures.append(f"chain {k}")
+        measured_total += length or 0
+    scan_flops = report["modules"][report["top"]]["flattened_scan_flops"]
+    print(f"Flops: {measured_total} shifted through the chains, {scan_flops} scan flops in the netlist")
+    if measured_total != scan_flops:
+        failures.append(f"{measured_total} flops on the chains of {scan_flops}")
     for error in report["errors"]:
         if not error.startswith("chain "):
             failures.append(error)

@@ -1,0 +1,248 @@
+Flat timing across the tile boundary
+====================================
+
+The tile and the top are each signed off alone, and the top sees the tile
+only through its Liberty view. ``scripts/flat_timing/run.sh`` times the
+cluster flat instead: it links the tile's netlist under the cluster's as all
+four copies, reads the top's SPEF and the tile's SPEF once for each copy
+(``read_spef -path u_tileN``), sources ``constraints/npu_cluster.sdc`` with
+``SIGNOFF_MODE`` set, propagates the clocks and reports setup and hold. It
+runs one OpenSTA session for each of ``func`` and ``shift`` at the slow (SS)
+and fast (FF) corners, two at a time with one thread each.
+
+The routed netlists and their SPEF do not exist yet, so every figure below
+comes from stand-ins written from the placed databases
+(``build/npu_tile/placed.odb`` and ``build/npu_cluster/placed.odb`` after
+commit ``771d07c``). They have no clock tree, so the clocks were left ideal.
+
+Commands
+--------
+
+::
+
+    scripts/flat_timing/run.sh --stand-in --no-spef
+    scripts/flat_timing/run.sh --stand-in --out build/flat_timing/estimated
+    scripts/flat_timing/run.sh --self-test
+
+``--stand-in`` writes ``build/flat_timing/tile_placed.v`` and
+``cluster_placed.v`` with OpenROAD, together with SPEF estimated from the
+placement (``estimate_parasitics -placement``), and leaves the clocks ideal.
+The first run reads no SPEF at all, and its reports say so at the top. The
+second reads the estimated SPEF, which exercises the per-copy SPEF reading
+and the annotation check on the full design. Without options the script
+takes the routed netlists and SPEF of the sign-off command or the flow and
+fails if any of them is missing.
+
+Bus stages
+----------
+
+A stage runs from one rank of registers to the next. The stages are found by
+hierarchy and register names, and scan inputs are left out so that a chain
+passing a bus register is not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Launch
+     - Capture
+   * - ``link_to_west_bay``
+     - ``lnk_*`` input ports
+     - first registers in the west bay
+   * - ``bus_to_mouthN``
+     - ``u_ingress``, ``u_store`` and ``u_control`` registers
+     - data and gate-enable pins of ``u_mouthN``
+   * - ``mouthN_to_tileN``
+     - ``u_mouthN/tile_*`` registers
+     - any register, through the ``act_*``, ``wgt_*`` and ``cfg_*`` pins of
+       ``u_tileN``
+   * - ``tileN_to_mouthN``
+     - any register, through the ``res_*`` and ``sts_*`` pins of ``u_tileN``
+     - data and gate-enable pins of ``u_mouthN``
+   * - ``mouthN_to_strip``
+     - ``u_mouthN/bus_*`` registers
+     - ``u_control``, ``u_broadcast`` and ``u_egress`` registers
+   * - ``egress_to_port``
+     - ``u_egress`` registers
+     - ``res_*`` output ports
+
+Results
+-------
+
+Worst slack in ps, with the failing endpoints in parentheses where there are
+any:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup, no SPEF
+     - Hold, no SPEF
+     - Setup, estimated SPEF
+     - Hold, estimated SPEF
+   * - ``func`` slow
+     - 74.6
+     - 5.7
+     - 14.2
+     - 11.0
+   * - ``func`` fast
+     - 376.8
+     - -19.1 (3,135)
+     - 220.6
+     - -13.9 (765)
+   * - ``shift`` slow
+     - 4,899.9
+     - -10.6 (4)
+     - 4,774.4
+     - -3.7 (2)
+   * - ``shift`` fast
+     - 4,933.8
+     - -15.3 (68)
+     - 4,844.0
+     - -9.3 (6)
+
+Both runs end in ``FLAT TIMING FAIL``, on hold only. Setup is met in every
+session, and the worst setup paths lie inside the tiles (the multiplier tree
+without parasitics, the lane FIFO counts with them). The hold failures are
+of three kinds, and none of them crosses the tile boundary:
+
+* At FF the memory inputs that registers drive directly miss their 50 ps of
+  hold, in the store and in the tiles' banks and regfiles. Hold repair has
+  not run on the placed databases::
+
+      -19.1  u_store/pending_data[122]$_DFF_P_/QN   u_store/u_ram/u_macro2/wd_in[122]
+      -13.9  u_tile0/act_data_q[188]$_DFF_P_/QN     u_tile0/g_bank[2].u_bank/u_ram/wd_in[60]
+
+* In ``shift`` the resets are timed as plain inputs with 0 ps of minimum
+  input delay, so the clear pins of the reset synchronizers get a removal
+  check against the port, which fails by a few ps::
+
+      -10.6  axi_rst_n   u_axi_reset/sync_stage[0]$_DFF_PN0_/RESETN
+
+* At FF the link data reaches the ingress beat register just too early
+  with 0 ps of minimum input delay and ideal clocks, by 1.1 ps without
+  parasitics and by less than 0.05 ps with the estimated wires::
+
+      -1.1  lnk_data[0]   u_ingress/beat_data[0]$_DFF_P_/D
+
+Worst stage slack in ps, setup at SS in ``func`` and hold at FF in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, no SPEF
+     - Setup, estimated SPEF
+     - Hold, no SPEF
+     - Hold, estimated SPEF
+   * - ``link_to_west_bay``
+     - 317.8
+     - 151.4
+     - -1.1
+     - -0.0
+   * - ``bus_to_mouth0``
+     - 744.5
+     - 447.9
+     - 22.4
+     - 34.4
+   * - ``bus_to_mouth1``
+     - 719.1
+     - 353.8
+     - 23.7
+     - 40.4
+   * - ``bus_to_mouth2``
+     - 666.7
+     - 226.6
+     - 23.7
+     - 70.2
+   * - ``bus_to_mouth3``
+     - 649.4
+     - 177.1
+     - 32.0
+     - 118.8
+   * - ``mouthN_to_tileN``, worst of four
+     - 749.3
+     - 506.3 (tile 3)
+     - 30.3
+     - 35.8
+   * - ``tileN_to_mouthN``, worst of four
+     - 753.6
+     - 602.5 (tile 2)
+     - 38.5
+     - 47.4
+   * - ``mouthN_to_strip``, worst of four
+     - 757.3
+     - 442.6 (tile 0)
+     - 21.3
+     - 23.5
+   * - ``egress_to_port``
+     - 365.9
+     - 301.7
+     - 40.2
+     - 42.3
+
+With the estimated wires the long hops order themselves by length as the
+plan expects. The hop from the ingress register to tile 3's mouth station is
+the tightest at 177.1 ps, and among the result paths the hop from tile 0's
+mouth station to the east egress is the tightest at 442.6 ps. Every session
+of the estimated run had 39 drivers without parasitics, none of them with a
+load (unused AXI data bits and a few buffers without loads).
+
+Time
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Wall time
+     - Per session
+   * - four sessions, no SPEF
+     - 55 s
+     - 25 to 29 s
+   * - four sessions, estimated SPEF
+     - 137 s
+     - 63 to 72 s
+   * - self-test, three cases
+     - 99 s
+     -
+
+Self-test
+---------
+
+``--self-test`` runs three bad cases on the stand-ins, one session each, and
+passes only if each ends in ``FLAT TIMING FAIL`` with a non-zero exit for the
+expected reason. It passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Verdict line
+   * - tile SPEF missing
+     - ``FLAT TIMING FAIL: missing file build/flat_timing/self_test/no_such.spef``
+   * - the cluster's SPEF given as the tile's
+     - ``... net _00_ not found. and 248475 more; func_slow: 150673 loaded
+       nets without parasitics ...``
+   * - setup uncertainty raised from 28 to 600 ps
+     - ``FLAT TIMING FAIL (IDEAL CLOCKS, NO PARASITICS): func slow setup
+       -497.4 ps at 13843 endpoints``
+
+Not checked
+-----------
+
+Propagated clocks were tried once, on the placed netlists with the estimated
+SPEF (``func`` slow, 244 s). The session ran through, including the SDC's
+mean-arrival reference, but with no clock tree the clock net drives every
+register straight from the port, so its -27.9 ns says nothing. The clock
+path and the extracted SPEF will first be seen with the routed views.
+
+In the flat session the SDC picks the port reference among all registers,
+the tiles' included, while the top's own sign-off sees only the top's. The
+two should be close because the top's boundary registers are balanced to the
+tile's insertion delay, but they are not the same register.
+
+The flow writes one ``final.spef`` per level for both corners, which the
+script takes when the sign-off command's corner files are absent. Taps,
+fillers and decaps have no Liberty view and link as black boxes with no
+pins, which the script accepts. Any other black box fails the run.

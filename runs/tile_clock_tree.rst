@@ -1,0 +1,89 @@
+Tile clock tree and hold repair
+===============================
+
+The tile's tree is built by ``clock_tree_synthesis`` with BUFx4, BUFx8 and
+BUFx12 (LVT), clock wires estimated on M5, and setup and hold repaired at SS
+and FF in the same stage (``flow/common/cts.tcl``). Four runs decided how
+the memories are clocked, how the scan chains are ordered, and the budget of
+the tile's three valid pins.
+
+First run: memories on the nearest leaf
+---------------------------------------
+
+The tree builder puts memories on a macro tree of their own, so their clock
+pins were taken off before the build and hung on the nearest leaf net after
+it. The leaves near a memory were up to 43 um away, and with the memory's
+pin load on the end of that wire the memories were the latest sinks of the
+tree::
+
+     167.99         network latency u_fetch/issue_stage_address_q[2][4]$_DFFE_PP_/CLK
+             425.64 network latency g_stage[3].u_stage_rf/u_regfile/rclk
+
+Every memory input needs 50 ps of hold, so hold repair found 3,211 failing
+endpoints and stopped at the buffer limit::
+
+    [INFO RSZ-0046] Found 3211 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 7891 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Second run: memories ahead of the registers
+-------------------------------------------
+
+Each memory is now hung on the tree net whose driver switches about 100 ps
+ahead of the registers' mean arrival, the nearest one counting 2 ps a
+micron (``reattach_memory_clocks`` in ``flow/common/clock.tcl``). The
+memories then sit at 139 to 300 ps against the registers' 300 to 425 ps at
+SS, and a probe on the same tree found the worst hold at -66.1 ps on 1,185
+endpoints, none of them a memory pin. The stage itself still inserted 6,097
+hold buffers, and counting the pins that each chain of hold buffers ends on
+showed the cause::
+
+    SDFH/SI 1899
+    SDFH/D   615
+
+The chains had been stitched by location after global placement, so
+neighbouring flops on a chain often hang on different branches of the tree,
+whose skew reaches 100 ps plus 5% of 350 ps of insertion on each side. The
+same run showed the gating checks of the three input clock gates 97 ps
+short (``act_valid -> u_act_gate/u_icg/ENA``), because a gate is clocked
+about 150 ps ahead of the registers that set the port budgets.
+
+Third run: chains in tree order, valid pins at 400 ps
+-----------------------------------------------------
+
+The chains are now stitched again right after the tree is built, walking
+over the flops' clock drivers and taking every flop of one driver in a row
+(``stitch_scan_chains 4 1``), so that a shift path crosses branches only
+where the walk moves to the next driver. The valid pins get 400 ps outside
+the tile in place of 690 ps, since the top drives them from the register
+right above the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold endpoints before repair
+     - Hold buffers
+     - Chains of them ending on SI
+     - Setup after repair (ps)
+   * - first
+     - 3,211
+     - 7,891 (limit reached)
+     - not counted
+     - stage stopped
+   * - second
+     - 2,834
+     - 6,097
+     - 1,899
+     - -96.9
+   * - third
+     - 1,187
+     - 3,723
+     - 307
+     - -2.8
+
+The last setup miss (``scan_en`` into one SE pin, -2.8 ps) is left to the
+repair at global route. The remaining hold buffers end mostly on flop D pins
+(606 chains) behind the tree's skew between gated and free branches, which
+the tree builder balances only coarsely (288 ps from the earliest memory to
+the latest register at SS).

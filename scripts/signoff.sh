@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# make signoff: both levels built to GDS, the sign-off command on each, and
+# the project's own checks of what it does not measure. Every step runs,
+# and the closing line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads="${THREADS:-8}"
+out=build/signoff_steps
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "=== $name"
+  if "$@" >"$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name"
+  fi
+  grep -E "^(SIGNOFF|PASS|FAIL|LATENCY|SCAN|RESET|FLAT|IR SPLIT|check_floorplan) " "$out/$name.log" | tail -12
+}
+
+# Only SIGNOFF PASS is signed off; OPEN exits 0 but fails the step.
+signed_off() {
+  local verdict="$out/$(basename "$1" .toml).verdict"
+  signoff run "$@" -j "$threads" --record | tee "$verdict"
+  tail -1 "$verdict" | grep -q "^SIGNOFF PASS"
+}
+
+step build make all THREADS="$threads"
+step tile_signoff signed_off signoff/npu_tile.toml
+step cluster_signoff signed_off signoff/npu_cluster.toml
+step floorplan_final make check-final THREADS="$threads"
+step ir_split python3 scripts/ir_split/ir_split.py build/signoff/npu_tile/report.json build/signoff/npu_cluster/report.json
+step latency_rtl scripts/latency/run.sh
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
