@@ -130,3 +130,11 @@ set_input_delay {*}$outside -max $test_delay $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max $test_delay [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# scan_en and test_mode change only in shift, where the clock period is 10 ns, so the flow, which times them in the
+# functional clock, gives their setup ten cycles. Their hold stays on the same edge. Sign-off holds both by case
+# analysis in func and times shift at its own period, so this applies to the flow only.
+if {$sdc_use eq "flow"} {
+    set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
+    set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
+}

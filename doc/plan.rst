@@ -434,8 +434,15 @@ A mouth station clocked at the tile's pin would run 250 ps ahead of the
 tile's registers, which would take 250 ps from every result hop and make
 every input hop a hold risk. The first budget is 250 ps of
 insertion inside the tile and 200 ps for the top's trunk at SS, so the top's
-boundary registers sit near 450 ps. The weight store's clock pins in the
-west bay are padded to the same point.
+boundary registers sit near 450 ps.
+
+Memories are clocked ahead of the registers around them, at both levels.
+Their clock pins are taken off the clock net before the tree is built, and
+each is then hung on the tree net whose driver switches about 100 ps before
+the registers' mean arrival. Every memory input needs 50 ps of hold, which
+an early memory clock meets without buffers, and the read paths gain the
+same 100 ps. In the tile the registers arrive at 300 to 425 ps at SS and
+the memories at 139 to 300 ps (runs/tile_clock_tree.rst).
 
 Reset
 -----

@@ -130,3 +130,4 @@ proc clock_tree_nets { root } {
   }
   return $found
 }
+

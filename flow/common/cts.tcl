@@ -53,7 +53,7 @@ report_stage_timing tree
 # setup, then hold at both corners with margin for flat timing
 release_other_vt
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -21,7 +21,7 @@ report_stage_timing routed_globally
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_path groute].congestion_repair.rpt
 estimate_parasitics -global_routing

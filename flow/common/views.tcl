@@ -11,11 +11,13 @@ read_db $build_dir/$::env(VIEW_SOURCE).odb
 read_liberty_corners $corner
 read_constraints
 
-if { $::env(VIEW_SOURCE) in {floorplan pdn global placed} } {
-  estimate_parasitics -placement
-} else {
+if { $::env(VIEW_SOURCE) ni {floorplan pdn global placed} } {
   set_propagated_clock [all_clocks]
+}
+if { [file exists $build_dir/$::env(VIEW_SOURCE).spef] } {
   read_spef $build_dir/$::env(VIEW_SOURCE).spef
+} else {
+  estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name npu_tile_$corner -cell_name npu_tile $build_dir/npu_tile_$corner.lib
