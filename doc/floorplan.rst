@@ -238,20 +238,61 @@ writes its own under ``build/<level>/``.
    * - Target
      - Result
    * - ``make tile``
-     - ``build/npu_tile/synth.v``, ``floorplan.odb``, ``pdn.odb``,
-       ``global.odb``, ``placed.odb``, ``placed.png``, and the views
-       ``npu_tile.lef``, ``npu_tile_slow.lib``, ``npu_tile_fast.lib``
+     - ``build/npu_tile/synth.v``, then the databases ``floorplan``,
+       ``pdn``, ``global``, ``placed``, ``cts``, ``groute``, ``droute``,
+       ``eco`` and ``final`` (``.odb``), ``final.def``, ``final.v``,
+       ``final.spef``, ``final.gds``, the layout pictures, and the views
+       ``npu_tile.lef``, ``npu_tile_{slow,fast,typical}.lib`` and
+       ``npu_tile.gds``
    * - ``make cluster``
-     - the same stages of the top in ``build/npu_cluster/``
+     - the same stages of the top in ``build/npu_cluster/``, its GDS with the
+       tile's
    * - ``make`` (``all``)
      - both levels
+   * - ``make bumps``
+     - ``signoff/npu_cluster.power.toml``, the bump feed points, from the top's
+       grid
    * - ``make ci-flow``
      - the tile through global placement, then the CI checks below
-   * - ``make check-floorplan``
-     - ``scripts/check_floorplan.tcl`` on both placed levels
+   * - ``make check-floorplan``, ``make check-final``
+     - ``scripts/check_floorplan.tcl`` on both placed, or both final, levels
    * - ``make ci``
      - ``ci-flow``, sign-off's lock, design and bench checks, and the early
        sign-off runs of both levels
+   * - ``make signoff``
+     - both levels, ``signoff run`` on each, and the project's own checks
+       (``scripts/signoff.sh``)
+
+The stages after placement are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work
+   * - ``cts``
+     - ``flow/common/cts.tcl``
+     - memory clock pins detached, clock tree, memories hung about 100 ps
+       ahead of the registers, scan chains stitched again in tree order,
+       setup and then hold repair at SS and FF
+   * - ``groute``
+     - ``flow/common/groute.tcl``
+     - global route, repair on its parasitics, antenna repair
+   * - ``droute``
+     - ``flow/common/droute.tcl``
+     - detailed route
+   * - ``eco``
+     - ``flow/common/eco.tcl``
+     - extraction, and for any setup or hold miss up to two rounds of repair
+       with the unchanged cells locked, the touched nets' wires removed and
+       routed again
+   * - ``final``
+     - ``flow/common/final.tcl``
+     - fillers, supplies, DEF, netlist and SPEF
+   * - GDS
+     - ``flow/common/gds.sh``
+     - DEF to GDS with the kit's cells (and the tile's GDS at the top)
 
 A stage reruns when the contents of its inputs change, not their dates.
 ``scripts/stage_hash.sh`` hashes the stage's inputs and scripts into
@@ -267,10 +308,13 @@ floorplan stage moves every gate's test enable from its tie to
 is counted.
 
 The flow reads the SDC with ``NPU_SDC_USE=flow``, which leaves ``scan_en``
-and ``test_mode`` free. The tile's timing views are written with
+and ``test_mode`` free, so that one run repairs the shift paths' hold too.
+Both change only in shift, at 10 ns, so the flow gives their setup ten
+functional cycles. The tile's timing views are written with
 ``NPU_SDC_USE=view``, without port drivers, each corner in an OpenROAD run
 of its own.
-``VIEW_SOURCE`` names the tile database they come from (``placed`` for now).
+``VIEW_SOURCE`` names the tile database they come from (``final`` by
+default), and a stage with a SPEF of its own is timed with it.
 
 Checks
 ~~~~~~

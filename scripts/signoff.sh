@@ -24,7 +24,7 @@ step() {
     failures+=("$name")
     echo "FAIL $name"
   fi
-  grep -E "^(SIGNOFF|PASS|FAIL|LATENCY|SCAN|RESET|FLAT|IR SPLIT|check_floorplan) " "$out/$name.log" | tail -12
+  grep -E "^(SIGNOFF|PASS|FAIL|LATENCY|SCAN|RESET|FLAT|BUS PLAN|IR SPLIT|check_floorplan) " "$out/$name.log" | tail -12
 }
 
 # Only SIGNOFF PASS is signed off; OPEN exits 0 but fails the step.
@@ -34,12 +34,22 @@ signed_off() {
   tail -1 "$verdict" | grep -q "^SIGNOFF PASS"
 }
 
+tile_netlist=build/npu_tile/final.v
+cluster_netlist=build/npu_cluster/final.v
+
 step build make all THREADS="$threads"
 step tile_signoff signed_off signoff/npu_tile.toml
 step cluster_signoff signed_off signoff/npu_cluster.toml
 step floorplan_final make check-final THREADS="$threads"
 step ir_split python3 scripts/ir_split/ir_split.py build/signoff/npu_tile/report.json build/signoff/npu_cluster/report.json
+step scan_shift_tile scripts/scan_shift/run.sh "$tile_netlist"
+step scan_shift_cluster scripts/scan_shift/run.sh "$cluster_netlist" "$tile_netlist"
+step reset_x_rtl scripts/reset_x/run.sh --rtl
+step reset_x_netlist scripts/reset_x/run.sh --netlist "$cluster_netlist" "$tile_netlist"
+step flat_timing scripts/flat_timing/run.sh
+step bus_plan scripts/bus_plan/run.sh
 step latency_rtl scripts/latency/run.sh
+step latency_netlist scripts/latency/run.sh --netlist "$tile_netlist" "$cluster_netlist"
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"

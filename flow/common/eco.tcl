@@ -86,7 +86,6 @@ while { ($setup < 0 || $hold < 0) && $rounds < 2 } {
   global_connect
   global_route -end_incremental
   detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
-    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
     -or_seed 1 -verbose 1
 
   lassign [routed_slack] setup hold

@@ -166,8 +166,8 @@ def main():
             findings.append(f"{row['stage']} {row['bus']}: nets reaching a tile pin outside the stage "
                             f"({row['feedthroughs']})")
         if wires and int(row["low_over_tiles_nets"]) > 0:
-            findings.append(f"{row['stage']} {row['bus']}: wires below M7 over a tile "
-                            f"({row['low_over_tiles_nets']} nets, {row['low_over_tiles_um']} um)")
+            findings.append(f"{row['stage']} {row['bus']}: wires below M7 over a tile on "
+                            f"{row['low_over_tiles_nets']} of {row['nets']} nets ({row['low_over_tiles_um']} um)")
         records.append(record)
 
     if records:

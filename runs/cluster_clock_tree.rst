@@ -1,0 +1,79 @@
+Top clock tree and hold repair
+==============================
+
+The top's tree is built by the same stage as the tile's
+(``flow/common/cts.tcl``). The tiles are sinks with the insertion delay of
+their timing view (``max_clock_tree_path`` 358 ps and ``min_clock_tree_path``
+187 ps at SS in the view from the tile's tree stage), so the builder clocks
+the tile pins early and delays the top's own registers to meet the tiles'
+registers. The four store memories are hung 100 ps ahead of the top's
+registers, as in the tile. These runs used tile views written from the
+tile's ``cts`` database, so their figures are estimates for the routed tile.
+
+First run
+---------
+
+The tile pins arrived at 338 to 360 ps at SS, and the top's 3,944 registers
+between 650 and 875 ps, most of them between 700 and 800 ps. Setup at the
+tree stage read -200.1 ps, all of it on ``scan_en`` and ``test_mode`` into
+the tiles, which the flow timed in the functional clock although both
+change only in shift. Hold repair stopped at its buffer limit::
+
+    [INFO RSZ-0032] Inserted 3951 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The failing hold endpoints before repair, by kind (worst slack, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Endpoints
+     - Worst
+   * - ``lnk_data`` to the ingress beat register
+     - 256
+     - -180.4
+   * - ``s_axi_*`` to the AXI registers
+     - 60
+     - -85.2
+   * - tile outputs to the mouth stations
+     - 186
+     - -74.0
+   * - mouth stations to the egress
+     - 64
+     - -98.7
+   * - shift paths (SI) between top flops
+     - 110
+     - -110.8
+   * - store registers to the store memories
+     - 65
+     - -28.6
+
+Every input port register is checked against a reference register near
+the mean arrival (the port budgets count from it), and the two clock paths
+share only the root buffer. With 5% early and late derates on about 700 ps
+of otherwise separate tree, a port bit with a minimum input delay of 0 needs
+70 ps of padding before any real skew counts, and the ingress registers sit
+up to 130 ps after the reference::
+
+     631.73 ^ u_mouth3/tile_wgt_addr[2]$_DFF_P_/CLK  (reference, early)
+     754.68 ^ u_ingress/beat_data[31]$_DFF_P_/CLK     (capture, late)
+
+Second run
+----------
+
+The flow now gives ``scan_en`` and ``test_mode`` ten cycles of setup, as in
+shift, and hold repair may add up to 40% of the cells in buffers. The tree
+stage then ended at +13.8 ps of setup and +12.5 ps of hold, with 7,246 hold
+buffers (about 36% of the top's own cells).
+
+What follows
+------------
+
+The top's insertion is set by the tile's, whose tree (300 to 425 ps at SS)
+is deep because the builder delays the free branches to match the gated
+ones. A shallower tile tree, larger clock gates and a top trunk of our own
+would cut the insertion that the derates act on, and with it most of these
+buffers. A trial that moved port-register leaf drivers onto earlier tree
+nets moved 13 groups but removed only 15 of 916 failing hold endpoints, so
+it was not kept.
