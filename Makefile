@@ -25,6 +25,9 @@ cluster: build/npu_cluster/final.gds build/npu_cluster/final.png
 placed: build/npu_tile/placed.png build/npu_cluster/placed.png
 FORCE:
 
+# A stage that fails leaves no database behind for make to take as current.
+.DELETE_ON_ERROR:
+
 # $(call run_openroad,LEVEL,LOG,SCRIPT,EXTRA_ENV)
 run_openroad = mkdir -p build/$(1)/logs && LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=$(SDC_$(1)) \
   NPU_SDC_USE=flow $(4) openroad -no_init -exit -threads $(THREADS) $(3) \

@@ -50,12 +50,11 @@ Commands
 ::
 
     scripts/bus_plan/run.sh --no-wires build/npu_cluster/placed.odb
-    scripts/bus_plan/run.sh build/npu_cluster/droute.odb
     scripts/bus_plan/run.sh --self-test
 
 Without a database argument the script reads
 ``build/npu_cluster/final.odb``. ``--no-wires`` is for a database without
-routing; the layer, M7 and fault columns then read "not measured" and the
+routing. The layer, M7 and fault columns then read "not measured", and the
 verdict says ``NO WIRES``. Without it, any stage net without a wire fails
 the run. ``--no-slack`` lets a run without flat timing results pass with the
 slack marked missing. OpenROAD runs with two threads.
@@ -64,15 +63,17 @@ Run on the placed database
 --------------------------
 
 The routed database did not appear in time. The cluster layout run wrote
-``placed.odb`` at 21:37 and was still in global routing and its repair
-75 minutes later, so ``droute.odb`` was never read and the wire columns were
-never measured on a real route. The run on ``build/npu_cluster/placed.odb``
-ended in ``BUS PLAN PASS (NO WIRES: layers not measured)``, with every stage
-found and no feedthrough.
+``placed.odb`` at 21:37 and spent the next 70 minutes in global routing and
+its repair, then built the clock tree again at 22:48 and started a new
+global route, which was still running when we stopped waiting at 22:53. So
+``droute.odb`` was never read, and the wire columns were never measured on
+a real route. The run on ``build/npu_cluster/placed.odb`` ended in
+``BUS PLAN PASS (NO WIRES: layers not measured)``, with every stage found
+and no feedthrough.
 
-The slack comes from the flat run on the stand-in netlists without SPEF and
-with ideal clocks, which was made from the placement of 20:55, so it is
-older than the database measured here.
+The slack comes from the flat run on stand-in netlists without SPEF and with
+ideal clocks, written at 20:46 from the placed databases of that time, so it
+is older than the database measured here.
 
 ==========  ====================  ============  =====================  ====  =======  =========  =====  ====
 Bus         Stage                 From          To                     Bits  Per bit  Repeaters  Setup  Hold

@@ -10,3 +10,8 @@ tile_lanes12,npu_tile,placed,117.50x159.84,38591,4683,44.9,13.8,0,,0,,"LANES 12;
 cluster_lanes12,npu_cluster,placed,588.22x202.23,18287,1952,71.5,11.3,0,,0,,"tile 119.66x162.00; WNS -25.7 before setup repair; -34.5 from a trial global route"
 tile_scan,npu_tile,placed,117.50x159.84,38696,5062,46.9,14.2,0,,,,"scan flops swapped after floorplan and 4 chains stitched after global placement; WNS -42.2 before setup repair"
 cluster_scan,npu_cluster,placed,588.22x202.23,,2236,71.8,-12.4,-53.9,,,,"16 chains through the tiles; all failing paths from lnk_kind and lnk_addr pins into the store and broadcast state"
+tile_tree_leaf_memories,npu_tile,cts,117.50x159.84,,,,,,,,,"memories on the nearest leaf, clocked last; 3,211 hold endpoints; hold repair stopped at 7,891 buffers (RSZ-0060)"
+tile_tree_early_memories,npu_tile,cts,117.50x159.84,,,,-96.9,,+14.8,,,"memories 100 ps ahead; 6,097 hold buffers, 1,899 chains of them on SI; gating checks of the valid pins 97 ps short"
+tile_tree_restitched,npu_tile,cts,117.50x159.84,,,,-29.6,-1235.7,+14.8,,,"chains restitched in tree order, valid pins at 400 ps; 3,908 hold buffers"
+tile_routed,npu_tile,eco,117.50x159.84,43324,,49,-4.0,-8.2,-13.7,0,0,"extracted, SS and FF; detailed route 9 iterations, 1 h 14 min at 8 threads; ECO rounds off"
+cluster_tree_cts_views,npu_cluster,cts,588.22x202.23,,,,+13.8,0,+12.5,,,"tile views from the tile's tree stage; 7,246 hold buffers at a 40% limit"

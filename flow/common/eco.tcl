@@ -37,12 +37,19 @@ proc net_signatures { } {
   return $signatures
 }
 
+# Extraction drops the router's patches, so the database is saved first.
+save_stage eco
 lassign [routed_slack] setup hold
 puts [format "Routed before ECO: setup %.1f ps, hold %.1f ps" $setup $hold]
 report_stage_timing routed
 
+# Repair rounds are off. On the first routed tile, the reroute after one
+# round (64 nets touched) still reported 894,336 violations after ten
+# minutes, so the routed database is kept as it is until the incremental
+# reroute is understood (runs/tile_routed.rst).
+set max_rounds 0
 set rounds 0
-while { ($setup < 0 || $hold < 0) && $rounds < 2 } {
+while { ($setup < 0 || $hold < 0) && $rounds < $max_rounds } {
   incr rounds
   set before [net_signatures]
 
@@ -87,6 +94,7 @@ while { ($setup < 0 || $hold < 0) && $rounds < 2 } {
   global_route -end_incremental
   detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
     -or_seed 1 -verbose 1
+  save_stage eco
 
   lassign [routed_slack] setup hold
   puts [format "Routed after ECO round %d: setup %.1f ps, hold %.1f ps" $rounds $setup $hold]
@@ -94,4 +102,3 @@ while { ($setup < 0 || $hold < 0) && $rounds < 2 } {
 
 report_stage_timing eco
 report_flavour_share
-save_stage eco

@@ -7,9 +7,12 @@ set ::clock_tree_built 1
 read_constraints
 
 # fillers only, since decaps added after routing can break spacing to wires
+# Each flavour needs fillers of its own implant.
 set fill_cells {}
-foreach name {FILLER FILLERxp5} {
-  lappend fill_cells ${name}_ASAP7_75t_$primary_vt
+foreach vt $vt_tags {
+  foreach name {FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fill_cells
 check_placement

@@ -18,10 +18,12 @@ estimate_parasitics -global_routing
 report_stage_timing routed_globally
 
 # repair on global-route parasitics, then the moved nets routed again
+# Hold is left to the tree stage before and the ECO stage after, on
+# extracted parasitics. Here the top's hold repair ran for over an hour
+# without finishing its first pass.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_path groute].congestion_repair.rpt
 estimate_parasitics -global_routing
