@@ -274,8 +274,7 @@ The stages after placement are these:
    * - ``cts``
      - ``flow/common/cts.tcl``
      - memory clock pins detached, clock tree, memories hung about 100 ps
-       ahead of the registers, scan chains stitched again in tree order,
-       setup and then hold repair at SS and FF
+       ahead of the registers, setup and then hold repair at SS and FF
    * - ``groute``
      - ``flow/common/groute.tcl``
      - global route, repair on its parasitics, antenna repair

@@ -493,9 +493,7 @@ followed by one tile chain. The segment enters the tile through a lockup
 latch (``DLLx1``, open while the clock is low), because the top's last flop
 and the tile's first hang on different trees. The tile chain leaves straight
 to a top scan port, so no latch is needed there. The chains are stitched by
-location after global placement, and stitched again once the clock tree is
-built, in the order of the tree's drivers, so that consecutive flops share
-a clock buffer and the shift paths need few hold buffers. Clock gates are ICG cells behind a wrapper
+location after global placement. Clock gates are ICG cells behind a wrapper
 (``npu_clock_gate``) whose test enable is held by ``test_mode``, so every
 gated flop sees the shift clock.
 

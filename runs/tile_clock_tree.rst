@@ -87,3 +87,18 @@ repair at global route. The remaining hold buffers end mostly on flop D pins
 (606 chains) behind the tree's skew between gated and free branches, which
 the tree builder balances only coarsely (288 ps from the earliest memory to
 the latest register at SS).
+
+Withdrawn
+---------
+
+The routed tile built with the third run's restitching failed every
+gate-level run of the testbench, and the equivalence check found
+``u_requant.sum_q[21]`` differing from the synthesized netlist. Databases
+saved between the steps of the tree stage put the fault in the restitch:
+the database after the tree and the memory hook-up passes both the
+equivalence check and all 24 gate-level runs, and the one after the
+restitch fails both (``runs/tile_routed.rst``). One cause was found and
+fixed. A port's buffer that repair had shared with other loads was moved
+onto the new chain end, which rewired those loads. The failure stayed after
+that fix, so the restitch is taken out of the flow until its cause is
+found, and the chains keep their order from global placement.

@@ -68,5 +68,45 @@ finishing a pass), and its setup repair keeps the hold buffers
 (``-skip_buffer_removal``). The tile's routed database predates that
 change, so the next build reruns the tile from global route.
 
-Not run here: DRC, LVS, IR and sign-off timing, which the sign-off run
-covers.
+Sign-off run
+------------
+
+``signoff run signoff/npu_tile.toml`` ran whole on this database (23
+minutes at 8 threads). Timing, routing, DRC on the sampled windows, LVS,
+the grid and the antenna check passed or missed by the figures in
+``signoff/pending``. The gate-level runs of the testbench failed on the
+final netlist in all twelve tests, with results saturated to ``7f``::
+
+    BENCH FAIL cycle 867: tile 2 beat 0 (round 0 channel 0 output row 0 beat 0):
+    got 007f00001069007f, expected 001e00001069007f
+
+and the equivalence check found one register apart from the synthesized
+netlist (``u_requant.sum_q[21]``). Databases saved between the steps of the
+tree stage and judged with ``signoff run --only equiv,gatesim -D
+stage=...`` placed the fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Equivalence
+     - Gate-level runs
+   * - ``placed``
+     - equal
+     - not run
+   * - after the tree and the memory hook-up
+     - equal
+     - 24 of 24 pass
+   * - after the chains were stitched again in tree order
+     - ``u_requant.sum_q[21]`` differs
+     - 12 of 24 (all final-netlist runs fail)
+
+Between the last two the netlists differ only in scan inputs, two cells
+that were left without loads and removed, and the scan ports' buffers. One
+fault was found there: a scan output's buffer that repair had shared with
+other loads (``wire5264``) was moved onto the new chain end, which rewired
+those loads. With that fixed (``connect_scan_out`` now gives such a port a
+buffer of its own) the register still differed, and the cause was not
+found in this run. The restitch is out of the flow, and this database is
+not a valid tile. Its timing, layout and views are still recorded here
+because the top was built on them.

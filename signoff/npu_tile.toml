@@ -2,9 +2,13 @@
 include = "signoff/npu_tile.limits.toml"
 design = "designs/npu_tile.json"
 
+# the database judged; -D stage=NAME takes an earlier one of the flow
+[vars]
+stage = "final"
+
 [files]
 synth = "build/npu_tile/synth.v"
-odb = "build/npu_tile/final.odb"
+odb = "build/npu_tile/${stage}.odb"
 gds = "build/npu_tile/final.gds"
 
 [[mode]]

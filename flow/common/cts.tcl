@@ -1,8 +1,6 @@
 # Clock tree, then setup and hold repair at both corners
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/clock.tcl
-source $flow_dir/common/netlist.tcl
-source $flow_dir/common/scan.tcl
 source $flow_dir/common/reports.tcl
 
 load_stage placed {slow fast}
@@ -34,14 +32,6 @@ estimate_parasitics -placement
 reattach_memory_clocks $memory_clocks $memory_clock_lead
 estimate_parasitics -placement
 repair_clock_nets
-
-# scan chains again, in the order of the tree's drivers
-if { $level eq "npu_tile" } {
-  stitch_scan_chains 4 1
-} else {
-  restitch_cluster_chains 16
-}
-remove_unloaded_buffers
 detailed_placement
 read_constraints
 estimate_parasitics -placement

@@ -72,20 +72,15 @@ proc replace_flop { inst scan_master enable_net } {
 # east), so that each chain stays local and the walk has no long jumps.
 # A chain runs from scan_in[k] through its flops to scan_out[k]. SDFH has
 # only QN, so each stage inverts, which the shift simulation allows for.
-proc stitch_scan_chains { chain_count { by_clock 0 } } {
-  set ends [stitch_scan_chains_to $chain_count rows $by_clock]
+proc stitch_scan_chains { chain_count } {
+  set ends [stitch_scan_chains_to $chain_count rows]
   for { set chain 0 } { $chain < $chain_count } { incr chain } {
     connect_scan_out scan_out\[$chain\] [lindex $ends $chain]
   }
 }
 
-# Stitches the segments and returns the net at the end of each. Once the
-# clock tree is built (by_clock), the walk goes over the flops' clock
-# drivers instead, and takes every flop of one driver in a row, so that a
-# shift path crosses between branches of the tree only where the walk moves
-# on to the next driver. Elsewhere the skew between branches costs hold
-# buffers on the shift paths.
-proc stitch_scan_chains_to { chain_count walk { by_clock 0 } } {
+# Stitches the segments and returns the net at the end of each.
+proc stitch_scan_chains_to { chain_count walk } {
   set block [ord::get_db_block]
   set band [expr 10 * 270]
 
@@ -95,21 +90,13 @@ proc stitch_scan_chains_to { chain_count walk { by_clock 0 } } {
       continue
     }
     lassign [$inst getLocation] x y
-    set driver ""
-    if { $by_clock } {
-      set driver [clock_driver $inst]
-      lassign [$driver getLocation] x y
-      set driver [$driver getName]
-    }
     if { $walk eq "columns" } {
       lassign [list $y $x] x y
     }
     set row [expr $y / $band]
     set key [expr { $row % 2 ? -$x : $x }]
-    lappend flops [list $row $key $driver [lindex [$inst getLocation] 0] $inst]
+    lappend flops [list $row $key $inst]
   }
-  set flops [lsort -integer -index 3 $flops]
-  set flops [lsort -index 2 $flops]
   set flops [lsort -integer -index 1 $flops]
   set flops [lsort -integer -index 0 $flops]
   set total [llength $flops]
@@ -152,9 +139,17 @@ proc scan_port_net { port } {
   }
   set buffer [port_buffer $net input]
   if { $buffer ne "" } {
-    set net [[lindex [buffer_pins $buffer] 1] getNet]
+    return [[lindex [buffer_pins $buffer] 1] getNet]
   }
-  return $net
+
+  # no buffer left on the port: the chain gets one of its own
+  set chain_net [odb::dbNet_create $block ${port}_buffered]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $chain_net
+  }
+  add_port_buffer $bterm $net $chain_net
+  return $chain_net
 }
 
 proc port_buffer { net direction } {
@@ -196,8 +191,11 @@ proc flop_output_net { inst } {
   return $net
 }
 
-# The RTL ties scan_out low. The port, or its output buffer, is moved onto
-# the last flop's output, and a tie cell left without loads is removed.
+# The RTL ties scan_out low. The port's own buffer is moved onto the last
+# flop's output, and a tie cell left without loads is removed. Repair may
+# have left the port on a net that other cells read, behind a buffer that
+# drives them too, and moving that buffer's input would change their logic,
+# so such a port gets a buffer of its own instead.
 proc connect_scan_out { port net } {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -206,7 +204,7 @@ proc connect_scan_out { port net } {
   }
   set port_net [$bterm getNet]
   set buffer ""
-  if { $port_net ne "NULL" } {
+  if { $port_net ne "NULL" && [llength [$port_net getITerms]] == 1 } {
     set buffer [port_buffer $port_net output]
   }
   if { $buffer ne "" } {
@@ -216,12 +214,33 @@ proc connect_scan_out { port net } {
     $buffer_input connect $net
   } else {
     set old_net $port_net
-    $bterm disconnect
-    $bterm connect $net
+    if { $port_net ne "NULL" } {
+      $bterm disconnect
+    }
+    set port_net [odb::dbNet_create $block ${port}_buffered]
+    $bterm connect $port_net
+    add_port_buffer $bterm $net $port_net
   }
   if { $old_net ne "NULL" && $old_net ne $net } {
     remove_unloaded_tie $old_net
   }
+}
+
+# BUFx2 beside a port's pin, inside the core; the detailed placer legalizes it
+proc add_port_buffer { bterm input_net output_net } {
+  global primary_vt
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_vt]
+  set buffer [odb::dbInst_create $block $master [$bterm getName]_buffer]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr max([$core xMin], min([$core xMax] - 2000, ([$pin xMin] + [$pin xMax]) / 2))]
+  set y [expr max([$core yMin], min([$core yMax] - 2000, ([$pin yMin] + [$pin yMax]) / 2))]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 # Top chains: chain k is a segment of top flops from scan_in[k] into the
@@ -298,52 +317,3 @@ proc lockup_latch { chain data_net tile_pin } {
   return $out_net
 }
 
-# The cell that drives a flop's clock pin: a tree buffer, or a clock gate
-proc clock_driver { inst } {
-  set net [[$inst findITerm CLK] getNet]
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [$iterm getInst]
-    }
-  }
-  return $inst
-}
-
-# Top chains again in clock-tree order, each still entering its tile
-# through the lockup latch of the first stitch
-proc restitch_cluster_chains { chain_count } {
-  set block [ord::get_db_block]
-  set segment_ends [stitch_scan_chains_to $chain_count columns 1]
-  for { set chain 0 } { $chain < $chain_count } { incr chain } {
-    set data_in [[$block findInst scan_lockup_$chain] findITerm D]
-    $data_in disconnect
-    $data_in connect [lindex $segment_ends $chain]
-  }
-}
-
-# Buffers that fed the old chain order and now drive nothing
-proc remove_unloaded_buffers { } {
-  set block [ord::get_db_block]
-  set removed 0
-  set found 1
-  while { $found } {
-    set found 0
-    foreach inst [$block getInsts] {
-      if { ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
-        continue
-      }
-      lassign [buffer_pins $inst] input output
-      set net [$output getNet]
-      if { $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0) } {
-        continue
-      }
-      odb::dbInst_destroy $inst
-      if { $net ne "NULL" } {
-        odb::dbNet_destroy $net
-      }
-      incr removed
-      set found 1
-    }
-  }
-  puts "Unloaded buffers removed: $removed"
-}
