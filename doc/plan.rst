@@ -505,6 +505,330 @@ enable, and on ``scan_en`` it ends the shift in mid-load. In test mode the
 reset must come straight from the port, and the scan pins are the chains
 themselves.
 
+Bus plan
+--------
+
+Every long bus runs in the strip north of the tiles, from station to
+station, and none feeds through a tile: the tile has no pins but its own
+ports. The table is measured from the first routed top
+(``scripts/bus_plan/run.sh`` on ``build/npu_cluster/final.odb``, commit
+``fda00bb``), and its slacks are the worst of the four flat sessions (func
+and shift at SS and FF) of ``scripts/flat_timing/run.sh`` on both routed
+netlists with their extracted parasitics. That routed tile is not a valid
+tile (``runs/tile_routed.rst``), so the slacks are a first reading.
+Repeaters count every buffer and inverter between the two stations,
+including the inverter after each flop's QN and the hold buffers, and wire
+lengths count whole nets, so a trunk shared by the hops to several mouth
+stations counts in each. "Below M7 over a tile" counts nets with wire
+inside a tile's outline but below M7. They lie in the 1 um strips along
+the tile's edges that its abstract leaves unblocked, next to its pins, and
+the script counts them as faults, so this table does not pass yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Stage
+     - Bits
+     - Repeaters a bit
+     - Wire by layer (um)
+     - Below M7 over a tile
+     - Setup, hold (ps)
+   * - link
+     - ``lnk_* ports`` to ``u_ingress u_store``
+     - 272
+     - 3 to 14
+     - M3 7,213, M2 1,540, M6 888, M5 600, M4 506, M7 129
+     - none
+     - 177.6, -80.3
+   * - activation
+     - ``u_ingress`` to ``u_mouth0``
+     - 263
+     - 1 to 6
+     - M6 20,433, M4 17,382, M2 14,774, M3 10,829, M5 9,111, M7 1,053
+     - 6 nets
+     - 392.0, -17.0
+   * - activation
+     - ``u_ingress`` to ``u_mouth1``
+     - 263
+     - 2 to 7
+     - M4 31,156, M6 28,971, M2 25,370, M3 15,117, M5 10,055, M7 1,054
+     - 8 nets
+     - 175.1, 36.7
+   * - activation
+     - ``u_ingress`` to ``u_mouth2``
+     - 263
+     - 3 to 9
+     - M4 44,707, M6 35,943, M2 35,704, M3 19,108, M5 10,864, M7 1,056
+     - 10 nets
+     - 25.8, 56.9
+   * - activation
+     - ``u_ingress`` to ``u_mouth3``
+     - 263
+     - 3 to 9
+     - M4 48,300, M2 38,880, M6 37,568, M3 20,113, M5 11,084, M7 1,056
+     - 11 nets
+     - -20.8, 65.2
+   * - activation
+     - ``u_mouth0`` to ``u_tile0 pins``
+     - 263
+     - 1
+     - M3 1,318, M2 1,083, M4 781, M5 599, M6 65, M7 0
+     - 3 nets
+     - 215.0, 62.3
+   * - activation
+     - ``u_mouth1`` to ``u_tile1 pins``
+     - 263
+     - 1
+     - M3 1,681, M2 1,102, M5 800, M4 584, M6 2, M7 1
+     - none
+     - 267.7, 82.4
+   * - activation
+     - ``u_mouth2`` to ``u_tile2 pins``
+     - 263
+     - 1
+     - M2 3,415, M3 2,689, M4 1,178, M5 1,082, M6 12
+     - 1 nets
+     - 290.7, 13.5
+   * - activation
+     - ``u_mouth3`` to ``u_tile3 pins``
+     - 263
+     - 1 to 2
+     - M2 6,614, M4 4,252, M3 2,843, M6 1,952, M5 796, M7 7
+     - none
+     - 189.4, 47.8
+   * - weight
+     - ``u_store`` to ``u_mouth0``
+     - 265
+     - 1 to 5
+     - M4 13,355, M2 12,129, M3 12,023, M6 6,736, M5 6,036, M7 506
+     - 23 nets
+     - 392.0, -17.0
+   * - weight
+     - ``u_store`` to ``u_mouth1``
+     - 265
+     - 2 to 7
+     - M4 26,686, M2 20,687, M6 16,787, M3 16,729, M5 7,750, M7 519
+     - 24 nets
+     - 175.1, 36.7
+   * - weight
+     - ``u_store`` to ``u_mouth2``
+     - 265
+     - 3 to 9
+     - M4 40,376, M2 34,109, M6 26,657, M3 22,424, M5 8,900, M7 531
+     - 24 nets
+     - 25.8, 56.9
+   * - weight
+     - ``u_store`` to ``u_mouth3``
+     - 265
+     - 4 to 9
+     - M4 48,943, M2 37,392, M6 32,399, M3 24,259, M5 9,679, M7 531
+     - 24 nets
+     - -20.8, 65.2
+   * - weight
+     - ``u_mouth0`` to ``u_tile0 pins``
+     - 265
+     - 1
+     - M3 1,327, M2 636, M5 598, M4 348, M6 2
+     - none
+     - 215.0, 62.3
+   * - weight
+     - ``u_mouth1`` to ``u_tile1 pins``
+     - 265
+     - 1
+     - M3 1,824, M2 729, M5 702, M4 252, M6 0
+     - none
+     - 267.7, 82.4
+   * - weight
+     - ``u_mouth2`` to ``u_tile2 pins``
+     - 265
+     - 1
+     - M3 2,690, M5 1,593, M2 1,558, M4 516, M7 4, M6 1
+     - none
+     - 290.7, 13.5
+   * - weight
+     - ``u_mouth3`` to ``u_tile3 pins``
+     - 265
+     - 1
+     - M2 2,036, M3 1,717, M4 902, M5 593, M6 34
+     - none
+     - 189.4, 47.8
+   * - control
+     - ``u_control`` to ``u_mouth0``
+     - 32
+     - 2 to 5
+     - M2 2,670, M4 1,194, M3 1,143, M6 55, M5 42
+     - none
+     - 392.0, -17.0
+   * - control
+     - ``u_control`` to ``u_mouth1``
+     - 32
+     - 1 to 5
+     - M2 1,836, M4 1,053, M3 863, M6 40, M5 33
+     - none
+     - 175.1, 36.7
+   * - control
+     - ``u_control`` to ``u_mouth2``
+     - 32
+     - 1 to 8
+     - M2 2,699, M4 2,230, M3 1,180, M6 644, M5 116
+     - none
+     - 25.8, 56.9
+   * - control
+     - ``u_control`` to ``u_mouth3``
+     - 32
+     - 2 to 7
+     - M2 3,408, M4 2,846, M6 1,628, M3 1,481, M5 276
+     - none
+     - -20.8, 65.2
+   * - control
+     - ``u_mouth0`` to ``u_tile0 pins``
+     - 32
+     - 1
+     - M2 1,384, M4 537, M3 379, M5 91, M6 51
+     - none
+     - 215.0, 62.3
+   * - control
+     - ``u_mouth1`` to ``u_tile1 pins``
+     - 32
+     - 1
+     - M3 239, M5 121, M2 56, M4 23, M6 0
+     - none
+     - 267.7, 82.4
+   * - control
+     - ``u_mouth2`` to ``u_tile2 pins``
+     - 32
+     - 1
+     - M3 398, M5 289, M2 176, M4 59, M6 0
+     - none
+     - 290.7, 13.5
+   * - control
+     - ``u_mouth3`` to ``u_tile3 pins``
+     - 32
+     - 1
+     - M3 354, M2 200, M4 70, M5 60
+     - none
+     - 189.4, 47.8
+   * - status
+     - ``u_tile0 pins`` to ``u_mouth0``
+     - 3
+     - 1
+     - M3 9, M5 5, M4 1, M2 0
+     - none
+     - 641.0, -50.9
+   * - status
+     - ``u_tile1 pins`` to ``u_mouth1``
+     - 3
+     - 3
+     - M3 35, M2 7, M5 7, M4 2
+     - none
+     - 606.2, -41.8
+   * - status
+     - ``u_tile2 pins`` to ``u_mouth2``
+     - 3
+     - 0 to 1
+     - M4 54, M3 33, M2 24, M5 9
+     - none
+     - 523.4, -12.0
+   * - status
+     - ``u_tile3 pins`` to ``u_mouth3``
+     - 3
+     - 0 to 3
+     - M3 21, M5 4, M2 2, M4 2
+     - none
+     - 604.2, -39.4
+   * - status
+     - ``u_mouth0`` to ``u_broadcast u_control``
+     - 3
+     - 1 to 3
+     - M2 154, M3 53, M4 16
+     - none
+     - 364.2, 38.1
+   * - status
+     - ``u_mouth1`` to ``u_broadcast u_control``
+     - 3
+     - 1 to 2
+     - M3 8, M2 6, M4 1
+     - none
+     - 409.4, 23.7
+   * - status
+     - ``u_mouth2`` to ``u_broadcast u_control``
+     - 3
+     - 1 to 2
+     - M2 138, M3 31, M4 3
+     - none
+     - 593.2, 22.8
+   * - status
+     - ``u_mouth3`` to ``u_broadcast u_control``
+     - 3
+     - 2 to 3
+     - M2 266, M6 210, M4 161, M3 86, M5 43
+     - none
+     - 504.6, 21.8
+   * - result
+     - ``u_tile0 pins`` to ``u_mouth0``
+     - 65
+     - 1 to 2
+     - M2 1,784, M4 1,378, M6 843, M3 378, M5 110
+     - 11 nets
+     - 641.0, -50.9
+   * - result
+     - ``u_tile1 pins`` to ``u_mouth1``
+     - 65
+     - 1 to 7
+     - M2 1,837, M3 942, M4 444, M5 136, M6 112, M7 0
+     - none
+     - 606.2, -41.8
+   * - result
+     - ``u_tile2 pins`` to ``u_mouth2``
+     - 65
+     - 1 to 3
+     - M2 6,830, M4 3,505, M3 1,937, M5 526, M6 238
+     - none
+     - 523.4, -12.0
+   * - result
+     - ``u_tile3 pins`` to ``u_mouth3``
+     - 65
+     - 0 to 5
+     - M3 1,406, M2 232, M5 224, M4 63, M6 1
+     - none
+     - 604.2, -39.4
+   * - result
+     - ``u_mouth0`` to ``u_egress``
+     - 65
+     - 4
+     - M6 10,937, M4 9,072, M2 4,247, M3 930, M5 456, M7 16
+     - 2 nets
+     - 364.2, 38.1
+   * - result
+     - ``u_mouth1`` to ``u_egress``
+     - 65
+     - 3 to 4
+     - M4 7,987, M6 4,781, M2 4,742, M3 1,866, M5 621
+     - 1 nets
+     - 409.4, 23.7
+   * - result
+     - ``u_mouth2`` to ``u_egress``
+     - 65
+     - 1 to 8
+     - M2 547, M3 256, M4 118
+     - none
+     - 593.2, 22.8
+   * - result
+     - ``u_mouth3`` to ``u_egress``
+     - 65
+     - 1 to 11
+     - M2 831, M4 710, M3 233, M6 12, M5 0
+     - none
+     - 504.6, 21.8
+   * - result
+     - ``u_egress`` to ``res_* ports``
+     - 260
+     - 2
+     - M2 2,353, M4 1,556, M3 1,035, M5 0
+     - none
+     - 173.0, 93.8
+
 Power
 -----
 

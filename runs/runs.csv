@@ -15,3 +15,4 @@ tile_tree_early_memories,npu_tile,cts,117.50x159.84,,,,-96.9,,+14.8,,,"memories 
 tile_tree_restitched,npu_tile,cts,117.50x159.84,,,,-29.6,-1235.7,+14.8,,,"chains restitched in tree order, valid pins at 400 ps; 3,908 hold buffers"
 tile_routed,npu_tile,eco,117.50x159.84,43324,,49,-4.0,-8.2,-13.7,0,0,"extracted, SS and FF; detailed route 9 iterations, 1 h 14 min at 8 threads; ECO rounds off"
 cluster_tree_cts_views,npu_cluster,cts,588.22x202.23,,,,+13.8,0,+12.5,,,"tile views from the tile's tree stage; 7,246 hold buffers at a 40% limit"
+cluster_routed,npu_cluster,eco,588.22x202.23,27062,,72,-19.7,-133.1,-68.2,0,0,"tile views from the tile's tree stage; extracted, SS and FF; detailed route 5 iterations, 1 h 21 min at 6 threads; ECO rounds off"

@@ -10,34 +10,41 @@ tile (`npu_tile`) is hardened once and placed four times; the top
 the clock and the resets. Each tile has 12 multiplier lanes that skip pairs
 with a zero operand and steal work from idle neighbours.
 
-![Placed cluster: weight store in the west bay, four tiles, bus strip along the north edge](runs/cluster_placed.png)
+![Routed cluster: weight store in the west bay, four tiles, bus strip along the north edge](runs/cluster_final.png)
 
-The design is not signed off. Both levels are placed with scan flops; the
-clock tree, routing, GDS and the whole sign-off run are still to come.
+The design is not signed off. Both levels have been taken through the
+whole flow to GDS once and `signoff run` has run whole on each. The routed
+tile of that pass is not a valid tile: its netlist fails the gate-level
+testbench runs because of a fault that a flow step (since taken out) put
+into it, so the top built on it is not valid either. The RTL is frozen.
 
 ## Targets and measured results
 
-The figures below were measured on commit `a9d44cf` (the RTL, constraints and
-flow of that commit), each in the run that the table names. "Placed" timing is at the slow corner with ideal clocks, 5% derates
-and 28 ps of setup uncertainty; it is an estimate until the routed,
-extracted run exists.
+Figures from the routed databases come from the flow of commit `f295905`
+for the tile and `fda00bb` for the top (the flow was changed afterwards, see
+below), each in the run that the table names. RTL figures come from the
+RTL of commit `771d07c`, which is the frozen RTL. Timing is extracted and at
+the corner that binds, with 5% derates and 28 ps setup and 8 ps hold
+uncertainty; memory paths rest on the kit's typical-only SRAM views and are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Pair rate per tile, 3x3, 64 channels, 55% zero activations | 1,687.5 pairs per lane per 1000 cycles | 1,941 (23,293 per tile at 12 lanes) | `signoff ... --only bench`, run `test=workload` |
-| Reference model, same layer, worst seed | 27 of 32 at 16 lanes, in proportion | 30.6 of 32 (16 lanes), 23.3 of 24 (12 lanes) | `doc/model.rst` |
-| West beat to bank write, every tile | at most 5, equal | 4, 4, 4, 4 | `scripts/latency/run.sh` |
-| Tile result register to east edge, every tile | at most 4, equal | 2, 2, 2, 2 | `scripts/latency/run.sh` |
-| Tile setup slack, placed, with scan flops | about -47 ps or better now, 0 at sign-off | +14.2 ps | `runs/scan_placement.rst` |
-| Top setup slack, placed, with scan flops | about -47 ps or better now, 0 at sign-off | -12.4 ps | `runs/scan_placement.rst` |
-| Tile utilization | 48% | 46.9% placed, before clock tree and hold repair | `runs/scan_placement.rst` |
-| Outline | near 3:1 | 590.38 x 204.39 um (2.9:1) | `doc/floorplan.rst` |
-| Channels between tiles | at most 12 um | 10.08 um | `doc/floorplan.rst` |
-| SLVT share | at most 25% | 0.03% (13 of 38,696 tile cells) | `runs/scan_placement.rst` |
-| Tile cells | planned 25,000 | 37,355 at synthesis (12 lanes) | `runs/tile_first_synthesis.rst` |
-| Mutants caught, all modules and control logic | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 at both levels | `signoff ... --only mutants` |
-| Coverage, lines and branches | 90% | 99.9% and 99.3% (cluster) | `signoff ... --only coverage` |
-| Hold, FF corner; IR drop; DRC; LVS; extracted timing | see `doc/plan.rst` | not run yet | |
+| Pair rate per tile, 3x3, 64 channels, 55% zero activations | 1,687.5 pairs per lane per 1000 cycles | 1,941 (23,293 per tile at 12 lanes) | `signoff run --only bench`, `test=workload` |
+| West beat to bank write, every tile | at most 5, equal | 4, 4, 4, 4 (RTL and placed netlist) | `scripts/latency/run.sh`, `runs/latency_netlist.rst` |
+| Tile result register to east edge, every tile | at most 4, equal | 2, 2, 2, 2 (RTL and placed netlist) | same |
+| Tile setup, SS, extracted | 0 ps | -4.1 ps (6 endpoints, input ports) | `signoff run signoff/npu_tile.toml` |
+| Tile hold, SS / FF, extracted | 0 ps | -13.1 / -12.7 ps (input ports) | same |
+| Top setup, SS, extracted | 0 ps | -19.7 ps (flow's extraction) | `runs/cluster_routed.rst` |
+| Top hold, extracted | 0 ps | -68.2 ps (flow's extraction) | `runs/cluster_routed.rst` |
+| Tile routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass | `signoff run signoff/npu_tile.toml` |
+| Tile utilization | 48% | 49% (cells, taps and memories over the core) | `runs/tile_routed.rst` |
+| Outline | near 3:1 | 590.38 x 204.39 um (2.89:1) | `make check-floorplan` |
+| Channels between tiles | at most 12 um | 10.08 um | `make check-floorplan` |
+| SLVT share | at most 25% | 0.7% tile (305 of 43,324 cells), 0.01% top | `runs/runs.csv` |
+| Static IR drop, tile / top | 0.6% / 2.4%, 3% in all | not measured: the workload fails on the tile's final netlist | `signoff/pending` |
+| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 at both levels | `signoff run --only mutants` |
+| Coverage, lines and branches | 90% | 99.9% and 99.3% (cluster) | `signoff run --only coverage` |
 
 ## What is closed and what is open
 
@@ -46,36 +53,56 @@ Closed:
   (`doc/design_review.rst`) and integration notes.
 - Reference model with the throughput study and the generated test vectors
   (`model/`, `tests/cases/`).
-- Full-size RTL of both levels (`rtl/`), with SRAMs, clock gates and reset
-  synchronizers behind wrappers, and the cluster testbench (`tb/`), whose
-  twelve runs pass at both levels, with coverage and mutants
-  above their bars (`doc/testbench.rst`).
+- Full-size RTL of both levels (`rtl/`), frozen at commit `771d07c`. The
+  last change before the freeze registers the weight store's link writes,
+  because the first top placement showed the port-to-flag paths at -34.5 ps
+  (`runs/cluster_first_placement.rst`). After the freeze an RTL change
+  needs a reason from a report, a review or a failing test.
+- The cluster testbench (`tb/`), whose twelve runs pass on the RTL and the
+  synthesized netlists at both levels, with coverage and mutants in CI.
 - Constraints by mode (`constraints/`), sign-off configurations
-  (`signoff/`), and the flow through detailed placement at both levels, with
-  scan swap and chain stitching (`flow/`, `Makefile`).
-- Latency measurement per tile in RTL simulation.
+  (`signoff/`), and the flow from synthesis to GDS at both levels, with
+  scan swap and stitching, lockup latches where the top chains enter the
+  tiles, the clock tree with the memories clocked ahead of the registers,
+  routing, an ECO stage, fill, GDS and the tile's views at three corners
+  (`flow/`, `Makefile`).
+- The project's own checks (`scripts/`): scan shift through every chain,
+  the four-state reset simulation, flat timing across the hierarchy,
+  latencies on RTL and netlists, the bus plan, the IR split and the
+  floorplan targets. Each was seen to fail on a bad input.
 
-Open (each miss is listed in `signoff/pending`):
-- Clock tree, hold repair, routing, GDS, extracted timing at SS and FF,
-  power and IR drop, DRC and LVS, and the whole `signoff run` at both
-  levels.
-- Lockup latches where the top chains enter and leave the tiles, and the
-  scan shift simulation.
-- Flat timing across the hierarchy, the bus plan table with its stage
-  slacks, and latencies on the routed netlists.
-- Gate-level simulation and equivalence, which need the routed netlists.
+Open (each sign-off miss is listed in `signoff/pending` with its figure):
+- The routed tile's netlist fails all twelve gate-level testbench runs and
+  the equivalence check (`u_requant.sum_q[21]`). The fault came in with
+  restitching the scan chains after the clock tree; that step is out of the
+  flow, and the next build starts from a flow without it
+  (`runs/tile_routed.rst`). Power, IR drop and the equivalence of both
+  levels wait on it.
+- Timing: input-port hold and setup at the tile and the top, from the
+  hold padding that every input port needs with 5% derates on deep clock
+  trees (`runs/tile_clock_tree.rst`, `runs/cluster_clock_tree.rst`), and the
+  top's 7,246 hold buffers. A shallower tile tree and a trunk of our own at
+  the top come next.
+- The ECO stage's repair rounds are off: the incremental reroute after the
+  first round reported 894,336 violations (`runs/tile_routed.rst`).
+- The tile's scan input and output ports without buffers, and port-register
+  skew at the tile (54.5 ps against 47.2 ps).
+- The bus plan table in `doc/plan.rst` rests on the routed top but on
+  flat timing from this invalid tile.
 
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off of every
 level: only its SIGNOFF PASS counts), OpenROAD with OpenROAD-flow-scripts in
 `$FLOW_HOME` and its ASAP7 platform, Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout, GNU make and Python 3 with NumPy.
+Icarus Verilog 13, KLayout, OpenSTA (`sta`), GNU make and Python 3 with
+NumPy.
 
 ## Building and testing
 
-    make            # both levels: synthesis, floorplan, power grid, placement, tile views
+    make            # both levels to GDS, with the tile's views
     make ci         # the test command: scripts/ci.sh
+    make signoff    # both levels, signoff run on each, and the own checks (hours)
 
 `make ci` runs the model's self-test, checks that the committed vectors are
 the generator's output, runs `signoff run --only lock,design,bench,coverage,mutants`
@@ -83,8 +110,9 @@ at both levels, takes the tile through global placement with the CI and
 floorplan checks, runs `signoff run --early` at both levels (the tile on its
 placed database, the top on its netlist), and measures the latencies. It ends
 with a line `N passed, N failed`. `.ci/run` installs what these use and calls
-it. `make check-floorplan` holds both placed levels to the floorplan and
-scan targets.
+it. `make signoff` (`scripts/signoff.sh`) builds both levels, runs
+`signoff run` on each with `--record`, and then the own checks; a step
+passes only on SIGNOFF PASS or its own PASS line.
 
 Build results go to `build/`, which is never committed. Each stage reruns
 when the content of its inputs changes.
@@ -99,8 +127,8 @@ when the content of its inputs changes.
 | `model/` | Reference model, throughput study and vector generator |
 | `tests/cases/` | Generated vectors (from `python3 model/npu_model.py cases`) |
 | `constraints/` | SDC of each level, both modes |
-| `flow/` | Synthesis script and OpenROAD stages of each level |
-| `signoff/` | Sign-off configurations, locked limits and open items |
-| `scripts/` | Latency measurement, floorplan check, CI |
+| `flow/` | Synthesis script, OpenROAD stages of each level, GDS step, bump sources |
+| `signoff/` | Sign-off configurations, locked limits, the generated bump sources and open items |
+| `scripts/` | Own checks (scan shift, reset X, flat timing, latency, bus plan, IR split, floorplan), CI and sign-off drivers |
 | `doc/` | Specification and notes (reStructuredText) |
 | `runs/` | Run table (`runs.csv`), run records and layout pictures |
