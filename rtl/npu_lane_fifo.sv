@@ -103,14 +103,26 @@ module npu_lane_fifo (
     end
   end
 
+  // The checks wait for the first reset, because the registers hold
+  // whatever the simulator started them with until then.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Overflow and theft checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(advance && ({1'b0, remain} + {2'b0, push_count}) > 4'd4))
         else $error("lane FIFO overflow: %0d entries remain, %0d pushed", remain, push_count);
       assert (!(stolen && !has_two))
         else $error("lane FIFO robbed with %0d entries", count_q);
     end
   end
+`endif
 
 endmodule

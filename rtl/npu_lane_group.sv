@@ -297,8 +297,19 @@ module npu_lane_group (
     end
   end
 
+  // The checks wait for the first reset, because the registers hold
+  // whatever the simulator started them with until then.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       for (int tag = 0; tag < 2; tag++) begin
         assert ({1'b0, inflight_q[tag]} + {3'b0, pushed_q[tag]} + {3'b0, push_here_q[tag] ? push_total : 4'd0} == located[tag])
           else $error("tag %0d: %0d pairs in flight, %0d located", tag, inflight_q[tag], located[tag]);
@@ -315,5 +326,6 @@ module npu_lane_group (
       end
     end
   end
+`endif
 
 endmodule

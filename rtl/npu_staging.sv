@@ -74,14 +74,26 @@ module npu_staging (
 
   assign ready = ready_q;
 
+  // The checks wait for the first reset, because the registers hold
+  // whatever the simulator started them with until then.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Buffer protocol checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!((filter_word || parameter_word) && ready_q[wgt_addr[5]]))
         else $error("staging buffer %0d written while in use", wgt_addr[5]);
       assert (!(free && !ready_q[free_buffer]))
         else $error("staging buffer %0d freed while not ready", free_buffer);
     end
   end
+`endif
 
 endmodule

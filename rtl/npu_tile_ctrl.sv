@@ -140,14 +140,26 @@ module npu_tile_ctrl
   assign take_layer_last = layer_last;
   assign stage_free = take && chan_last;
 
+  // The checks wait for the first reset, because the registers hold
+  // whatever the simulator started them with until then.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Drain checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(take && row_last && 32'(group_q) != GROUPS - 1))
         else $error("row ends inside a pixel group");
       assert (!(start && busy_q))
         else $error("layer started while busy");
     end
   end
+`endif
 
 endmodule

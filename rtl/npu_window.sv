@@ -244,12 +244,24 @@ module npu_window
     end
   end
 
+  // The checks wait for the first reset, because the registers hold
+  // whatever the simulator started them with until then.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Capture check
   always_ff @(posedge clk) begin
-    if (rst_n && !init) begin
+    if (reset_seen && rst_n && !init) begin
       assert (!(capture_valid && !capture_phase && early_ready_q[capture_buffer]))
         else $error("capture into window buffer %0d before its steps are done", capture_buffer);
     end
   end
+`endif
 
 endmodule
