@@ -199,3 +199,16 @@ the documents must be made again with
 ``scripts/bus_plan/run.sh build/npu_cluster/droute.odb`` (or ``final.odb``)
 and with the flat timing of the routed netlists and their SPEF. Hold buffers
 added by the routed flow will then show up as repeaters.
+
+Routed top
+----------
+
+Run on ``build/npu_cluster/final.odb`` of the first full pass with the flat
+timing of the routed netlists. Every stage was found and measured, and the
+table went into ``doc/plan.rst``. The run ends in ``BUS PLAN FAIL``: on the
+activation and weight hops to the mouth stations, 6 to 10 nets a stage have
+wire below M7 inside a tile's outline. The tile abstract blocks M1 to M6
+from 1.08 um inside its west, east and south edges, and the router used
+those strips beside the tile pins. The tile's own layout has nothing there,
+and the top's routing check and LVS pass, but the plan allows only M7 over
+a tile, so the abstract's blockages will be taken to the tile's edges.

@@ -246,3 +246,20 @@ The flow writes one ``final.spef`` per level for both corners, which the
 script takes when the sign-off command's corner files are absent. Taps,
 fillers and decaps have no Liberty view and link as black boxes with no
 pins, which the script accepts. Any other black box fails the run.
+
+Routed netlists
+---------------
+
+On the routed netlists of the first full pass with their extracted SPEF
+(the tile's from its sign-off run, the top's from the flow), in 384 s::
+
+    FLAT TIMING FAIL: func slow setup -33.3 ps at 13 endpoints; func slow hold -121.6 ps
+    at 153 endpoints; func fast hold -61.7 ps at 265 endpoints; shift slow hold -72.4 ps
+    at 67 endpoints; shift fast hold -56.4 ps at 111 endpoints
+
+The tightest bus stages are ``bus_to_mouth3`` (setup -20.8 ps at SS) and
+``link_to_west_bay`` (hold -80.3 ps at SS), both in ``doc/plan.rst`` under
+the bus plan. Flat hold is worse than either level's own run, because the
+top's port registers and the tile's are checked against each other's real
+clock arrivals rather than the mean. That tile netlist is not a valid tile
+(``runs/tile_routed.rst``), so these are a first reading.

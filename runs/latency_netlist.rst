@@ -146,3 +146,17 @@ The simulation has no delays and two states, so it checks the edge counts
 and the function but not timing or X propagation. Only the stream test was
 run on the netlists, with ``scan_en`` and ``test_mode`` low. The run must be
 repeated on ``final.v`` once the routed netlists are written.
+
+Routed netlists
+---------------
+
+On the routed netlists of the first full pass the stream test fails before
+any latency can be read, because the tile's routed netlist is not valid
+(``runs/tile_routed.rst``)::
+
+    BENCH FAIL cycle 260: tile 1 beat 0 (round 0 channel 0 output row 0 beat 0):
+    got 000033537f004c7f, expected 0000335353004c3a
+    LATENCY FAIL: the bench run failed
+
+The figures on the placed netlists above stand until a valid routed tile
+exists.

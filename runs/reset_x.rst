@@ -237,3 +237,12 @@ the time-out. ``run.sh`` refuses versions before 13.
 Not run yet: the final netlists. Once the flow has written them, the run is::
 
     scripts/reset_x/run.sh --netlist build/npu_cluster/final.v build/npu_tile/final.v
+
+Routed netlists
+---------------
+
+``scripts/reset_x/run.sh --netlist build/npu_cluster/final.v
+build/npu_tile/final.v`` on the first full pass ends in ``RESET X PASS``:
+all 42 control signals are known from edge 4. That tile netlist fails the
+functional testbench (``runs/tile_routed.rst``), which this run does not
+exercise beyond the reset.

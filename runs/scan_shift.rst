@@ -148,3 +148,15 @@ and the tiles' clock trees are for shift-mode timing on the routed netlists.
 Only the shift is simulated, not capture. Verilator has no X: an undriven
 net reads as 0 or as a random value of the run, so a floating net shows up
 as a stuck chain or as runs that differ, never as an X proper.
+
+Routed netlists
+---------------
+
+Run on the routed netlists of the first full pass (``build/npu_tile/final.v``
+and ``build/npu_cluster/final.v``, flow of commits ``f295905`` and
+``fda00bb``). Both pass. The tile's four chains hold 1,243 flops each and
+invert (141 s). The top's sixteen chains hold 245 or 246 top flops, one
+lockup latch and one tile chain each, 1,488 or 1,489 stages, and all 23,820
+scan flops of the cluster shift through (384 s). That tile netlist fails
+the functional testbench (``runs/tile_routed.rst``), which the shift does
+not exercise.

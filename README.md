@@ -23,7 +23,8 @@ into it, so the top built on it is not valid either. The RTL is frozen.
 Figures from the routed databases come from the flow of commit `f295905`
 for the tile and `fda00bb` for the top (the flow was changed afterwards, see
 below), each in the run that the table names. RTL figures come from the
-RTL of commit `771d07c`, which is the frozen RTL. Timing is extracted and at
+RTL of commit `771d07c`; the frozen RTL (commit `6dc4c17`) differs from it
+only in simulation checks. Timing is extracted and at
 the corner that binds, with 5% derates and 28 ps setup and 8 ps hold
 uncertainty; memory paths rest on the kit's typical-only SRAM views and are
 estimates.
@@ -35,14 +36,15 @@ estimates.
 | Tile result register to east edge, every tile | at most 4, equal | 2, 2, 2, 2 (RTL and placed netlist) | same |
 | Tile setup, SS, extracted | 0 ps | -4.1 ps (6 endpoints, input ports) | `signoff run signoff/npu_tile.toml` |
 | Tile hold, SS / FF, extracted | 0 ps | -13.1 / -12.7 ps (input ports) | same |
-| Top setup, SS, extracted | 0 ps | -19.7 ps (flow's extraction) | `runs/cluster_routed.rst` |
-| Top hold, extracted | 0 ps | -68.2 ps (flow's extraction) | `runs/cluster_routed.rst` |
-| Tile routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass | `signoff run signoff/npu_tile.toml` |
+| Top setup, SS, extracted | 0 ps | -19.7 ps (13 endpoints) | `signoff run signoff/npu_cluster.toml` |
+| Top hold, SS / FF, extracted | 0 ps | -68.2 / -41.4 ps (tile outputs into the mouth stations) | same |
+| Flat timing across both levels, extracted | 0 ps | setup -33.3 ps, hold -121.6 ps (SS) and -61.7 ps (FF) | `runs/flat_timing.rst` |
+| Routing, DRC, LVS | clean | tile: no router violations, DRC and LVS pass; top: routing and LVS pass | `signoff run` of each level |
 | Tile utilization | 48% | 49% (cells, taps and memories over the core) | `runs/tile_routed.rst` |
 | Outline | near 3:1 | 590.38 x 204.39 um (2.89:1) | `make check-floorplan` |
 | Channels between tiles | at most 12 um | 10.08 um | `make check-floorplan` |
 | SLVT share | at most 25% | 0.7% tile (305 of 43,324 cells), 0.01% top | `runs/runs.csv` |
-| Static IR drop, tile / top | 0.6% / 2.4%, 3% in all | not measured: the workload fails on the tile's final netlist | `signoff/pending` |
+| Static IR drop, tile / top | 0.6% / 2.4%, 3% in all | tile not measured (its workload fails on the final netlist); top VSS 3.02% at the store | `signoff run signoff/npu_cluster.toml` |
 | Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 at both levels | `signoff run --only mutants` |
 | Coverage, lines and branches | 90% | 99.9% and 99.3% (cluster) | `signoff run --only coverage` |
 
@@ -53,11 +55,13 @@ Closed:
   (`doc/design_review.rst`) and integration notes.
 - Reference model with the throughput study and the generated test vectors
   (`model/`, `tests/cases/`).
-- Full-size RTL of both levels (`rtl/`), frozen at commit `771d07c`. The
-  last change before the freeze registers the weight store's link writes,
-  because the first top placement showed the port-to-flag paths at -34.5 ps
-  (`runs/cluster_first_placement.rst`). After the freeze an RTL change
-  needs a reason from a report, a review or a failing test.
+- Full-size RTL of both levels (`rtl/`), frozen at commit `6dc4c17`. The
+  last design change registers the weight store's link writes, because the
+  first top placement showed the port-to-flag paths at -34.5 ps
+  (`runs/cluster_first_placement.rst`); the last change of all makes the
+  tile's simulation checks wait for the first reset, because the top's
+  gate-level runs fired them on random start states. After the freeze an
+  RTL change needs a reason from a report, a review or a failing test.
 - The cluster testbench (`tb/`), whose twelve runs pass on the RTL and the
   synthesized netlists at both levels, with coverage and mutants in CI.
 - Constraints by mode (`constraints/`), sign-off configurations
@@ -85,8 +89,11 @@ Open (each sign-off miss is listed in `signoff/pending` with its figure):
   the top come next.
 - The ECO stage's repair rounds are off: the incremental reroute after the
   first round reported 894,336 violations (`runs/tile_routed.rst`).
-- The tile's scan input and output ports without buffers, and port-register
-  skew at the tile (54.5 ps against 47.2 ps).
+- Scan ports without buffers at both levels, port-register skew (54.5 ps
+  at the tile and 73.5 ps at the top, against 47.2 ps), clock slew at nine
+  mouth station pins and data slew at the far mouth station.
+- The top's VSS drop (3.02% against 2.4%) at the weight store with bumps
+  on a 43.2 um grid.
 - The bus plan table in `doc/plan.rst` rests on the routed top but on
   flat timing from this invalid tile.
 
