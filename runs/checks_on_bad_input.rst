@@ -75,3 +75,39 @@ because it only follows the cells that are on the net. The supply check in
 overlap of two memories also passed ``check_placement``, which judges the
 standard cells, so illegal macros are left to ``check_floorplan.tcl``, and
 ``make ci-flow`` runs both.
+
+Later checks
+------------
+
+The own checks of the sign-off pass were each run once on a bad input.
+Their records hold the details; the IR split, which has no record of its
+own, was given a sign-off report without an IR figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Check
+     - Result
+   * - Report of a run without ``ir``
+     - ``scripts/ir_split/ir_split.py``
+     - ``IR SPLIT FAIL: ... no ir_drop_pct figure``
+   * - Cut scan chain
+     - ``scripts/scan_shift/run.sh --self-test``
+     - chain 1 fails (``runs/scan_shift.rst``)
+   * - One control register without its reset
+     - ``scripts/reset_x/run.sh --self-test``
+     - ``lnk_credit X or Z at edge 4`` (``runs/reset_x.rst``)
+   * - Missing and wrong SPEF, tight clock
+     - ``scripts/flat_timing/run.sh --self-test``
+     - ``FLAT TIMING FAIL`` each (``runs/flat_timing.rst``)
+   * - Renamed probe pin
+     - ``scripts/latency/run.sh --netlist``
+     - ``LATENCY FAIL`` (``runs/latency_netlist.rst``)
+   * - Missing station, unrouted database, wires over a tile
+     - ``scripts/bus_plan/run.sh --self-test``
+     - ``BUS PLAN FAIL`` each (``runs/bus_plan.rst``)
+   * - A tile chain without its lockup latch
+     - ``check_floorplan`` on the top
+     - ``FAIL lockup_latches`` (the first cluster placement with latches, when
+       resized latches were not yet recognized)

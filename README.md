@@ -62,8 +62,9 @@ Closed:
   tile's simulation checks wait for the first reset, because the top's
   gate-level runs fired them on random start states. After the freeze an
   RTL change needs a reason from a report, a review or a failing test.
-- The cluster testbench (`tb/`), whose twelve runs pass on the RTL and the
-  synthesized netlists at both levels, with coverage and mutants in CI.
+- The cluster testbench (`tb/`), whose twelve runs pass on the RTL at both
+  levels and on the top's synthesized and routed netlists (with the tiles as
+  RTL), with coverage and mutants in CI.
 - Constraints by mode (`constraints/`), sign-off configurations
   (`signoff/`), and the flow from synthesis to GDS at both levels, with
   scan swap and stitching, lockup latches where the top chains enter the
