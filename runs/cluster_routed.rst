@@ -32,3 +32,18 @@ tile's, is 181 MB.
 
 The top carries 7,246 hold buffers from its tree stage, about a third of its
 own cells. ``runs/cluster_clock_tree.rst`` gives the cause.
+
+Sign-off run
+------------
+
+``signoff run signoff/npu_cluster.toml`` ran whole on this database in 44
+minutes at 10 threads (DRC, on 252 of 1,260 windows, took most of it).
+Routing, LVS, DRC, the grid, power (29.9 mW) and the mutants passed. It
+read -19.7 ps of setup and -68.2 ps (SS) and -41.4 ps (FF) of hold, VSS
+drop 3.02% against 2.4% at the first store macro, and port-register skew
+up to 73.5 ps. All its gate-level runs failed from two random start states
+on the tiles' RTL checks, which fired before the first reset reached the
+tiles. With the checks made to wait for a reset, ``--only
+bench,gatesim,coverage,mutants`` passed all 24 gate-level runs. The AXI
+outputs that are constant and the inputs that are unread are now listed
+with their reasons, and ``--only structure`` passes.

@@ -13,7 +13,12 @@ with a zero operand and steal work from idle neighbours.
 ![Routed cluster: weight store in the west bay, four tiles, bus strip along the north edge](runs/cluster_final.png)
 
 The design is not signed off. Both levels have been taken through the
-whole flow to GDS once and `signoff run` has run whole on each. The routed
+whole flow to GDS once and `signoff run` has run whole on each. Both runs
+ended in SIGNOFF FAIL: the list of open items that they read still held
+rows for checks that now pass, and the top's gate-level runs and its AXI
+structure items failed before the fixes in `6dc4c17` and `c95f7a4`, which
+later runs of those checks confirmed. `signoff/pending` now lists exactly
+the items that fail, with their figures. The routed
 tile of that pass is not a valid tile: its netlist fails the gate-level
 testbench runs because of a fault that a flow step (since taken out) put
 into it, so the top built on it is not valid either. The RTL is frozen.
@@ -39,7 +44,8 @@ estimates.
 | Top setup, SS, extracted | 0 ps | -19.7 ps (13 endpoints) | `signoff run signoff/npu_cluster.toml` |
 | Top hold, SS / FF, extracted | 0 ps | -68.2 / -41.4 ps (tile outputs into the mouth stations) | same |
 | Flat timing across both levels, extracted | 0 ps | setup -33.3 ps, hold -121.6 ps (SS) and -61.7 ps (FF) | `runs/flat_timing.rst` |
-| Routing, DRC, LVS | clean | tile: no router violations, DRC and LVS pass; top: routing and LVS pass | `signoff run` of each level |
+| Routing, DRC, LVS | clean | no router violations; DRC (sampled windows) and LVS pass at both levels | `signoff run` of each level |
+| Power, top with the tiles' RTL activity | none | 29.9 mW | `signoff run signoff/npu_cluster.toml` |
 | Tile utilization | 48% | 49% (cells, taps and memories over the core) | `runs/tile_routed.rst` |
 | Outline | near 3:1 | 590.38 x 204.39 um (2.89:1) | `make check-floorplan` |
 | Channels between tiles | at most 12 um | 10.08 um | `make check-floorplan` |
