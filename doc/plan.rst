@@ -511,8 +511,8 @@ Bus plan
 Every long bus runs in the strip north of the tiles, from station to
 station, and none feeds through a tile: the tile has no pins but its own
 ports. The table is measured from the first routed top
-(``scripts/bus_plan/run.sh`` on ``build/npu_cluster/final.odb``, commit
-``fda00bb``), and its slacks are the worst of the four flat sessions (func
+(``scripts/bus_plan/run.sh`` on ``build/npu_cluster/final.odb``, flow of
+commit ``f295905``), and its slacks are the worst of the four flat sessions (func
 and shift at SS and FF) of ``scripts/flat_timing/run.sh`` on both routed
 netlists with their extracted parasitics. That routed tile is not a valid
 tile (``runs/tile_routed.rst``), so the slacks are a first reading.

@@ -153,8 +153,8 @@ Routed netlists
 ---------------
 
 Run on the routed netlists of the first full pass (``build/npu_tile/final.v``
-and ``build/npu_cluster/final.v``, flow of commits ``f295905`` and
-``fda00bb``). Both pass. The tile's four chains hold 1,243 flops each and
+and ``build/npu_cluster/final.v``, flow of commit ``f295905``). Both
+pass. The tile's four chains hold 1,243 flops each and
 invert (141 s). The top's sixteen chains hold 245 or 246 top flops, one
 lockup latch and one tile chain each, 1,488 or 1,489 stages, and all 23,820
 scan flops of the cluster shift through (384 s). That tile netlist fails

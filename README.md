@@ -26,8 +26,9 @@ into it, so the top built on it is not valid either. The RTL is frozen.
 ## Targets and measured results
 
 Figures from the routed databases come from the flow of commit `f295905`
-for the tile and `fda00bb` for the top (the flow was changed afterwards, see
-below), each in the run that the table names. RTL figures come from the
+(the tile's global route from `f5cb708`), each in the run that the table
+names. The flow was changed afterwards (see below), so `make` does not
+rebuild these databases as they are. RTL figures come from the
 RTL of commit `771d07c`; the frozen RTL (commit `6dc4c17`) differs from it
 only in simulation checks. Timing is extracted and at
 the corner that binds, with 5% derates and 28 ps setup and 8 ps hold
