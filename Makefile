@@ -79,7 +79,7 @@ $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),place
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),cts,build/$(level)/placed.odb,flow/common/cts.tcl,flow/common/clock.tcl flow/common/reports.tcl)))
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),groute,build/$(level)/cts.odb,flow/common/groute.tcl,flow/common/reports.tcl)))
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),droute,build/$(level)/groute.odb,flow/common/droute.tcl)))
-$(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),eco,build/$(level)/droute.odb,flow/common/eco.tcl,flow/common/reports.tcl)))
+$(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),eco,build/$(level)/droute.odb,flow/common/eco.tcl,flow/common/reports.tcl flow/common/extract.tcl)))
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),final,build/$(level)/eco.odb,flow/common/final.tcl,flow/common/reports.tcl)))
 $(foreach level,npu_tile npu_cluster,$(foreach stage,placed final,$(eval $(call picture,$(level),$(stage)))))
 
@@ -96,7 +96,7 @@ build/npu_tile/npu_tile.gds: build/npu_tile/final.gds
 # Tile views for the top, each corner in a run of its own
 build/npu_tile/views.hash: build/npu_tile/$(VIEW_SOURCE).odb FORCE
 	@STAGE_VARS="$(THREADS) $(VT_TAGS)" scripts/stage_hash.sh $@ \
-	  build/npu_tile/$(VIEW_SOURCE).odb flow/common/views.tcl \
+	  build/npu_tile/$(VIEW_SOURCE).odb flow/common/views.tcl flow/common/abstract_edges.py \
 	  flow/common/setup.tcl flow/npu_tile/settings.tcl $(SDC_npu_tile)
 
 $(TILE_VIEWS) &: build/npu_tile/views.hash

@@ -138,3 +138,10 @@ if {$sdc_use eq "flow"} {
     set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
     set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
 }
+
+# The tiles' scan inputs change only in shift as well, half a cycle late behind their lockup latches, so the flow
+# gives that setup ten cycles too. Their hold stays on the same edge.
+if {$sdc_use eq "flow"} {
+    set_multicycle_path -setup 10 -to [get_pins u_tile*/scan_in*]
+    set_multicycle_path -hold 9 -to [get_pins u_tile*/scan_in*]
+}

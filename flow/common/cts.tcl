@@ -28,9 +28,26 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary_vt -buf_list $clock_buf
 # constraints are read again on the built tree.
 set ::clock_tree_built 1
 read_constraints
+set clock_root [[ord::get_db_block] findNet clk]
+
+# At the top, the register subtrees and the tile pins move by up to 150 ps,
+# so the memories are hung on the tree after that.
+if { [info exists block_clock_insertion] } {
+  align_block_clock_pins $clock_root $block_clock_insertion
+  balance_clock_branches $clock_root 3 $block_clock_insertion
+}
 estimate_parasitics -placement
 reattach_memory_clocks $memory_clocks $memory_clock_lead
+if { [info exists block_clock_insertion] } {
+  align_memory_clocks $clock_root $memory_clocks $memory_clock_lead
+}
 estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+read_constraints
+if { ![info exists block_clock_insertion] } {
+  balance_clock_branches $clock_root 3
+}
 repair_clock_nets
 detailed_placement
 read_constraints
@@ -43,7 +60,11 @@ report_stage_timing tree
 # setup, then hold at both corners with margin for flat timing
 release_other_vt
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40
+if { ![info exists hold_buffer_percent] } {
+  set hold_buffer_percent 40
+}
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations \
+  -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

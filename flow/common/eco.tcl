@@ -8,14 +8,16 @@ read_constraints
 apply_platform_dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer \
   -clock $min_clock_layer-$max_signal_layer
-set rules $platform_dir/rcx_patterns.rules
 
+# Slack on extracted parasitics of the database as saved
 proc routed_slack { } {
-  global rules build_dir
-  extract_parasitics -ext_model_file $rules
-  write_spef $build_dir/eco.spef
+  global build_dir flow_dir
+  set spef $build_dir/eco.spef
+  exec env EXTRACT_DB=$build_dir/eco.odb EXTRACT_SPEF=$spef \
+    openroad -no_init -exit -threads 4 $flow_dir/common/extract.tcl \
+    > $build_dir/logs/eco_extract.log 2>@1
   foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/eco.spef
+    read_spef -corner $corner $spef
   }
   return [list [sta::worst_slack -max] [sta::worst_slack -min]]
 }
@@ -37,17 +39,12 @@ proc net_signatures { } {
   return $signatures
 }
 
-# Extraction drops the router's patches, so the database is saved first.
 save_stage eco
 lassign [routed_slack] setup hold
 puts [format "Routed before ECO: setup %.1f ps, hold %.1f ps" $setup $hold]
 report_stage_timing routed
 
-# Repair rounds are off. On the first routed tile, the reroute after one
-# round (64 nets touched) still reported 894,336 violations after ten
-# minutes, so the routed database is kept as it is until the incremental
-# reroute is understood (runs/tile_routed.rst).
-set max_rounds 0
+set max_rounds 2
 set rounds 0
 while { ($setup < 0 || $hold < 0) && $rounds < $max_rounds } {
   incr rounds
@@ -67,7 +64,7 @@ while { ($setup < 0 || $hold < 0) && $rounds < $max_rounds } {
   if { $setup < 0 } {
     repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5
   }
-  repair_timing -hold -hold_margin 5 -allow_setup_violations
+  repair_timing -hold -hold_margin 8 -allow_setup_violations
   detailed_placement
   set block [ord::get_db_block]
   foreach name $locked {

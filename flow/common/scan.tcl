@@ -72,19 +72,26 @@ proc replace_flop { inst scan_master enable_net } {
 # east), so that each chain stays local and the walk has no long jumps.
 # A chain runs from scan_in[k] through its flops to scan_out[k]. SDFH has
 # only QN, so each stage inverts, which the shift simulation allows for.
+#
+# In the tile the walk takes one clock gate's flops at a time, the gates in
+# walk order of their flops' centre. Flops of different gates sit on
+# branches of the tree that are balanced only coarsely, and a shift path
+# between them needs hold buffers, so the walk crosses between gates as
+# seldom as it can.
 proc stitch_scan_chains { chain_count } {
-  set ends [stitch_scan_chains_to $chain_count rows]
+  set ends [stitch_scan_chains_to $chain_count rows 1]
   for { set chain 0 } { $chain < $chain_count } { incr chain } {
     connect_scan_out scan_out\[$chain\] [lindex $ends $chain]
   }
 }
 
 # Stitches the segments and returns the net at the end of each.
-proc stitch_scan_chains_to { chain_count walk } {
+proc stitch_scan_chains_to { chain_count walk { by_clock_gate 0 } } {
   set block [ord::get_db_block]
   set band [expr 10 * 270]
 
   set flops {}
+  set sums [dict create]
   foreach inst [$block getInsts] {
     if { ![string match SDFH* [[$inst getMaster] getName]] } {
       continue
@@ -93,12 +100,42 @@ proc stitch_scan_chains_to { chain_count walk } {
     if { $walk eq "columns" } {
       lassign [list $y $x] x y
     }
-    set row [expr $y / $band]
-    set key [expr { $row % 2 ? -$x : $x }]
-    lappend flops [list $row $key $inst]
+    set gate ""
+    if { $by_clock_gate } {
+      set gate [[[$inst findITerm CLK] getNet] getName]
+    }
+    dict lappend sums $gate [list $x $y]
+    lappend flops [list $gate $x $y $inst]
   }
+
+  # each gate's rank in the walk, from the centre of its flops
+  set centres {}
+  dict for {gate points} $sums {
+    set count [llength $points]
+    set x [expr round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double($count))]
+    set y [expr round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double($count))]
+    set row [expr $y / $band]
+    lappend centres [list $row [expr { $row % 2 ? -$x : $x }] $gate]
+  }
+  set centres [lsort -integer -index 1 $centres]
+  set centres [lsort -integer -index 0 $centres]
+  set rank [dict create]
+  foreach centre $centres {
+    dict set rank [lindex $centre 2] [dict size $rank]
+  }
+
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop gate x y inst
+    set row [expr $y / $band]
+    lappend keyed [list [dict get $rank $gate] $row [expr { $row % 2 ? -$x : $x }] $inst]
+  }
+  set flops [lsort -integer -index 2 $keyed]
   set flops [lsort -integer -index 1 $flops]
   set flops [lsort -integer -index 0 $flops]
+  if { $by_clock_gate } {
+    puts "Scan walk over [dict size $rank] clock nets"
+  }
   set total [llength $flops]
   if { $total < $chain_count } {
     error "only $total scan flops for $chain_count chains"

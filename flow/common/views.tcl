@@ -22,6 +22,10 @@ if { [file exists $build_dir/$::env(VIEW_SOURCE).spef] } {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name npu_tile_$corner -cell_name npu_tile $build_dir/npu_tile_$corner.lib
 
+# The abstract's obstructions reach the tile edges, so that the top routes
+# nothing but M7 over a tile.
 if { $corner eq "slow" } {
-  write_abstract_lef -bloat_occupied_layers $build_dir/npu_tile.lef
+  write_abstract_lef -bloat_occupied_layers $build_dir/npu_tile_core.lef
+  exec python3 $flow_dir/common/abstract_edges.py $build_dir/npu_tile_core.lef \
+    $build_dir/npu_tile.lef >@ stdout
 }
