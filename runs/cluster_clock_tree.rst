@@ -77,3 +77,56 @@ would cut the insertion that the derates act on, and with it most of these
 buffers. A trial that moved port-register leaf drivers onto earlier tree
 nets moved 13 groups but removed only 15 of 916 failing hold endpoints, so
 it was not kept.
+
+Third run: tile pins, register subtrees and memories placed by timing
+---------------------------------------------------------------------
+
+With tile views from the new tile tree (``max_clock_tree_path`` 338 to
+374 ps, ``min_clock_tree_path`` 231 to 252 ps at SS), the builder reached
+the four tile pins at 567, 551, 420 and 457 ps, so the tiles' registers
+stood up to 147 ps apart, and the top's registers came out around 940 ps.
+Hold repair stopped at its limit (7,951 buffers, 2,799 endpoints before
+repair). The store memories, hung 100 ps ahead of the mean by the nearest
+tree net, were 824 to 944 ps late, because no net near the store switched
+early enough, and their 512 data inputs missed hold by up to 131 ps.
+
+The tree stage now does three things on the built tree before the hold
+repair (``flow/common/clock.tcl``):
+
+- each tile pin is hung on the nearest tree net at least 30 ps ahead of
+  the wanted arrival, through BUFx4 added one at a time until the pin is no
+  longer early (the wanted arrival is the tiles' mean register arrival less
+  the tile's own insertion, 364 ps at SS);
+- each largest subtree with only registers below it, then each clock gate
+  and register-only leaf, is moved toward the tiles' registers;
+- a store memory still later than 100 ps ahead of the top's mean gets an
+  earlier tap and buffers in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial of the tree stage
+     - Tile pins (ps)
+     - Hold endpoints
+     - Hold buffers
+   * - tree as built
+     - 420 to 567
+     - 3,608
+     - 7,953 (limit of 40%)
+   * - tile pins aligned, branches moved
+     - 512 to 529
+     - 3,287
+     - 7,952 (limit of 40%)
+   * - memories aligned as well
+     - 512 to 529
+     - 2,720
+     - 10,834 (limit of 70%)
+
+The last trial met hold at +9.7 ps and setup at +13.3 ps on every path but
+the sixteen lockup latches into the tiles' scan inputs, which the flow
+timed at the functional period (-139.3 ps). Those paths carry data only in
+shift, at 10 ns, and the flow's constraints now give them ten cycles, as
+for ``scan_en``. The top's insertion stays near 880 ps, with about 90 ps of
+derate between any two separate branches at SS, so the hold buffers now
+make up about a third of the top's cells; a top trunk of our own that
+reaches the tile pins well before 500 ps is the way to fewer of them.

@@ -102,3 +102,59 @@ fixed. A port's buffer that repair had shared with other loads was moved
 onto the new chain end, which rewired those loads. The failure stayed after
 that fix, so the restitch is taken out of the flow until its cause is
 found, and the chains keep their order from global placement.
+
+Fourth run: chains by clock gate, branches moved to the mean
+------------------------------------------------------------
+
+Without the restitch the shift paths again crossed branches of the tree at
+every other stage. The chains are now walked one clock gate at a time at
+global placement (``stitch_scan_chains``), the gates in walk order of their
+flops' centre, so a chain changes branch only about 44 times.
+
+The tree itself put each gate's registers where the builder's coarse
+balancing left them. Measured per gate after the tree (SS, latest rising
+edge), the registers of one gate lie within a few ps of each other, but the
+gates' means ranged from 338 to 438 ps around a mean of 362.6 ps::
+
+    g_group[1].u_group/g_fifo[2].u_fifo/u_store_gate   68 registers  mean 438.4
+    u_wgt_gate                                         264 registers  mean 400.0
+    u_window/g_buffer[0].u_late_gate                   72 registers  mean 340.6
+
+``balance_clock_branches`` (``flow/common/clock.tcl``) now moves each gate,
+and each leaf buffer that drives registers only, to the tree net near it
+whose driver switches early or late enough to bring its registers to the
+mean, timing the tree again after each pass. The first pass moved 65
+branches, the second 16, the third none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - Register arrivals at SS (ps)
+     - Gate means (ps)
+     - Hold endpoints
+     - Hold buffers
+     - Setup after repair (ps)
+   * - chains by gate, tree as built
+     - 300.4 to 441.5
+     - 338 to 438
+     - 1,647
+     - 5,207
+     - -76.5
+   * - chains by gate, branches moved
+     - 291.6 to 401.7
+     - 342 to 400
+     - 1,727
+     - 4,450
+     - -40.3
+
+The setup misses left are the input registers of ``act_data`` and
+``wgt_data``, whose hold padding overshoots. With ``wgt_data_q`` clocked
+87 ps after the reference register at SS before the move, one bit needed
+79 ps of padding at SS and 59 ps at FF, and repair added nine BUFx2 in three
+rounds, leaving +46.6 ps of hold slack at FF and -76.5 ps of setup. The
+shift paths still carry 837 chains of hold buffers, since the tree's leaves
+under one gate differ by up to 100 ps in the free branch.
+
+The database of this stage passes the equivalence check and all 24
+gate-level runs (``signoff run --only equiv,gatesim -D stage=cts``).

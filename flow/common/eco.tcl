@@ -32,7 +32,7 @@ proc net_signatures { } {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]
     }
     dict set signatures [$net getName] [lsort $pins]
   }
@@ -50,13 +50,9 @@ while { ($setup < 0 || $hold < 0) && $rounds < $max_rounds } {
   incr rounds
   set before [net_signatures]
 
-  # Only new and resized cells may move.
-  set locked {}
+  set masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked [$inst getName]
-    }
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
   global_route -start_incremental
@@ -65,13 +61,21 @@ while { ($setup < 0 || $hold < 0) && $rounds < $max_rounds } {
     repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5
   }
   repair_timing -hold -hold_margin 8 -allow_setup_violations
-  detailed_placement
+
+  # Only new and resized cells may move.
   set block [ord::get_db_block]
-  foreach name $locked {
-    set inst [$block findInst $name]
-    if { $inst ne "NULL" } {
-      $inst setPlacementStatus PLACED
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && \
+           [dict get $masters $name] eq [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 
   # the wires of every touched net are rebuilt
