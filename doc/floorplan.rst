@@ -273,8 +273,10 @@ The stages after placement are these:
      - Work
    * - ``cts``
      - ``flow/common/cts.tcl``
-     - memory clock pins detached, clock tree, memories hung about 100 ps
-       ahead of the registers, setup and then hold repair at SS and FF
+     - memory clock pins detached, clock tree, at the top the tile pins
+       hung on the tree to meet the tiles' registers, memories hung about
+       100 ps ahead of the registers, gates and leaves moved to the mean
+       arrival, setup and then hold repair at SS and FF
    * - ``groute``
      - ``flow/common/groute.tcl``
      - global route, repair on its parasitics, antenna repair

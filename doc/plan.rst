@@ -434,15 +434,31 @@ A mouth station clocked at the tile's pin would run 250 ps ahead of the
 tile's registers, which would take 250 ps from every result hop and make
 every input hop a hold risk. The first budget is 250 ps of
 insertion inside the tile and 200 ps for the top's trunk at SS, so the top's
-boundary registers sit near 450 ps.
+boundary registers sit near 450 ps. As built, the tile's registers sit
+364 ps behind its pin and the top's tree reaches the pins near 515 ps, so
+the top's registers sit near 880 ps at SS (runs/cluster_clock_tree.rst).
 
 Memories are clocked ahead of the registers around them, at both levels.
 Their clock pins are taken off the clock net before the tree is built, and
 each is then hung on the tree net whose driver switches about 100 ps before
 the registers' mean arrival. Every memory input needs 50 ps of hold, which
 an early memory clock meets without buffers, and the read paths gain the
-same 100 ps. In the tile the registers arrive at 300 to 425 ps at SS and
-the memories at 139 to 300 ps (runs/tile_clock_tree.rst).
+same 100 ps. At the top, where no tree net near the store switches early
+enough, a memory is hung on an earlier net through clock buffers added
+until it is no longer early.
+
+The tree builder treats a clock gate's pin as one more sink, so the
+registers behind a gate come out later than the free ones by the gate and
+its own subtree, and the gates' means in the tile spread from 338 to
+438 ps at SS. After the tree is built, each gate and each leaf buffer that
+drives registers only is moved to the nearby tree net that brings its
+registers to the mean, which gives 342 to 400 ps (runs/tile_clock_tree.rst).
+At the top the same step aims at the tiles' registers. Each tile pin is
+first hung on a tree net ahead of the wanted arrival, through buffers added
+one at a time until the pin is no longer early, so that the four tiles'
+registers meet (the builder alone reached the pins between 420 and 567 ps),
+and then the top's register subtrees, gates and leaves are moved to them
+(runs/cluster_clock_tree.rst).
 
 Reset
 -----
@@ -493,7 +509,9 @@ followed by one tile chain. The segment enters the tile through a lockup
 latch (``DLLx1``, open while the clock is low), because the top's last flop
 and the tile's first hang on different trees. The tile chain leaves straight
 to a top scan port, so no latch is needed there. The chains are stitched by
-location after global placement. Clock gates are ICG cells behind a wrapper
+location after global placement. In the tile the walk takes the flops of
+one clock gate at a time, because a shift path between two gates' flops
+crosses branches of the tree and needs hold buffers. Clock gates are ICG cells behind a wrapper
 (``npu_clock_gate``) whose test enable is held by ``test_mode``, so every
 gated flop sees the shift clock.
 
