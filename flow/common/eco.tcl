@@ -58,9 +58,15 @@ while { ($setup < 0 || $hold < 0) && $rounds < $max_rounds } {
   global_route -start_incremental
   release_other_vt
   if { $setup < 0 } {
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5 -skip_buffer_removal
   }
-  repair_timing -hold -hold_margin 8 -allow_setup_violations
+  # The top already carries more hold buffers than the repair's default
+  # share of 20%.
+  if { ![info exists hold_buffer_percent] } {
+    set hold_buffer_percent 40
+  }
+  repair_timing -hold -hold_margin 8 -allow_setup_violations \
+    -max_buffer_percent $hold_buffer_percent
 
   # Only new and resized cells may move.
   set block [ord::get_db_block]

@@ -33,8 +33,10 @@ foreach name {VDD VSS} {
 set die [$block getDieArea]
 set die_width [expr [$die dx] / double($micron)]
 set die_height [expr [$die dy] / double($micron)]
-set columns [expr int(floor($die_width / $bump_pitch))]
-set rows [expr int(floor($die_height / $bump_pitch))]
+
+# as many sites as fit with the whole pad on the die, centred
+set columns [expr int(floor(($die_width - $pad_size) / $bump_pitch)) + 1]
+set rows [expr int(floor(($die_height - $pad_size) / $bump_pitch)) + 1]
 set x_start [expr ($die_width - ($columns - 1) * $bump_pitch) / 2]
 set y_start [expr ($die_height - ($rows - 1) * $bump_pitch) / 2]
 
