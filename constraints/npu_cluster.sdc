@@ -145,3 +145,10 @@ if {$sdc_use eq "flow"} {
     set_multicycle_path -setup 10 -to [get_pins u_tile*/scan_in*]
     set_multicycle_path -hold 9 -to [get_pins u_tile*/scan_in*]
 }
+
+# In func scan_en is low, so every scan flop in a tile takes its D input and a tile's scan inputs reach no register.
+# The tile's equivalence check with scan_en = 0 against its RTL, where scan_in is unread, shows this. The paths from
+# the lockup latches into them are therefore false in func, and shift times them at its own period.
+if {$sdc_mode eq "func" && $sdc_use eq "signoff"} {
+    set_false_path -to [get_pins u_tile*/scan_in*]
+}

@@ -528,324 +528,538 @@ Bus plan
 
 Every long bus runs in the strip north of the tiles, from station to
 station, and none feeds through a tile: the tile has no pins but its own
-ports. The table is measured from the first routed top
-(``scripts/bus_plan/run.sh`` on ``build/npu_cluster/final.odb``, flow of
-commit ``f295905``), and its slacks are the worst of the four flat sessions (func
-and shift at SS and FF) of ``scripts/flat_timing/run.sh`` on both routed
-netlists with their extracted parasitics. That routed tile is not a valid
-tile (``runs/tile_routed.rst``), so the slacks are a first reading.
-Repeaters count every buffer and inverter between the two stations,
-including the inverter after each flop's QN and the hold buffers, and wire
-lengths count whole nets, so a trunk shared by the hops to several mouth
-stations counts in each. "Below M7 over a tile" counts nets with wire
-inside a tile's outline but below M7. They lie in the 1 um strips along
-the tile's edges that its abstract leaves unblocked, next to its pins, and
-the script counts them as faults, so this table does not pass yet.
+ports. The table below is written by ``scripts/bus_plan/run.sh`` from the
+second routed top (``build/npu_cluster/final.odb``), and its slacks are the
+worst of the four flat sessions (func and shift at SS and FF) of
+``scripts/flat_timing/run.sh`` on both routed netlists with their
+extracted parasitics (``runs/flat_timing.rst``). The top was built on the
+tile's tree-stage views, so the hold misses from the tiles into the mouth
+stations come from the 40 ps by which the routed tile clocks its registers
+earlier than that view. Repeaters count every buffer and inverter between
+the two stations, including the inverter after each flop's QN and the hold
+buffers, and wire lengths count whole nets, so a trunk shared by the hops
+to several mouth stations counts in each. No stage has wire below M7 over a
+tile, since the tile's abstract now blocks M1 to M6 up to its edges.
 
-.. list-table::
+.. list-table:: Long-bus stages of npu_cluster (final.odb of 2026-12-21 06:27 UTC, flat timing with parasitics spef, propagated clocks)
    :header-rows: 1
 
    * - Bus
      - Stage
+     - From
+     - To
      - Bits
-     - Repeaters a bit
+     - Repeaters per bit
+     - Repeaters
      - Wire by layer (um)
-     - Below M7 over a tile
-     - Setup, hold (ps)
+     - M7 over tiles (um, nets, share)
+     - Feedthroughs
+     - Setup (ps)
+     - Hold (ps)
    * - link
-     - ``lnk_* ports`` to ``u_ingress u_store``
+     - ``link_to_west_bay``
+     - lnk_* ports
+     - u_ingress u_store
      - 272
-     - 3 to 14
-     - M3 7,213, M2 1,540, M6 888, M5 600, M4 506, M7 129
-     - none
-     - 177.6, -80.3
+     - 2-15
+     - 3453
+     - M2 1,491, M3 7,764, M4 380, M5 635, M6 977, M7 347
+     - 0 (0, 0.0%)
+     - 0
+     - 112.0
+     - -46.6
    * - activation
-     - ``u_ingress`` to ``u_mouth0``
+     - ``bus_to_mouth0``
+     - u_ingress
+     - u_mouth0
      - 263
-     - 1 to 6
-     - M6 20,433, M4 17,382, M2 14,774, M3 10,829, M5 9,111, M7 1,053
-     - 6 nets
-     - 392.0, -17.0
+     - 1-7
+     - 864
+     - M2 17,456, M3 10,776, M4 14,625, M5 7,759, M6 21,371, M7 957
+     - 0 (0, 0.0%)
+     - 0
+     - 330.1
+     - 6.7
    * - activation
-     - ``u_ingress`` to ``u_mouth1``
+     - ``bus_to_mouth1``
+     - u_ingress
+     - u_mouth1
      - 263
-     - 2 to 7
-     - M4 31,156, M6 28,971, M2 25,370, M3 15,117, M5 10,055, M7 1,054
-     - 8 nets
-     - 175.1, 36.7
+     - 2-9
+     - 1141
+     - M2 27,039, M3 14,381, M4 27,540, M5 8,730, M6 29,512, M7 966
+     - 0 (0, 0.0%)
+     - 0
+     - 246.7
+     - 14.4
    * - activation
-     - ``u_ingress`` to ``u_mouth2``
+     - ``bus_to_mouth2``
+     - u_ingress
+     - u_mouth2
      - 263
-     - 3 to 9
-     - M4 44,707, M6 35,943, M2 35,704, M3 19,108, M5 10,864, M7 1,056
-     - 10 nets
-     - 25.8, 56.9
+     - 3-10
+     - 1499
+     - M2 37,889, M3 18,628, M4 41,946, M5 9,620, M6 36,509, M7 1,005
+     - 0 (0, 0.0%)
+     - 0
+     - 105.3
+     - 8.8
    * - activation
-     - ``u_ingress`` to ``u_mouth3``
+     - ``bus_to_mouth3``
+     - u_ingress
+     - u_mouth3
      - 263
-     - 3 to 9
-     - M4 48,300, M2 38,880, M6 37,568, M3 20,113, M5 11,084, M7 1,056
-     - 11 nets
-     - -20.8, 65.2
+     - 3-10
+     - 1582
+     - M2 40,318, M3 19,393, M4 45,285, M5 9,991, M6 39,133, M7 1,016
+     - 0 (0, 0.0%)
+     - 0
+     - 49.3
+     - 96.8
    * - activation
-     - ``u_mouth0`` to ``u_tile0 pins``
+     - ``mouth0_to_tile0``
+     - u_mouth0
+     - u_tile0 pins
      - 263
-     - 1
-     - M3 1,318, M2 1,083, M4 781, M5 599, M6 65, M7 0
-     - 3 nets
-     - 215.0, 62.3
+     - 1-1
+     - 263
+     - M2 686, M3 1,218, M4 859, M5 673, M6 5
+     - 0 (0, 0.0%)
+     - 0
+     - 340.0
+     - 78.0
    * - activation
-     - ``u_mouth1`` to ``u_tile1 pins``
+     - ``mouth1_to_tile1``
+     - u_mouth1
+     - u_tile1 pins
      - 263
-     - 1
-     - M3 1,681, M2 1,102, M5 800, M4 584, M6 2, M7 1
-     - none
-     - 267.7, 82.4
+     - 1-1
+     - 263
+     - M2 769, M3 1,479, M4 488, M5 892, M6 4, M7 0
+     - 0 (0, 0.0%)
+     - 0
+     - 336.8
+     - 78.6
    * - activation
-     - ``u_mouth2`` to ``u_tile2 pins``
+     - ``mouth2_to_tile2``
+     - u_mouth2
+     - u_tile2 pins
      - 263
-     - 1
-     - M2 3,415, M3 2,689, M4 1,178, M5 1,082, M6 12
-     - 1 nets
-     - 290.7, 13.5
+     - 1-1
+     - 263
+     - M2 2,117, M3 2,443, M4 1,779, M5 1,695, M6 110, M7 40
+     - 0 (0, 0.0%)
+     - 0
+     - 309.7
+     - 61.0
    * - activation
-     - ``u_mouth3`` to ``u_tile3 pins``
+     - ``mouth3_to_tile3``
+     - u_mouth3
+     - u_tile3 pins
      - 263
-     - 1 to 2
-     - M2 6,614, M4 4,252, M3 2,843, M6 1,952, M5 796, M7 7
-     - none
-     - 189.4, 47.8
+     - 1-3
+     - 309
+     - M2 5,114, M3 2,386, M4 3,684, M5 1,235, M6 3,129, M7 0
+     - 0 (0, 0.0%)
+     - 0
+     - 234.6
+     - 45.5
    * - weight
-     - ``u_store`` to ``u_mouth0``
+     - ``bus_to_mouth0``
+     - u_store
+     - u_mouth0
      - 265
-     - 1 to 5
-     - M4 13,355, M2 12,129, M3 12,023, M6 6,736, M5 6,036, M7 506
-     - 23 nets
-     - 392.0, -17.0
+     - 1-13
+     - 662
+     - M2 11,996, M3 11,177, M4 13,772, M5 6,134, M6 7,239, M7 1,196
+     - 0 (0, 0.0%)
+     - 0
+     - 330.1
+     - 6.7
    * - weight
-     - ``u_store`` to ``u_mouth1``
+     - ``bus_to_mouth1``
+     - u_store
+     - u_mouth1
      - 265
-     - 2 to 7
-     - M4 26,686, M2 20,687, M6 16,787, M3 16,729, M5 7,750, M7 519
-     - 24 nets
-     - 175.1, 36.7
+     - 2-14
+     - 934
+     - M2 21,458, M3 15,498, M4 25,359, M5 7,771, M6 16,904, M7 1,210
+     - 0 (0, 0.0%)
+     - 0
+     - 246.7
+     - 14.4
    * - weight
-     - ``u_store`` to ``u_mouth2``
+     - ``bus_to_mouth2``
+     - u_store
+     - u_mouth2
      - 265
-     - 3 to 9
-     - M4 40,376, M2 34,109, M6 26,657, M3 22,424, M5 8,900, M7 531
-     - 24 nets
-     - 25.8, 56.9
+     - 3-17
+     - 1349
+     - M2 34,388, M3 20,865, M4 39,185, M5 9,170, M6 27,625, M7 1,225
+     - 0 (0, 0.0%)
+     - 0
+     - 105.3
+     - 8.8
    * - weight
-     - ``u_store`` to ``u_mouth3``
+     - ``bus_to_mouth3``
+     - u_store
+     - u_mouth3
      - 265
-     - 4 to 9
-     - M4 48,943, M2 37,392, M6 32,399, M3 24,259, M5 9,679, M7 531
-     - 24 nets
-     - -20.8, 65.2
+     - 4-18
+     - 1517
+     - M2 39,170, M3 22,616, M4 46,073, M5 9,931, M6 33,350, M7 1,227
+     - 0 (0, 0.0%)
+     - 0
+     - 49.3
+     - 96.8
    * - weight
-     - ``u_mouth0`` to ``u_tile0 pins``
+     - ``mouth0_to_tile0``
+     - u_mouth0
+     - u_tile0 pins
      - 265
-     - 1
-     - M3 1,327, M2 636, M5 598, M4 348, M6 2
-     - none
-     - 215.0, 62.3
+     - 1-1
+     - 265
+     - M2 505, M3 1,183, M4 349, M5 615, M6 0
+     - 0 (0, 0.0%)
+     - 0
+     - 340.0
+     - 78.0
    * - weight
-     - ``u_mouth1`` to ``u_tile1 pins``
+     - ``mouth1_to_tile1``
+     - u_mouth1
+     - u_tile1 pins
      - 265
-     - 1
-     - M3 1,824, M2 729, M5 702, M4 252, M6 0
-     - none
-     - 267.7, 82.4
+     - 1-1
+     - 265
+     - M2 564, M3 1,631, M4 253, M5 645, M6 3, M7 2
+     - 0 (0, 0.0%)
+     - 0
+     - 336.8
+     - 78.6
    * - weight
-     - ``u_mouth2`` to ``u_tile2 pins``
+     - ``mouth2_to_tile2``
+     - u_mouth2
+     - u_tile2 pins
      - 265
-     - 1
-     - M3 2,690, M5 1,593, M2 1,558, M4 516, M7 4, M6 1
-     - none
-     - 290.7, 13.5
+     - 1-1
+     - 265
+     - M2 1,375, M3 2,490, M4 960, M5 2,293, M6 27
+     - 0 (0, 0.0%)
+     - 0
+     - 309.7
+     - 61.0
    * - weight
-     - ``u_mouth3`` to ``u_tile3 pins``
+     - ``mouth3_to_tile3``
+     - u_mouth3
+     - u_tile3 pins
      - 265
-     - 1
-     - M2 2,036, M3 1,717, M4 902, M5 593, M6 34
-     - none
-     - 189.4, 47.8
+     - 1-8
+     - 272
+     - M2 1,168, M3 1,616, M4 1,348, M5 735, M6 90
+     - 0 (0, 0.0%)
+     - 0
+     - 234.6
+     - 45.5
    * - control
-     - ``u_control`` to ``u_mouth0``
+     - ``bus_to_mouth0``
+     - u_control
+     - u_mouth0
      - 32
-     - 2 to 5
-     - M2 2,670, M4 1,194, M3 1,143, M6 55, M5 42
-     - none
-     - 392.0, -17.0
+     - 1-9
+     - 84
+     - M2 2,203, M3 915, M4 1,169, M5 7, M6 10
+     - 0 (0, 0.0%)
+     - 0
+     - 330.1
+     - 6.7
    * - control
-     - ``u_control`` to ``u_mouth1``
+     - ``bus_to_mouth1``
+     - u_control
+     - u_mouth1
      - 32
-     - 1 to 5
-     - M2 1,836, M4 1,053, M3 863, M6 40, M5 33
-     - none
-     - 175.1, 36.7
+     - 1-9
+     - 65
+     - M2 1,390, M3 566, M4 831, M5 5, M6 9
+     - 0 (0, 0.0%)
+     - 0
+     - 246.7
+     - 14.4
    * - control
-     - ``u_control`` to ``u_mouth2``
+     - ``bus_to_mouth2``
+     - u_control
+     - u_mouth2
      - 32
-     - 1 to 8
-     - M2 2,699, M4 2,230, M3 1,180, M6 644, M5 116
-     - none
-     - 25.8, 56.9
+     - 2-14
+     - 120
+     - M2 3,354, M3 1,276, M4 2,231, M5 99, M6 891, M7 2
+     - 0 (0, 0.0%)
+     - 0
+     - 105.3
+     - 8.8
    * - control
-     - ``u_control`` to ``u_mouth3``
+     - ``bus_to_mouth3``
+     - u_control
+     - u_mouth3
      - 32
-     - 2 to 7
-     - M2 3,408, M4 2,846, M6 1,628, M3 1,481, M5 276
-     - none
-     - -20.8, 65.2
+     - 3-14
+     - 138
+     - M2 3,372, M3 1,485, M4 3,420, M5 260, M6 1,750, M7 2
+     - 0 (0, 0.0%)
+     - 0
+     - 49.3
+     - 96.8
    * - control
-     - ``u_mouth0`` to ``u_tile0 pins``
+     - ``mouth0_to_tile0``
+     - u_mouth0
+     - u_tile0 pins
      - 32
-     - 1
-     - M2 1,384, M4 537, M3 379, M5 91, M6 51
-     - none
-     - 215.0, 62.3
+     - 1-1
+     - 32
+     - M2 343, M3 208, M4 1,559, M5 368, M6 79, M7 1
+     - 0 (0, 0.0%)
+     - 0
+     - 340.0
+     - 78.0
    * - control
-     - ``u_mouth1`` to ``u_tile1 pins``
+     - ``mouth1_to_tile1``
+     - u_mouth1
+     - u_tile1 pins
      - 32
-     - 1
-     - M3 239, M5 121, M2 56, M4 23, M6 0
-     - none
-     - 267.7, 82.4
+     - 1-1
+     - 32
+     - M2 50, M3 224, M4 22, M5 117
+     - 0 (0, 0.0%)
+     - 0
+     - 336.8
+     - 78.6
    * - control
-     - ``u_mouth2`` to ``u_tile2 pins``
+     - ``mouth2_to_tile2``
+     - u_mouth2
+     - u_tile2 pins
      - 32
-     - 1
-     - M3 398, M5 289, M2 176, M4 59, M6 0
-     - none
-     - 290.7, 13.5
+     - 1-1
+     - 32
+     - M2 130, M3 161, M4 186, M5 508, M6 1
+     - 0 (0, 0.0%)
+     - 0
+     - 309.7
+     - 61.0
    * - control
-     - ``u_mouth3`` to ``u_tile3 pins``
+     - ``mouth3_to_tile3``
+     - u_mouth3
+     - u_tile3 pins
      - 32
-     - 1
-     - M3 354, M2 200, M4 70, M5 60
-     - none
-     - 189.4, 47.8
+     - 1-9
+     - 51
+     - M2 76, M3 301, M4 46, M5 73
+     - 0 (0, 0.0%)
+     - 0
+     - 234.6
+     - 45.5
    * - status
-     - ``u_tile0 pins`` to ``u_mouth0``
+     - ``tile0_to_mouth0``
+     - u_tile0 pins
+     - u_mouth0
      - 3
-     - 1
-     - M3 9, M5 5, M4 1, M2 0
-     - none
-     - 641.0, -50.9
+     - 0-5
+     - 5
+     - M2 2, M3 15, M4 55, M5 24
+     - 0 (0, 0.0%)
+     - 0
+     - 645.0
+     - -15.8
    * - status
-     - ``u_tile1 pins`` to ``u_mouth1``
+     - ``tile1_to_mouth1``
+     - u_tile1 pins
+     - u_mouth1
      - 3
+     - 0-2
      - 3
-     - M3 35, M2 7, M5 7, M4 2
-     - none
-     - 606.2, -41.8
+     - M2 2, M3 29, M4 2, M5 10
+     - 0 (0, 0.0%)
+     - 0
+     - 654.1
+     - -42.8
    * - status
-     - ``u_tile2 pins`` to ``u_mouth2``
+     - ``tile2_to_mouth2``
+     - u_tile2 pins
+     - u_mouth2
      - 3
-     - 0 to 1
-     - M4 54, M3 33, M2 24, M5 9
-     - none
-     - 523.4, -12.0
-   * - status
-     - ``u_tile3 pins`` to ``u_mouth3``
-     - 3
-     - 0 to 3
-     - M3 21, M5 4, M2 2, M4 2
-     - none
-     - 604.2, -39.4
-   * - status
-     - ``u_mouth0`` to ``u_broadcast u_control``
-     - 3
-     - 1 to 3
-     - M2 154, M3 53, M4 16
-     - none
-     - 364.2, 38.1
-   * - status
-     - ``u_mouth1`` to ``u_broadcast u_control``
-     - 3
-     - 1 to 2
-     - M3 8, M2 6, M4 1
-     - none
-     - 409.4, 23.7
-   * - status
-     - ``u_mouth2`` to ``u_broadcast u_control``
-     - 3
-     - 1 to 2
-     - M2 138, M3 31, M4 3
-     - none
-     - 593.2, 22.8
-   * - status
-     - ``u_mouth3`` to ``u_broadcast u_control``
-     - 3
-     - 2 to 3
-     - M2 266, M6 210, M4 161, M3 86, M5 43
-     - none
-     - 504.6, 21.8
-   * - result
-     - ``u_tile0 pins`` to ``u_mouth0``
-     - 65
-     - 1 to 2
-     - M2 1,784, M4 1,378, M6 843, M3 378, M5 110
-     - 11 nets
-     - 641.0, -50.9
-   * - result
-     - ``u_tile1 pins`` to ``u_mouth1``
-     - 65
-     - 1 to 7
-     - M2 1,837, M3 942, M4 444, M5 136, M6 112, M7 0
-     - none
-     - 606.2, -41.8
-   * - result
-     - ``u_tile2 pins`` to ``u_mouth2``
-     - 65
-     - 1 to 3
-     - M2 6,830, M4 3,505, M3 1,937, M5 526, M6 238
-     - none
-     - 523.4, -12.0
-   * - result
-     - ``u_tile3 pins`` to ``u_mouth3``
-     - 65
-     - 0 to 5
-     - M3 1,406, M2 232, M5 224, M4 63, M6 1
-     - none
-     - 604.2, -39.4
-   * - result
-     - ``u_mouth0`` to ``u_egress``
-     - 65
-     - 4
-     - M6 10,937, M4 9,072, M2 4,247, M3 930, M5 456, M7 16
-     - 2 nets
-     - 364.2, 38.1
-   * - result
-     - ``u_mouth1`` to ``u_egress``
-     - 65
-     - 3 to 4
-     - M4 7,987, M6 4,781, M2 4,742, M3 1,866, M5 621
-     - 1 nets
-     - 409.4, 23.7
-   * - result
-     - ``u_mouth2`` to ``u_egress``
-     - 65
-     - 1 to 8
-     - M2 547, M3 256, M4 118
-     - none
-     - 593.2, 22.8
-   * - result
-     - ``u_mouth3`` to ``u_egress``
-     - 65
-     - 1 to 11
-     - M2 831, M4 710, M3 233, M6 12, M5 0
-     - none
-     - 504.6, 21.8
-   * - result
-     - ``u_egress`` to ``res_* ports``
-     - 260
+     - 0-1
      - 2
-     - M2 2,353, M4 1,556, M3 1,035, M5 0
-     - none
-     - 173.0, 93.8
+     - M2 8, M3 59, M4 119, M5 10
+     - 0 (0, 0.0%)
+     - 0
+     - 516.0
+     - -31.5
+   * - status
+     - ``tile3_to_mouth3``
+     - u_tile3 pins
+     - u_mouth3
+     - 3
+     - 1-3
+     - 6
+     - M2 4, M3 26, M4 1, M5 8
+     - 0 (0, 0.0%)
+     - 0
+     - 598.5
+     - -20.8
+   * - status
+     - ``mouth0_to_strip``
+     - u_mouth0
+     - u_broadcast u_control
+     - 3
+     - 1-5
+     - 8
+     - M2 53, M3 22, M4 4, M5 0
+     - 0 (0, 0.0%)
+     - 0
+     - 340.6
+     - 7.5
+   * - status
+     - ``mouth1_to_strip``
+     - u_mouth1
+     - u_broadcast u_control
+     - 3
+     - 1-1
+     - 3
+     - M2 15, M3 15, M4 1
+     - 0 (0, 0.0%)
+     - 0
+     - 314.1
+     - 21.8
+   * - status
+     - ``mouth2_to_strip``
+     - u_mouth2
+     - u_broadcast u_control
+     - 3
+     - 1-10
+     - 16
+     - M2 98, M3 30, M4 33, M6 2
+     - 0 (0, 0.0%)
+     - 0
+     - 485.5
+     - 8.2
+   * - status
+     - ``mouth3_to_strip``
+     - u_mouth3
+     - u_broadcast u_control
+     - 3
+     - 2-3
+     - 7
+     - M2 273, M3 73, M4 0, M5 34, M6 219
+     - 0 (0, 0.0%)
+     - 0
+     - 479.8
+     - 17.3
+   * - result
+     - ``tile0_to_mouth0``
+     - u_tile0 pins
+     - u_mouth0
+     - 65
+     - 0-1
+     - 1
+     - M2 819, M3 190, M4 1,871, M5 242, M6 1,250
+     - 0 (0, 0.0%)
+     - 0
+     - 645.0
+     - -15.8
+   * - result
+     - ``tile1_to_mouth1``
+     - u_tile1 pins
+     - u_mouth1
+     - 65
+     - 0-6
+     - 65
+     - M2 469, M3 663, M4 1,056, M5 574, M6 14
+     - 0 (0, 0.0%)
+     - 0
+     - 654.1
+     - -42.8
+   * - result
+     - ``tile2_to_mouth2``
+     - u_tile2 pins
+     - u_mouth2
+     - 65
+     - 0-6
+     - 264
+     - M2 6,854, M3 1,503, M4 3,379, M5 397, M6 479
+     - 0 (0, 0.0%)
+     - 0
+     - 516.0
+     - -31.5
+   * - result
+     - ``tile3_to_mouth3``
+     - u_tile3 pins
+     - u_mouth3
+     - 65
+     - 1-7
+     - 176
+     - M2 344, M3 1,334, M4 98, M5 314, M6 3
+     - 0 (0, 0.0%)
+     - 0
+     - 598.5
+     - -20.8
+   * - result
+     - ``mouth0_to_strip``
+     - u_mouth0
+     - u_egress
+     - 65
+     - 4-4
+     - 260
+     - M2 5,347, M3 951, M4 7,538, M5 596, M6 11,540, M7 13
+     - 0 (0, 0.0%)
+     - 0
+     - 340.6
+     - 7.5
+   * - result
+     - ``mouth1_to_strip``
+     - u_mouth1
+     - u_egress
+     - 65
+     - 2-13
+     - 347
+     - M2 6,422, M3 2,196, M4 6,786, M5 628, M6 4,378
+     - 0 (0, 0.0%)
+     - 0
+     - 314.1
+     - 21.8
+   * - result
+     - ``mouth2_to_strip``
+     - u_mouth2
+     - u_egress
+     - 65
+     - 1-10
+     - 266
+     - M2 528, M3 392, M4 136, M5 0
+     - 0 (0, 0.0%)
+     - 0
+     - 485.5
+     - 8.2
+   * - result
+     - ``mouth3_to_strip``
+     - u_mouth3
+     - u_egress
+     - 65
+     - 1-10
+     - 281
+     - M2 1,335, M3 308, M4 242, M5 0
+     - 0 (0, 0.0%)
+     - 0
+     - 479.8
+     - 17.3
+   * - result
+     - ``egress_to_port``
+     - u_egress
+     - res_* ports
+     - 260
+     - 2-2
+     - 520
+     - M2 1,692, M3 975, M4 1,542, M5 1, M6 28
+     - 0 (0, 0.0%)
+     - 0
+     - 147.7
+     - 69.8
 
 Power
 -----

@@ -212,3 +212,18 @@ from 1.08 um inside its west, east and south edges, and the router used
 those strips beside the tile pins. The tile's own layout has nothing there,
 and the top's routing check and LVS pass, but the plan allows only M7 over
 a tile, so the abstract's blockages will be taken to the tile's edges.
+
+Second pass
+-----------
+
+On the second routed top, whose tile abstract blocks M1 to M6 up to the
+tile's edges (``flow/common/abstract_edges.py``), no stage has wire below
+M7 over a tile, and the script passes::
+
+    result     egress_to_port     260     2-2   520    1692    975   1542      1     28      0       0/0  0   147.7    69.8
+    BUS PLAN PASS
+
+The table in the plan is this run's, with the slacks of the second flat
+timing run (``runs/flat_timing.rst``). Every stage meets setup; the hold
+misses of the hops from the tiles into the mouth stations are those of the
+flat run.

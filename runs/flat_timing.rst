@@ -263,3 +263,50 @@ the bus plan. Flat hold is worse than either level's own run, because the
 top's port registers and the tile's are checked against each other's real
 clock arrivals rather than the mean. That tile netlist is not a valid tile
 (``runs/tile_routed.rst``), so these are a first reading.
+
+Second pass
+-----------
+
+The second pass has a valid tile (``runs/tile_second_pass.rst``), so these
+are the first flat figures of a design whose netlists pass the testbench.
+The run took the routed netlists and the flow's extracted SPEF of both
+levels (``build/*/final.v``, ``build/*/final.spef``), each tile copy
+annotated by its instance path::
+
+    scripts/flat_timing/run.sh --tile-netlist build/npu_tile/final.v \
+      --cluster-netlist build/npu_cluster/final.v --tile-spef-slow build/npu_tile/final.spef ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Failing endpoints (setup, hold)
+   * - func, SS
+     - -261.0
+     - -66.1
+     - 16, 226
+   * - func, FF
+     - +73.6
+     - -30.7
+     - 0, 247
+   * - shift, SS
+     - +4296.5
+     - -54.4
+     - 0, 162
+   * - shift, FF
+     - +4624.3
+     - -30.7
+     - 0, 183
+
+The setup misses are the sixteen lockup latches into the tiles' scan
+inputs, which func times at the functional period. Every bus stage meets
+setup. The hold misses are the hops from the tiles into their mouth
+stations (-15.8 to -42.8 ps at SS) and the link into the west bay
+(-46.6 ps), because the top was balanced to the tile's tree-stage view,
+whose registers sit 40 ps later than the routed tile's. The verdict::
+
+    FLAT TIMING FAIL: func slow setup -261.0 ps at 16 endpoints; func slow hold -66.1 ps at 226 endpoints;
+    func fast hold -30.7 ps at 247 endpoints; shift slow hold -54.4 ps at 162 endpoints; shift fast hold
+    -30.7 ps at 183 endpoints

@@ -16,3 +16,7 @@ tile_tree_restitched,npu_tile,cts,117.50x159.84,,,,-29.6,-1235.7,+14.8,,,"chains
 tile_routed,npu_tile,eco,117.50x159.84,43324,,49,-4.0,-8.2,-13.7,0,0,"extracted, SS and FF; detailed route 9 iterations, 1 h 14 min at 8 threads; ECO rounds off"
 cluster_tree_cts_views,npu_cluster,cts,588.22x202.23,,,,+13.8,0,+12.5,,,"tile views from the tile's tree stage; 7,246 hold buffers at a 40% limit"
 cluster_routed,npu_cluster,eco,588.22x202.23,27062,,72,-19.7,-133.1,-68.2,0,0,"tile views from the tile's tree stage; extracted, SS and FF; detailed route 5 iterations, 1 h 21 min at 6 threads; ECO rounds off"
+tile_tree_balanced,npu_tile,cts,117.50x159.84,,,,-40.3,-1988.5,+14.7,,,"chains by clock gate, gates and leaves moved to the mean arrival; 4,450 hold buffers (5,207 before the move, setup -76.5)"
+tile_second_pass,npu_tile,eco,117.50x159.84,43933,,50,-35.7,-342.9,-3.0,0,0,"extracted, SS and FF; detailed route 7 iterations, 43 min at 8 threads; two ECO rounds (-28.1/-50.7 before)"
+cluster_tree_aligned,npu_cluster,cts,588.22x202.23,,,,-63.1,-76.6,+14.9,,,"tile pins aligned to 507-521 ps, memories aligned; 8,586 hold buffers at a 70% limit; tile views from the tile's tree stage"
+cluster_second_pass,npu_cluster,eco,588.22x202.23,29727,,73,+12.2,0,+1.5,0,0,"extracted, SS and FF, against the tile's tree-stage views; detailed route 5 iterations, 46 min at 6 threads; two ECO rounds (+16.7/-35.2 before)"

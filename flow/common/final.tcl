@@ -18,6 +18,22 @@ filler_placement $fill_cells
 check_placement
 global_connect
 
+# The scan stitch names its port buffers and their nets after the ports,
+# brackets and all. The SPEF writer escapes such brackets and the netlist
+# writers do not, so extraction left those nets without parasitics. They
+# are renamed with underscores.
+set renamed 0
+set block [ord::get_db_block]
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if { ![regexp {(^|[^\\])\[} $name] || [$block findBTerm $name] ne "NULL" } {
+    continue
+  }
+  $object rename [string map {[ _ ] ""} $name]
+  incr renamed
+}
+puts "Renamed $renamed cells and nets with unescaped brackets"
+
 # The DEF and database are written before extraction, which drops the
 # router's patches.
 save_stage final

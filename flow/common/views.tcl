@@ -24,8 +24,11 @@ write_timing_model -library_name npu_tile_$corner -cell_name npu_tile $build_dir
 
 # The abstract's obstructions reach the tile edges, so that the top routes
 # nothing but M7 over a tile.
+# The raw abstract stays out of the tile's folder, whose LEF files the GDS
+# step reads, since a second npu_tile macro there stops it.
 if { $corner eq "slow" } {
-  write_abstract_lef -bloat_occupied_layers $build_dir/npu_tile_core.lef
-  exec python3 $flow_dir/common/abstract_edges.py $build_dir/npu_tile_core.lef \
+  file mkdir $build_dir/abstract
+  write_abstract_lef -bloat_occupied_layers $build_dir/abstract/npu_tile_core.lef
+  exec python3 $flow_dir/common/abstract_edges.py $build_dir/abstract/npu_tile_core.lef \
     $build_dir/npu_tile.lef >@ stdout
 }

@@ -12,48 +12,49 @@ with a zero operand and steal work from idle neighbours.
 
 ![Routed cluster: weight store in the west bay, four tiles, bus strip along the north edge](runs/cluster_final.png)
 
-The design is not signed off. Both levels have been taken through the
-whole flow to GDS once and `signoff run` has run whole on each. Both runs
-ended in SIGNOFF FAIL: the list of open items that they read still held
-rows for checks that now pass, and the top's gate-level runs and its AXI
-structure items failed before the fixes in `6dc4c17` and `c95f7a4`, which
-later runs of those checks confirmed. `signoff/pending` now lists exactly
-the items that fail, with their figures. The routed
-tile of that pass is not a valid tile: its netlist fails the gate-level
-testbench runs because of a fault that a flow step (since taken out) put
-into it, so the top built on it is not valid either. The RTL is frozen.
+The design is not signed off. Both levels were built again from synthesis
+to GDS, and `signoff run` has run whole on each. The tile's netlist now
+passes the testbench, equivalence and RTL checks on every database from
+the clock tree on; what fails at each level is listed in `signoff/pending`
+with its figure. The top was built on the tile's views from the tile's
+clock-tree stage, and the routed tile clocks its registers about 40 ps
+earlier than that view, which is where most of the top's and the flat
+hold misses come from. The RTL is frozen.
 
 ## Targets and measured results
 
-Figures from the routed databases come from the flow of commit `f295905`
-(the tile's global route from `f5cb708`), each in the run that the table
-names. The flow was changed afterwards (see below), so `make` does not
-rebuild these databases as they are. RTL figures come from the
-RTL of commit `771d07c`; the frozen RTL (commit `6dc4c17`) differs from it
-only in simulation checks. Timing is extracted and at
-the corner that binds, with 5% derates and 28 ps setup and 8 ps hold
-uncertainty; memory paths rest on the kit's typical-only SRAM views and are
+Figures come from the second full pass of both levels, built with the flow
+of the commit that adds them (the tile's tree and ECO stages ran with
+earlier texts of `cts.tcl` and `eco.tcl` whose commands for the tile are
+the same); the tile at 8 threads and the top at 6 threads, each in the run
+that the table names. The top's stages up to its
+ECO ran on the tile's tree-stage views. RTL figures come from the frozen
+RTL (commit `6dc4c17`). Timing is extracted and at the corner that binds,
+with 5% derates and 28 ps setup and 8 ps hold uncertainty; memory paths,
+power and IR drop rest on the kit's typical-only SRAM views and are
 estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Pair rate per tile, 3x3, 64 channels, 55% zero activations | 1,687.5 pairs per lane per 1000 cycles | 1,941 (23,293 per tile at 12 lanes) | `signoff run --only bench`, `test=workload` |
-| West beat to bank write, every tile | at most 5, equal | 4, 4, 4, 4 (RTL and placed netlist) | `scripts/latency/run.sh`, `runs/latency_netlist.rst` |
-| Tile result register to east edge, every tile | at most 4, equal | 2, 2, 2, 2 (RTL and placed netlist) | same |
-| Tile setup, SS, extracted | 0 ps | -4.1 ps (6 endpoints, input ports) | `signoff run signoff/npu_tile.toml` |
-| Tile hold, SS / FF, extracted | 0 ps | -13.1 / -12.7 ps (input ports) | same |
-| Top setup, SS, extracted | 0 ps | -19.7 ps (13 endpoints) | `signoff run signoff/npu_cluster.toml` |
-| Top hold, SS / FF, extracted | 0 ps | -68.2 / -41.4 ps (tile outputs into the mouth stations) | same |
-| Flat timing across both levels, extracted | 0 ps | setup -33.3 ps, hold -121.6 ps (SS) and -61.7 ps (FF) | `runs/flat_timing.rst` |
+| West beat to bank write, every tile | at most 5, equal | 4, 4, 4, 4 (RTL and routed netlists) | `scripts/latency/run.sh` |
+| Tile result register to east edge, every tile | at most 4, equal | 2, 2, 2, 2 (RTL and routed netlists) | same |
+| Tile setup, SS, extracted | 0 ps | -28.1 ps (17 `act_data` input registers) | `signoff run signoff/npu_tile.toml` |
+| Tile hold, all corners, extracted | 0 ps | +4.1 ps | same |
+| Top setup, SS, extracted | 0 ps | -211.9 ps, only the 16 lockup latches into the tiles' scan inputs; every other path meets | `signoff run signoff/npu_cluster.toml` |
+| Top hold, SS / FF, extracted | 0 ps | -39.8 / -26.6 ps (tile outputs into the mouth stations) | same |
+| Flat timing across both levels, extracted | 0 ps | setup -261.0 ps (the same 16 scan paths), hold -66.1 ps (SS) and -30.7 ps (FF); every bus stage meets setup | `runs/flat_timing.rst` |
 | Routing, DRC, LVS | clean | no router violations; DRC (sampled windows) and LVS pass at both levels | `signoff run` of each level |
-| Power, top with the tiles' RTL activity | none | 29.9 mW | `signoff run signoff/npu_cluster.toml` |
-| Tile utilization | 48% | 49% (cells, taps and memories over the core) | `runs/tile_routed.rst` |
-| Outline | near 3:1 | 590.38 x 204.39 um (2.89:1) | `make check-floorplan` |
-| Channels between tiles | at most 12 um | 10.08 um | `make check-floorplan` |
-| SLVT share | at most 25% | 0.7% tile (305 of 43,324 cells), 0.01% top | `runs/runs.csv` |
-| Static IR drop, tile / top | 0.6% / 2.4%, 3% in all | tile not measured (its workload fails on the final netlist); top VSS 3.02% at the store | `signoff run signoff/npu_cluster.toml` |
-| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 at both levels | `signoff run --only mutants` |
-| Coverage, lines and branches | 90% | 99.9% and 99.3% (cluster) | `signoff run --only coverage` |
+| Power per tile / top with its tiles' view | none | 63.3 mW / see `runs/signoff.csv` | same |
+| Static IR drop, tile / top | 0.6% / 2.4%, 3% in all | tile 0.79% VDD, 0.76% VSS (over); top passes | same |
+| Tile utilization | 48% | 49.7% (cells and memories over the core) | `make check-final` |
+| Outline | near 3:1 | 590.4 x 204.4 um (2.89:1) | `make check-final` |
+| Channels between tiles | at most 12 um | 10.08 um | `make check-final` |
+| SLVT share | at most 25% | 3.3% tile (of 43,933 cells), 0.1% top | `make check-final` |
+| Scan shift through every chain | all | tile 4 chains, 4,972 flops; top 16 chains, 23,820 flops | `scripts/scan_shift/run.sh` |
+| Control outputs known after reset | all | 42 signals, RTL and routed netlists | `scripts/reset_x/run.sh` |
+| Mutants caught | 85% of 30, 70% of 20 | pass at both levels | `signoff run --only mutants` |
+| Coverage, lines and branches | 90% | pass at both levels | `signoff run --only coverage` |
 
 ## What is closed and what is open
 
@@ -62,48 +63,46 @@ Closed:
   (`doc/design_review.rst`) and integration notes.
 - Reference model with the throughput study and the generated test vectors
   (`model/`, `tests/cases/`).
-- Full-size RTL of both levels (`rtl/`), frozen at commit `6dc4c17`. The
-  last design change registers the weight store's link writes, because the
-  first top placement showed the port-to-flag paths at -34.5 ps
-  (`runs/cluster_first_placement.rst`); the last change of all makes the
-  tile's simulation checks wait for the first reset, because the top's
-  gate-level runs fired them on random start states. After the freeze an
-  RTL change needs a reason from a report, a review or a failing test.
-- The cluster testbench (`tb/`), whose twelve runs pass on the RTL at both
-  levels and on the top's synthesized and routed netlists (with the tiles as
-  RTL), with coverage and mutants in CI.
+- Full-size RTL of both levels (`rtl/`), frozen at commit `6dc4c17`. After
+  the freeze an RTL change needs a reason from a report, a review or a
+  failing test.
+- The cluster testbench (`tb/`), whose twelve runs pass on the RTL and on
+  the synthesized and routed netlists of both levels, with coverage and
+  mutants in CI.
 - Constraints by mode (`constraints/`), sign-off configurations
-  (`signoff/`), and the flow from synthesis to GDS at both levels, with
-  scan swap and stitching, lockup latches where the top chains enter the
-  tiles, the clock tree with the memories clocked ahead of the registers,
-  routing, an ECO stage, fill, GDS and the tile's views at three corners
-  (`flow/`, `Makefile`).
-- The project's own checks (`scripts/`): scan shift through every chain,
-  the four-state reset simulation, flat timing across the hierarchy,
-  latencies on RTL and netlists, the bus plan, the IR split and the
+  (`signoff/`), and the flow from synthesis to GDS at both levels
+  (`flow/`, `Makefile`): scan swap and stitching (the tile's chains walk
+  one clock gate at a time), lockup latches where the top chains enter the
+  tiles, the clock tree with the memories clocked ahead of the registers
+  and the tree's gated branches and leaves moved to the mean arrival (at
+  the top, the tile pins hung on the tree so that the four tiles'
+  registers meet), routing, an ECO stage whose repair rounds now reroute
+  cleanly, fill, GDS, and the tile's views at three corners with an
+  abstract that blocks M1 to M6 up to the tile's edges.
+- The project's own checks (`scripts/`), all passing on the routed
+  netlists of this pass except flat timing: scan shift, the four-state reset
+  simulation, latencies, the bus plan (table in `doc/plan.rst`) and the
   floorplan targets. Each was seen to fail on a bad input.
 
 Open (each sign-off miss is listed in `signoff/pending` with its figure):
-- The routed tile's netlist fails all twelve gate-level testbench runs and
-  the equivalence check (`u_requant.sum_q[21]`). The fault came in with
-  restitching the scan chains after the clock tree; that step is out of the
-  flow, and the next build starts from a flow without it
-  (`runs/tile_routed.rst`). Power, IR drop and the equivalence of both
-  levels wait on it.
-- Timing: input-port hold and setup at the tile and the top, from the
-  hold padding that every input port needs with 5% derates on deep clock
-  trees (`runs/tile_clock_tree.rst`, `runs/cluster_clock_tree.rst`), and the
-  top's 7,246 hold buffers. A shallower tile tree and a trunk of our own at
-  the top come next.
-- The ECO stage's repair rounds are off: the incremental reroute after the
-  first round reported 894,336 violations (`runs/tile_routed.rst`).
-- Scan ports without buffers at both levels, port-register skew (54.5 ps
-  at the tile and 73.5 ps at the top, against 47.2 ps), clock slew at nine
-  mouth station pins and data slew at the far mouth station.
-- The top's VSS drop (3.02% against 2.4%) at the weight store with bumps
-  on a 43.2 um grid.
-- The bus plan table in `doc/plan.rst` rests on the routed top but on
-  flat timing from this invalid tile.
+- The top's stages ran on the tile's tree-stage views. The routed tile's
+  registers come about 40 ps earlier (`max_clock_tree_path` 299 to 335 ps
+  against 338 to 374 ps), so the hops from the tiles into the mouth
+  stations miss hold at the top and in flat timing. The next top build
+  takes the routed tile's views and its insertion in
+  `flow/npu_cluster/settings.tcl` (`runs/cluster_second_pass.rst`).
+- The sixteen lockup latches into the tiles' scan inputs miss setup in
+  func by 212 ps; they carry data only in shift, at 10 ns, and func has no
+  exception for them yet.
+- Tile setup on the `act_data` input registers (-28.1 ps), whose hold
+  padding overshoots, and the tile's IR drop at its west staging register
+  file (0.79% against 0.6%).
+- The top's port-register skew (91.1 ps against 47.2 ps at the egress),
+  clock slew at five store register pins and data slew at the far mouth
+  station.
+- The top carries 8,586 hold buffers from its tree stage, a third of its
+  cells, because of about 880 ps of insertion; a trunk of our own that
+  reaches the tile pins well before 500 ps is the way to fewer.
 
 ## Tools
 
