@@ -81,7 +81,11 @@ Later checks
 
 The own checks of the sign-off pass were each run once on a bad input.
 Their records hold the details; the IR split, which has no record of its
-own, was given a sign-off report without an IR figure.
+own, was given a sign-off report without an IR figure. The sign-off's
+reports give each figure as a plain number, which the first IR split read
+as an object and crashed on, so that the pass's IR split failed by the
+crash; it now takes either form, and was given a report whose figure is
+text.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +96,9 @@ own, was given a sign-off report without an IR figure.
    * - Report of a run without ``ir``
      - ``scripts/ir_split/ir_split.py``
      - ``IR SPLIT FAIL: ... no ir_drop_pct figure``
+   * - Report whose IR figure is text
+     - ``scripts/ir_split/ir_split.py``
+     - ``IR SPLIT FAIL: /tmp/bad.json: no ir_drop_pct figure``
    * - Cut scan chain
      - ``scripts/scan_shift/run.sh --self-test``
      - chain 1 fails (``runs/scan_shift.rst``)

@@ -53,3 +53,28 @@ round the repair's own legalization moved cells under existing wires, which
 is why 2,776 nets were rerouted for 47 buffers.
 
 29,727 cells before fill (0.1% SLVT), 73% of the top's free area.
+
+Sign-off
+--------
+
+The first whole run of ``signoff run signoff/npu_cluster.toml`` on this
+database found 32 nets without parasitics and could not run power and IR,
+for the same bracketed names of the scan port buffers as in the tile; it
+was stopped, the fill stage was run again with the renaming step, and the
+second whole run (48 minutes at 7 threads, most of it DRC on 252 of 1,260
+windows) ended in SIGNOFF OPEN: every failing item is one of
+``signoff/pending``. Power reads 30.1 mW, and IR drop 2.04% against the
+top's 2.4% share, with the bump sites on the 14 x 5 grid (3.02% on the
+first top with 13 x 4). Routing, DRC, LVS, the testbench on the routed
+netlist with the tiles' RTL, parasitics, crossings and mutants pass.
+
+The setup miss of that run, -211.9 ps from the lockup latches into the
+tiles' scan inputs, was made a func false path afterwards (in func scan_en
+holds every tile flop on its D input); ``signoff run --only
+slack,sdc,exceptions,constrained`` on the same database then reads +17.0 ps
+of setup at SS. The open items are the hold from the tiles into the mouth
+stations (-39.8 ps at SS, -26.6 ps at FF), port-register skew at the egress
+(91.1 ps against 47.2 ps), clock slew at five store register pins (114 ps
+at TT against 60 ps), data slew at the far mouth station (406.7 ps against
+320 ps at SS), and the lockup latches that the equivalence and RTL checks
+see at the tiles' scan inputs.

@@ -301,7 +301,11 @@ annotated by its instance path::
      - 0, 183
 
 The setup misses are the sixteen lockup latches into the tiles' scan
-inputs, which func times at the functional period. Every bus stage meets
+inputs, which func timed at the functional period. In func scan_en is low,
+so those paths reach no register, and the top's constraints now make them
+false there, starting at the latches (an exception to the tiles' pins is
+no endpoint where the tile is a netlist, warning 1551). Run again, func at
+SS reads +15.5 ps of setup, with the same hold. Every bus stage meets
 setup. The hold misses are the hops from the tiles into their mouth
 stations (-15.8 to -42.8 ps at SS) and the link into the west bay
 (-46.6 ps), because the top was balanced to the tile's tree-stage view,

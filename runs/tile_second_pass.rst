@@ -84,3 +84,25 @@ Figures
 its own tree at SS after routing is ``max_clock_tree_path`` 299 to 335 ps
 and ``min_clock_tree_path`` 201 to 220 ps, about 40 ps less than the
 tree-stage view on which the top was built (338 to 374 ps).
+
+Sign-off
+--------
+
+``signoff run signoff/npu_tile.toml`` ran whole twice on this database.
+The first run found 16 nets without parasitics (``scan_out[1]_buffered``
+and the others of the eight scan port buffers) and could not run power:
+the buffers' names held brackets, which the SPEF writer escapes and the
+netlist does not (``instance scan_out\[3\]_buffer:A not found``). The fill
+stage now renames them, and the second run passed parasitics, power
+(63.3 mW) and hold (+4.1 ps; the -5.9 ps of the first run on
+``scan_in[2]`` came from the missing parasitics). The testbench on the
+routed netlist (24 of 24), equivalence, the RTL check, port buffers, port
+skew, DRC on the sampled windows and LVS all pass. Open: setup -28.1 ps on
+17 ``act_data`` input registers, and IR drop of 0.79% (VDD) and 0.76%
+(VSS) against the tile's 0.6% share, at the west staging register file::
+
+    fail drop/VDD: 0.79429 % (at most 0.6), 5.56 mV at g_stage[0].u_stage_rf/u_regfile (5.26, 60.864)
+
+Scan shift through all four chains, the netlist latencies (4 and 2 edges
+for every tile) and the four-state reset simulation pass on this netlist
+(run before the renaming step, which changes names only).

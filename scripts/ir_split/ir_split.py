@@ -11,9 +11,12 @@ def ir_figure(report_path):
     with open(report_path) as handle:
         report = json.load(handle)
     figure = report.get("figures", {}).get("ir_drop_pct")
-    if figure is None or figure.get("value") is None:
+    # The report gives a figure as a number, or as an object with a value.
+    if isinstance(figure, dict):
+        figure = figure.get("value")
+    if not isinstance(figure, (int, float)) or isinstance(figure, bool):
         raise ValueError(f"{report_path}: no ir_drop_pct figure")
-    return float(figure["value"]), report.get("verdict", "")
+    return float(figure), report.get("verdict", "")
 
 
 def main(tile_report, cluster_report):

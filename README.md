@@ -41,12 +41,12 @@ estimates.
 | Tile result register to east edge, every tile | at most 4, equal | 2, 2, 2, 2 (RTL and routed netlists) | same |
 | Tile setup, SS, extracted | 0 ps | -28.1 ps (17 `act_data` input registers) | `signoff run signoff/npu_tile.toml` |
 | Tile hold, all corners, extracted | 0 ps | +4.1 ps | same |
-| Top setup, SS, extracted | 0 ps | -211.9 ps, only the 16 lockup latches into the tiles' scan inputs; every other path meets | `signoff run signoff/npu_cluster.toml` |
+| Top setup, SS, extracted | 0 ps | +17.0 ps | `signoff run signoff/npu_cluster.toml` (slack with the func exception of the lockup latches, `--only slack,sdc,exceptions,constrained`) |
 | Top hold, SS / FF, extracted | 0 ps | -39.8 / -26.6 ps (tile outputs into the mouth stations) | same |
-| Flat timing across both levels, extracted | 0 ps | setup -261.0 ps (the same 16 scan paths), hold -66.1 ps (SS) and -30.7 ps (FF); every bus stage meets setup | `runs/flat_timing.rst` |
+| Flat timing across both levels, extracted | 0 ps | setup +15.5 ps; hold -66.1 ps (SS) and -30.7 ps (FF) | `runs/flat_timing.rst` |
 | Routing, DRC, LVS | clean | no router violations; DRC (sampled windows) and LVS pass at both levels | `signoff run` of each level |
-| Power per tile / top with its tiles' view | none | 63.3 mW / see `runs/signoff.csv` | same |
-| Static IR drop, tile / top | 0.6% / 2.4%, 3% in all | tile 0.79% VDD, 0.76% VSS (over); top passes | same |
+| Power, tile / top with its tiles' views | none | 63.3 mW / 30.1 mW | same |
+| Static IR drop, tile / top | 0.6% / 2.4%, 3% in all | tile 0.79% (over its share), top 2.04%, sum 2.84% | same, and `scripts/ir_split/ir_split.py` |
 | Tile utilization | 48% | 49.7% (cells and memories over the core) | `make check-final` |
 | Outline | near 3:1 | 590.4 x 204.4 um (2.89:1) | `make check-final` |
 | Channels between tiles | at most 12 um | 10.08 um | `make check-final` |
@@ -91,9 +91,9 @@ Open (each sign-off miss is listed in `signoff/pending` with its figure):
   stations miss hold at the top and in flat timing. The next top build
   takes the routed tile's views and its insertion in
   `flow/npu_cluster/settings.tcl` (`runs/cluster_second_pass.rst`).
-- The sixteen lockup latches into the tiles' scan inputs miss setup in
-  func by 212 ps; they carry data only in shift, at 10 ns, and func has no
-  exception for them yet.
+- Surviving mutants that have no better test yet: at the tile 5, 13 and
+  22, at the top 16, 19, 20, 98 and 99 (each named with its line in the
+  `mutants` report of `signoff run`).
 - Tile setup on the `act_data` input registers (-28.1 ps), whose hold
   padding overshoots, and the tile's IR drop at its west staging register
   file (0.79% against 0.6%).
