@@ -27,8 +27,8 @@ Figures come from the second full pass of both levels, built with the flow
 of the commit that adds them (the tile's tree and ECO stages ran with
 earlier texts of `cts.tcl` and `eco.tcl` whose commands for the tile are
 the same); the tile at 8 threads and the top at 6 threads, each in the run
-that the table names. The top's stages up to its
-ECO ran on the tile's tree-stage views. RTL figures come from the frozen
+that the table names. The top's stages up to and including its ECO ran on
+the tile's tree-stage views. RTL figures come from the frozen
 RTL (commit `6dc4c17`). Timing is extracted and at the corner that binds,
 with 5% derates and 28 ps setup and 8 ps hold uncertainty; memory paths,
 power and IR drop rest on the kit's typical-only SRAM views and are
@@ -79,10 +79,11 @@ Closed:
   registers meet), routing, an ECO stage whose repair rounds now reroute
   cleanly, fill, GDS, and the tile's views at three corners with an
   abstract that blocks M1 to M6 up to the tile's edges.
-- The project's own checks (`scripts/`), all passing on the routed
-  netlists of this pass except flat timing: scan shift, the four-state reset
-  simulation, latencies, the bus plan (table in `doc/plan.rst`) and the
-  floorplan targets. Each was seen to fail on a bad input.
+- The project's own checks (`scripts/`), run on the routed netlists and
+  databases of this pass: scan shift, the four-state reset simulation,
+  latencies, the bus plan (table in `doc/plan.rst`) and the floorplan
+  targets pass; flat timing and the IR split fail with the figures above.
+  Each check was seen to fail on a bad input.
 
 Open (each sign-off miss is listed in `signoff/pending` with its figure):
 - The top's stages ran on the tile's tree-stage views. The routed tile's
