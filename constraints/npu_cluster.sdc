@@ -147,9 +147,9 @@ if {$sdc_use eq "flow"} {
 }
 
 # In func scan_en is low, so every scan flop in a tile takes its D input and a tile's scan inputs reach no register.
-# The tile's equivalence check with scan_en = 0 against its RTL, where scan_in is unread, shows this. The paths from
-# the lockup latches, which drive nothing else, are therefore false in func, and shift times them at its own period.
-# They are named by the latches, so that the constraint also holds where the tile is linked in as a netlist.
+# The tile's equivalence check with scan_en = 0 against its RTL, where scan_in is unread, shows this. The paths
+# through them are therefore false in func, and shift times them at its own period. They are named by -through, since
+# the pins are endpoints where the tile is a timing view and hierarchical pins where it is linked in as a netlist.
 if {$sdc_mode eq "func" && $sdc_use eq "signoff"} {
-    set_false_path -from [get_cells scan_lockup_*]
+    set_false_path -through [get_pins u_tile*/scan_in*]
 }

@@ -303,9 +303,11 @@ annotated by its instance path::
 The setup misses are the sixteen lockup latches into the tiles' scan
 inputs, which func timed at the functional period. In func scan_en is low,
 so those paths reach no register, and the top's constraints now make them
-false there, starting at the latches (an exception to the tiles' pins is
-no endpoint where the tile is a netlist, warning 1551). Run again, func at
-SS reads +15.5 ps of setup, with the same hold. Every bus stage meets
+false there, through the tiles' scan input pins. A ``-to`` those pins gave
+warning 1551 here, since they are no endpoints where the tile is a netlist,
+and a ``-from`` the latches matched nothing in the synthesized netlist of
+CI's early run. Run again, func at SS reads +15.5 ps of setup, with the
+same hold. Every bus stage meets
 setup. The hold misses are the hops from the tiles into their mouth
 stations (-15.8 to -42.8 ps at SS) and the link into the west bay
 (-46.6 ps), because the top was balanced to the tile's tree-stage view,
