@@ -69,3 +69,9 @@ load_ff = 5.0
 figure = "pairs_per_lane_per_kcycle"
 value = "bench_tile_pairs_per_kcycle / bench_lanes"
 min = 1687.5
+
+# outline at RTL freeze: west bay, north bus strip and four tiles at 48% utilization
+# with channels of at most 12 um, near 3:1 (about 608 x 204.4 um)
+[[goal]]
+figure = "die_area_um2"
+max = 124300

@@ -30,3 +30,9 @@ uncertainty_ns = [0.008, 0.028]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.028]
+
+# outline at RTL freeze: the tile's cells and memories at 48% utilization over a
+# 159.84 um core height, plus the 1.08 um margin on each side
+[[goal]]
+figure = "die_area_um2"
+max = 20100
