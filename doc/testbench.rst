@@ -99,8 +99,10 @@ Checks in every run
        that was not sent, and none comes back earlier than two edges after
        the beat was captured
    * - Link up
-     - ``lnk_up`` falls only in a core reset, and within three edges of it,
-       and ``lnk_credit`` is low while ``lnk_up`` is low
+     - After every release of the core reset ``lnk_up`` is low after edges 1
+       to 5 and high after edge 6, edge 1 being the first that samples
+       ``rst_n`` high. It falls only in a core reset, and within three edges
+       of it, and ``lnk_credit`` is low while ``lnk_up`` is low
    * - AXI timing
      - Every AXI output changes only on a qualified edge. ``awready`` and
        ``wready`` are equal, address and data are accepted together, and
@@ -179,13 +181,17 @@ Runs
      - Tiles that end a round holding fewer than four complete rows of the
        next one, and must not start it
    * - ``layers``
-     - workload, then small
+     - workload, then small five times
      - Two layers with no reset between them. The second layer's rows and
        weights are sent while the first one computes, and its ``START``
        follows the first ``STATUS`` read that shows ``BUSY`` low, with
-       ``+axi_phase=1``
+       ``+axi_phase=1``. In each of the four layers after that, the last word
+       of row 2 is held back until ``START`` and is captured one to four
+       edges after the edge that accepts the ``START`` write
      - Row slots, store halves and staging buffers that start on odd
-       parities, and counts that run on across layers
+       parities, and counts that run on across layers. A round whose fourth
+       row (tile 0's row 2) completes on the edge on which the tile takes
+       ``START``, after an earlier layer has ended
    * - ``core_reset``
      - small, workload
      - ``rst_n`` alone, asserted while results flow, beats are in flight and
@@ -272,27 +278,67 @@ At 12 lanes the tag hold is reached (``stream``, ``row_wait`` and
 follows an empty one cannot push its pairs before the sums of the group two
 back have been taken, with or without the hold (see the reference model).
 
-The mutant runs leave some faults that no run can catch, because the logic
-makes no difference at the ports with legal settings:
+Faults that no run can catch
+----------------------------
 
-* clock-gate enables of registers whose value is unused while they are
-  not loaded (lane operand registers, late window columns), and extra reads
-  of a staging regfile, whose data is only captured after a requested read,
-* the fourth column of the first window read, which lies inside the image
-  for every ``WIDTH`` that is a multiple of 12,
-* the requantizer's product carries above bit 42, which a sum within the
-  layer limits (below ``2**24``) never sets,
-* the start flag of one tile in the top's busy logic, because all four
-  tiles report busy on the same edge, and the reset values of a tile's
-  layer settings, which every ``START`` loads before they are used,
-* the write edge of a staging regfile, because a buffer is never read in
-  the cycle in which it is written,
-* registers that are loaded again with the value they hold (a window
-  buffer's tag and flags on its second read, the weight rotation of a
-  waiting read),
-* the end of a layer in the tile's fetch, after which it only waits for
-  rows.
+The mutant runs leave some faults alive because they make no difference at
+any port, whatever the stimulus. The mutant check cannot prove this itself
+when the argument runs through a macro (a staging regfile), through the
+tiles as a whole, or through the range of the data.
 
-The specification does not give the edge at which ``lnk_up`` rises after a
-core reset, only that the tiles must be out of reset, so the bench does not
-check it. In the runs it rises six cycles after ``rst_n`` is released.
+An operand register of a lane whose clock-gate enable is stuck high also
+loads in cycles in which the lane takes no pair. Its valid bit is a
+separate register, and the multiplier pipeline and the adder tree use the
+operand only with that valid, so the extra value is never summed. The late
+window columns behave the same way, since a step reads them only after
+their own capture has marked them ready.
+
+A staging regfile whose read enable is stuck high reads in every cycle. The
+window takes the weight words only on the edge after a requested read, when
+the data are those of that read, and the one regfile that a step does not
+read is never selected by the step's rotation.
+
+A staging regfile whose write clock is inverted writes at the falling edge
+in the middle of the cycle that presents the write, half a cycle early. A
+read sees the difference only if it reads the same word on the rising edge
+that ends that cycle. A buffer is written only while its ready flag is
+clear and read only while it is set (both are assertions in
+``npu_staging``). The flag is set on the edge that writes the last word,
+and the first read of the buffer comes two edges later, so no read meets a
+write.
+
+The requantizer's carry into bit 43 of its product (``product_carry_q[43]``
+in the final carry-save addition) is never set by a sum that a pixel can
+reach. A sum has at most ``9*8*CB`` products of int8 values, so its
+magnitude stays below ``2**25`` even with ``CBLOCKS`` at 15. For every sum
+in that range and every 16-bit scale, the stage-1 reduction gives no carry
+into bit 43. Yosys's ``sat`` proves this on the RTL, with the registers
+free in its single step. ``reduced[92]`` is bit 43 of the carry half, and
+the two settings of ``sum_q[31:25]`` cover the sums from ``-2**25`` to
+``2**25-1``::
+
+   yosys -p "read_verilog -lib macros/icg_model.v; \
+       read_slang rtl/npu_pkg.sv rtl/npu_clock_gate.sv rtl/npu_requant.sv; \
+       prep -top npu_requant; memory; \
+       sat -seq 1 -ignore_unknown_cells -prove reduced[92] 0 -set sum_q[31:25] 0; \
+       sat -seq 1 -ignore_unknown_cells -prove reduced[92] 0 -set sum_q[31:25] 7'b1111111"
+
+Both proofs pass. Without the bound on ``sum_q`` the same proof fails, with
+a sum of about ``-1.48e9`` as its counterexample.
+
+All four tiles take ``cfg_start`` through identical mouth registers and
+raise ``sts_busy`` on the same edge, and a new ``START`` is taken only
+after all four have dropped it. A start flag of one tile in the top's busy
+logic that is set too early therefore changes nothing, because ``BUSY``
+waits for all four flags and the other three are set on the same edge as
+the fourth would have been.
+
+The reset values of a tile's layer settings are replaced by every
+``START`` one edge before the tile's ``init``, and the fetch and the drain
+use them only from ``init`` on.
+
+The fourth column of the first window read lies inside the image for every
+``WIDTH`` that is a multiple of 12, so its valid bit is always set. A
+register that is loaded again with the value it holds (a window buffer's
+tag and flags on its second read, the weight rotation of a waiting read)
+changes nothing either.

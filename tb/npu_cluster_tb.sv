@@ -39,6 +39,10 @@ module npu_cluster_tb;
   localparam int CORE_RESET_RES_EDGES = 4;
   localparam int AXI_RESET_EDGES = 6;
 
+  // lnk_up rises on this edge after a core reset, counting the first edge
+  // that samples rst_n high as edge 1
+  localparam int LNK_UP_EDGE = 6;
+
   // TILE_BUSY comes back from the tiles through their port registers, so it
   // may lag the accepted START by a few cycles. BUSY may not.
   localparam int TILE_BUSY_LAG = 16;
@@ -154,6 +158,7 @@ module npu_cluster_tb;
   int unsigned cycle = 0;
   int unsigned progress_cycle = 0;
   int core_reset_edges = 0;
+  int unsigned release_edge = 0;
   int axi_reset_edges = 0;
 
   function automatic void fail(string message);
@@ -180,6 +185,8 @@ module npu_cluster_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
+    if (rst_n && core_reset_edges != 0)
+      release_edge = cycle;
     core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
     axi_reset_edges = axi_rst_n ? 0 : axi_reset_edges + 1;
   end
@@ -332,6 +339,7 @@ module npu_cluster_tb;
     logic [8:0] addr;
     logic [255:0] data;
     int close_half;
+    bit timed;
   } beat_t;
 
   typedef struct {
@@ -357,10 +365,31 @@ module npu_cluster_tb;
   int close_credited[2] = '{0, 0};
   int unsigned close_credit_cycle[2] = '{0, 0};
 
+  // A timed beat waits at the head of the row queue until it can be captured
+  // a set number of edges after the edge that accepts the START write.
+  bit timed_hold = 1'b0;
+  int timed_row = 0;
+  int timed_offset = 0;
+  bit timed_armed = 1'b0;
+  int timed_writes = 0;
+  int unsigned timed_capture_cycle = 0;
+
   function automatic void monitor_link();
     flight_t flight;
+    int unsigned release_edges;
     if (!link_checks_on)
       return;
+
+    // edge of the rise after a core reset
+    release_edges = cycle - release_edge + 1;
+    if (release_edge != 0 && core_reset_edges == 0 && release_edges <= LNK_UP_EDGE) begin
+      if (lnk_up && release_edges < LNK_UP_EDGE)
+        fail($sformatf("lnk_up high after edge %0d of the core reset release, expected from edge %0d",
+                       release_edges, LNK_UP_EDGE));
+      if (!lnk_up && release_edges == LNK_UP_EDGE)
+        fail($sformatf("lnk_up low after edge %0d of the core reset release", LNK_UP_EDGE));
+    end
+
     if (!lnk_up) begin
       if (lnk_up_seen && core_reset_edges == 0)
         fail("lnk_up fell without a core reset");
@@ -417,6 +446,8 @@ module npu_cluster_tb;
   function automatic void drive_link();
     beat_t beat;
     bit take_weight;
+    bit rows_ready;
+    bit timed_now;
     lnk_valid = 1'b0;
     lnk_kind = 2'($urandom);
     lnk_dest = 4'($urandom);
@@ -425,11 +456,19 @@ module npu_cluster_tb;
     if (!link_checks_on)
       return;
 
-    if (lnk_up_seen && credits > 0 && (row_queue.size() != 0 || weight_queue.size() != 0)
-        && int'($urandom_range(99)) < pace_percent) begin
-      take_weight = weight_queue.size() != 0 && (row_queue.size() == 0 || pick_weight);
+    rows_ready = row_queue.size() != 0 && (!row_queue[0].timed || timed_due());
+    timed_now = rows_ready && row_queue[0].timed;
+    if (timed_now && !(lnk_up_seen && credits > 0))
+      fail("no credit for the timed beat on its edge");
+    if (lnk_up_seen && credits > 0 && (rows_ready || weight_queue.size() != 0)
+        && (timed_now || int'($urandom_range(99)) < pace_percent)) begin
+      take_weight = !timed_now && weight_queue.size() != 0 && (!rows_ready || pick_weight);
       pick_weight = !pick_weight;
       beat = take_weight ? weight_queue.pop_front() : row_queue.pop_front();
+      if (beat.timed) begin
+        timed_armed = 1'b0;
+        timed_capture_cycle = cycle + 1;
+      end
       lnk_valid = 1'b1;
       lnk_kind = beat.kind;
       lnk_dest = beat.dest;
@@ -483,6 +522,10 @@ module npu_cluster_tb;
   logic [33:0] rvalid_held_value = '0;
   bit awready_held = 1'b0;
   logic [40:0] axi_outputs_before = '0;
+
+  function automatic bit timed_due();
+    return timed_armed && write_accepts == timed_writes + 1 && cycle + 1 == write_accept_cycle + timed_offset;
+  endfunction
 
   function automatic logic [40:0] axi_outputs();
     return {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rdata, s_axi_rresp};
@@ -831,6 +874,7 @@ module npu_cluster_tb;
       beat.addr = 9'(offset);
       beat.data = '0;
       beat.close_half = -1;
+      beat.timed = timed_hold && row == timed_row && n == lc.row_words - 1;
       if (row >= 0 && row < 8 * lc.rounds)
         for (int j = 0; j < 4; j++) begin
           column = 4 * (offset / lc.cblocks) + j;
@@ -923,6 +967,7 @@ module npu_cluster_tb;
             beat.addr = 9'(256 * half + word);
             beat.data = lc.records[channel * (1 + lc.filter_words) + i];
             beat.close_half = -1;
+            beat.timed = 1'b0;
             weight_queue.push_back(beat);
             word++;
           end
@@ -1153,6 +1198,35 @@ module npu_cluster_tb;
     start_layer(second);
     finish_layer(second, 1'b1);
     wait_link_idle();
+
+    for (int offset = 1; offset <= 4; offset++)
+      timed_layer(second, offset);
+  endtask
+
+  // Tile 0's fourth row of round 0 (row 2) completes close to the edge on
+  // which the tiles take START. Its last word is held back and captured a
+  // given number of edges after the edge that accepts the START write, after
+  // a layer has ended, so the tiles' round logic has run before.
+  task automatic timed_layer(LayerCase lc, int offset);
+    timed_hold = 1'b1;
+    timed_row = 2;
+    timed_offset = offset;
+    configure(lc);
+    launch_senders(lc);
+    while (!(row_queue.size() != 0 && row_queue[0].timed && weight_queue.size() == 0
+             && (weights_done || weights_waiting) && in_flight.size() == 0))
+      @(posedge clk);
+    timed_hold = 1'b0;
+    timed_writes = write_accepts;
+    timed_armed = 1'b1;
+    start_layer(lc);
+    finish_layer(lc, 1'b1);
+    wait_link_idle();
+    if (timed_armed || timed_capture_cycle != start_cycle + offset)
+      fail($sformatf("row 2 closed %0d edges after the START write, expected %0d",
+                     timed_capture_cycle - start_cycle, offset));
+    $display("layer %s: row 2 closed %0d edges after the edge that accepted START, %0d cycles to the last result beat",
+             lc.name, timed_capture_cycle - start_cycle, result_end_cycle() - start_cycle);
   endtask
 
   task automatic test_core_reset();
