@@ -158,3 +158,85 @@ under one gate differ by up to 100 ps in the free branch.
 
 The database of this stage passes the equivalence check and all 24
 gate-level runs (``signoff run --only equiv,gatesim -D stage=cts``).
+
+Fifth run: our own tree
+-----------------------
+
+The routed tile of the second pass clocked its registers 260 to 362 ps after
+the pin at SS, against about 250 ps in the plan. A clock path of the routed
+database showed where the time went::
+
+     2   11.3   76.3   27.6  971.0 ^ clk (in)
+     1    2.8   15.5   36.8 1007.9 ^ delaybuf_20_clk/Y (BUFx12_ASAP7_75t_L)
+     1    3.0   12.3   24.3 1032.2 ^ delaybuf_21_clk/Y (BUFx12_ASAP7_75t_L)
+     1    3.6   12.9   23.8 1056.0 ^ delaybuf_22_clk/Y (BUFx12_ASAP7_75t_L)
+     1    0.9   10.3   23.2 1079.1 ^ clkbuf_regs_0_clk/Y (BUFx12_ASAP7_75t_L)
+
+The builder treats every clock gate as a sink with an insertion delay of its
+own, since each gate had a tree of two or three levels below it (gates with
+504 and 512 registers). It balances the register tree against them with a
+chain of delay buffers at the root (85 ps here), so the free registers wait
+for the slowest gated branch. 3,609 of the 4,972 registers are gated.
+
+We tried the builder's options on the second pass's placed database first.
+The figures are estimates of the tree stage, at SS, with the platform's wire
+values, which came out about 10% above the routed tree in the second pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Register arrivals (ps)
+     - Mean (ps)
+     - Hold buffers
+   * - builder, LVT (second pass)
+     - 291.6 to 401.7
+     - 
+     - 4,450
+   * - builder, SLVT buffers
+     - 295.6 to 340.2
+     - 316.4
+     - not run
+   * - builder without insertion delays, SLVT, branches moved to the mean
+     - 211.5 to 324.5
+     - 297.4
+     - 3,004
+   * - builder, SLVT, gates split to 24 registers
+     - 269.6 to 342.4
+     - 298.7
+     - 3,118
+   * - builder, SLVT, gates split to 12 registers
+     - 269.1 to 327.7
+     - 294.1
+     - 3,859
+   * - builder without insertion delays, gates split, branches moved early
+     - 244.0 to 365.2
+     - 308.1
+     - not run
+   * - own tree, gates split to 24, leaves of 20, six loads a branch
+     - 218.8 to 273.2
+     - 242.8
+     - 2,362
+   * - own tree, gates split to 16, leaves of 16, four loads a branch
+     - 227.8 to 285.2
+     - 243.0
+     - 2,698
+
+Moving many branches at once to earlier nets loaded those nets and made
+every arrival later, so the builder cannot be pushed below about 270 ps
+here. The flow now builds the tile's tree itself (``split_clock_gates`` and
+``build_clock_tree`` in ``flow/common/clock.tcl``). Every clock gate is split
+by location into copies that drive at most 24 registers directly (43 gates
+became 221, sized ICGx2 or ICGx4 in SLVT). The free registers are grouped
+by location under leaf buffers of at most 20 registers. Leaf buffers and
+gate copies then stand on one level and are grouped again, six loads at a
+time, under a buffer at each group's centre, until one buffer is left,
+which a buffer beside the clock pin drives. Every register is six stages
+from the pin, and the tree holds no stage that exists only to add delay.
+The memories are then hung on the tree net that switches about 100 ps ahead
+of the registers, as before.
+
+In the third pass the tree stage gave 2,771 hold buffers (4,450 in the
+second pass) and +10.3 ps of setup after repair, with the registers'
+latest arrival at 265.9 ps and the memories' earliest at 115.0 ps in the
+stage's own estimate (``build/npu_tile/reports/cts.latency.rpt``).

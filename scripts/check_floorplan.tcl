@@ -21,13 +21,13 @@ proc um { value } {
 }
 
 # Targets. The tile's utilization is held before the clock tree and hold
-# repair, which add about 3 points on the way to the planned 48%, and again
-# on the routed tile, fillers aside.
+# repair, which add about 3 points on the way to the planned 48%, and on the
+# routed tile, fillers aside, within one point of 48%.
 set targets [dict create \
   npu_tile {utilization {42 52} max_layer M6 pin_layers {M3 M5} halo 2.0 scan_ports 4} \
   npu_cluster {utilization {0 100} max_layer M7 pin_layers {M3 M4 M5 M6} halo 2.0 scan_ports 16}]
 if { $stage eq "final" } {
-  dict set targets npu_tile utilization {45 51}
+  dict set targets npu_tile utilization {47 49}
 }
 if { ![dict exists $targets $level] } {
   error "no targets for $level"

@@ -89,6 +89,21 @@ proc mean_register_arrival { } {
   return [expr $total / $count]
 }
 
+proc register_arrival_quantile { fraction } {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { [string is double -strict $arrival] && abs($arrival) < 1e6 } {
+      lappend arrivals $arrival
+    }
+  }
+  if { [llength $arrivals] == 0 } {
+    error "no timed register clock pins"
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr int($fraction * [llength $arrivals])]]
+}
+
 proc pin_centre { iterm } {
   set box [$iterm getBBox]
   return [list [expr ([$box xMin] + [$box xMax]) / 2] [expr ([$box yMin] + [$box yMax]) / 2]]
@@ -138,7 +153,10 @@ proc clock_tree_nets { root } {
 # drives registers only, is moved to the tree net nearest it whose driver
 # switches early or late enough to bring its registers to the mean arrival.
 # Moved branches change the loads, so the tree is timed again each pass.
-proc balance_clock_branches { root passes { block_insertion {} } } {
+#
+# With aim early, the target is the arrival that only a tenth of the
+# registers beat, so late branches come forward and early ones stay.
+proc balance_clock_branches { root passes { block_insertion {} } { aim mean } } {
   set block [ord::get_db_block]
   set done {}
   set ::balance_block_insertion $block_insertion
@@ -147,7 +165,11 @@ proc balance_clock_branches { root passes { block_insertion {} } } {
   }
   for { set pass 1 } { $pass <= $passes } { incr pass } {
     estimate_parasitics -placement
-    set mean [balance_target $block_insertion]
+    if { $aim eq "early" } {
+      set mean [register_arrival_quantile 0.1]
+    } else {
+      set mean [balance_target $block_insertion]
+    }
     set taps {}
     foreach net [concat [list $root] [clock_tree_nets $root]] {
       set driver [clock_net_driver $net]
@@ -676,4 +698,165 @@ proc align_memory_clocks { root detached lead } {
   }
   remove_unloaded_clock_buffers $root
   global_connect
+}
+
+# A gate that drives hundreds of registers gets a tree of its own below it,
+# and its registers came out 90 to 160 ps behind those of the free tree,
+# which set the tile's insertion. Each gate is split by location into
+# copies that drive at most size registers each, with the same enable and
+# clock, so that a copy stands where a leaf buffer would. Each copy is
+# placed at the centre of its registers and sized for them.
+proc split_clock_gates { size vt } {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      lappend gates $inst
+    }
+  }
+  set copies 0
+  foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        lappend sinks $iterm
+      }
+    }
+    set groups [split_by_location $sinks $size]
+    set index 0
+    foreach group $groups {
+      set master [$db findMaster [expr { [llength $group] <= 12 ? "ICGx2" : "ICGx4" }]_ASAP7_75t_$vt]
+      if { $index == 0 } {
+        set copy $gate
+        $copy swapMaster $master
+        set net $output
+      } else {
+        set copy [odb::dbInst_create $block $master "[$gate getName]_copy$index"]
+        foreach pin {CLK ENA SE} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$output getName]_copy$index"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr copies
+      }
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [pin_centre $iterm] pin_x pin_y
+        set x [expr $x + $pin_x]
+        set y [expr $y + $pin_y]
+      }
+      set count [llength $group]
+      $copy setLocation [expr int($x / $count)] [expr int($y / $count)]
+      $copy setPlacementStatus PLACED
+      incr index
+    }
+  }
+  puts "Clock gates split: [llength $gates] gates, $copies copies added"
+}
+
+# Halves a list of pins along the wider side of their spread until no part
+# holds more than size
+proc split_by_location { pins size } {
+  if { [llength $pins] <= $size } {
+    return [list $pins]
+  }
+  set points {}
+  foreach pin $pins {
+    lappend points [list $pin {*}[pin_centre $pin]]
+  }
+  set xs [lsort -integer [lmap point $points { lindex $point 1 }]]
+  set ys [lsort -integer [lmap point $points { lindex $point 2 }]]
+  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr [llength $sorted] / 2]
+  set first [lmap point [lrange $sorted 0 [expr $half - 1]] { lindex $point 0 }]
+  set second [lmap point [lrange $sorted $half end] { lindex $point 0 }]
+  return [concat [split_by_location $first $size] [split_by_location $second $size]]
+}
+
+# Own tree of the tile. Registers on the free clock are grouped by location
+# under leaf buffers. Leaf buffers and clock gates then stand on one level
+# and are grouped again, fanout at a time, under a buffer at each group's
+# centre, until one buffer is left, which a buffer at the clock pin drives.
+# Every register is so the same number of stages from the pin, a gate
+# standing in for a leaf buffer, and no stage is there to add delay.
+proc build_clock_tree { root leaf_size fanout vt } {
+  set block [ord::get_db_block]
+  set registers {}
+  set nodes {}
+  foreach iterm [$root getITerms] {
+    if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+      lappend nodes $iterm
+    } else {
+      lappend registers $iterm
+    }
+  }
+  set gates [llength $nodes]
+
+  set index 0
+  foreach group [split_by_location $registers $leaf_size] {
+    lappend nodes [clock_buffer_for $root $group BUFx8_ASAP7_75t_$vt clkbuf_leaf_[incr index]]
+  }
+  puts "Clock tree leaves: $index buffers for [llength $registers] registers, $gates gates"
+
+  set level 1
+  while { [llength $nodes] > $fanout } {
+    set next {}
+    set index 0
+    foreach group [split_by_location $nodes $fanout] {
+      lappend next [clock_buffer_for $root $group BUFx12f_ASAP7_75t_$vt clkbuf_${level}_[incr index]]
+    }
+    puts "Clock tree level $level: $index buffers for [llength $nodes] loads"
+    set nodes $next
+    incr level
+  }
+  set top [clock_buffer_for $root $nodes BUFx16f_ASAP7_75t_$vt clkbuf_top]
+
+  # The pin's driver sees one buffer input beside the pin, not the wire to the centre.
+  set pin_box [[lindex [[lindex [$root getBTerms] 0] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr ([$pin_box xMin] + [$pin_box xMax]) / 2]
+  set y [expr min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)]
+  set entry [clock_buffer_for $root [list $top] BUFx16f_ASAP7_75t_$vt clkbuf_pin]
+  [$entry getInst] setLocation $x $y
+  puts "Clock tree: [expr $level + 2] stages from the pin to every register"
+}
+
+# A buffer at the centre of pins, which it then drives on a net of its own.
+# Its input stays on the root until a level above takes it.
+proc clock_buffer_for { root pins master_name name } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master eq "NULL" } {
+    error "no master $master_name"
+  }
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [pin_centre $pin] pin_x pin_y
+    set x [expr $x + $pin_x]
+    set y [expr $y + $pin_y]
+  }
+  set count [llength $pins]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  set input [$buffer findITerm A]
+  $input connect $root
+  $buffer setLocation [expr int($x / $count) - [$master getWidth] / 2] [expr int($y / $count)]
+  $buffer setPlacementStatus PLACED
+  return $input
 }

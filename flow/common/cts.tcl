@@ -14,15 +14,24 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer \
 set_wire_rc -clock -layer M5
 
 # tree
-# Dummy loads are left out, since the builder finds no physical master for
-# the inverter it picks for them (CTS-0118).
 set memory_clocks [detach_memory_clocks]
-set clock_buffers {}
-foreach size {4 8 12} {
-  lappend clock_buffers BUFx${size}_ASAP7_75t_$primary_vt
+if { [info exists block_clock_insertion] } {
+  # Dummy loads are left out, since the builder finds no physical master for
+  # the inverter it picks for them (CTS-0118).
+  set clock_buffers {}
+  foreach size {4 8 12} {
+    lappend clock_buffers BUFx${size}_ASAP7_75t_$primary_vt
+  }
+  clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary_vt -buf_list $clock_buffers \
+    -sink_clustering_enable -dont_use_dummy_load {*}$cts_arguments
+} else {
+  # The builder balanced the gated branches by delaying the free ones and
+  # put the tile's registers at 290 to 400 ps. Our own tree has leaves of at
+  # most 20 registers and six loads a branch.
+  split_clock_gates $clock_gate_size $clock_vt
+  build_clock_tree [[ord::get_db_block] findNet clk] 20 6 $clock_vt
+  detailed_placement
 }
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary_vt -buf_list $clock_buffers \
-  -sink_clustering_enable -dont_use_dummy_load {*}$cts_arguments
 
 # Port budgets now count from the registers' mean arrival, so the
 # constraints are read again on the built tree.
@@ -45,9 +54,6 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 read_constraints
-if { ![info exists block_clock_insertion] } {
-  balance_clock_branches $clock_root 3
-}
 repair_clock_nets
 detailed_placement
 read_constraints

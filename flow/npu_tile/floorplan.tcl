@@ -13,8 +13,9 @@ connect_gate_test_enables
 # Outline. The core height holds a column of two banks and two regfiles
 # (140 um) with room below, and keeps the cluster near 3:1. The width gives
 # 48% utilization (standard cells, taps and memories over the core) once
-# scan flops, the clock tree and hold buffers have added their 12% to the
-# cells of synthesis. It is a multiple of 8 sites, so that the die stays on
+# scan flops, the clock tree, timing repair and hold buffers have added
+# their 19% to the cells of synthesis (4,702 to 5,589 um2 in the second
+# pass). It is a multiple of 8 sites, so that the die stays on
 # the 0.048 um M5 pitch and the copies in the top land on track.
 set site_width 0.054
 set row_height 0.27
@@ -34,7 +35,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set utilization 0.48
-set growth 1.12
+set growth 1.19
 set core_area [expr ($cell_area * $growth + $memory_area) / $utilization]
 set core_columns [expr int(ceil($core_area / $core_height / $site_width / 8.0)) * 8]
 set core_width [expr $core_columns * $site_width]

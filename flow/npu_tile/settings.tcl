@@ -8,6 +8,10 @@ set min_clock_layer M4
 set place_density 0.60
 
 # clock tree and hold
+# The tree's buffers and gates are SLVT, which takes a fifth off each stage.
+# Every clock gate is split into copies that drive at most 24 registers.
+set clock_vt SL
+set clock_gate_size 24
 set cts_arguments {}
 set hold_margin 15
 set memory_clock_lead 100
