@@ -66,7 +66,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Memories. Their supply pins are M4 bars, reached from the M5 straps above.
+# Memories. Their supply pins are M4 bars. The core's straps cross a 8.36 um
+# register file only two or three times, and its current enters the grid at
+# its middle, so the west register file dropped 0.79% against the tile's
+# 0.6%. Each memory gets M5 straps of its own every 1.44 um, tied to the M4
+# bars below and the M6 straps above.
 set memories {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] isBlock] } {
@@ -75,7 +79,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells [lsort -unique $memories] \
   -halo {2 2 2 2}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.44 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
