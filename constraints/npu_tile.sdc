@@ -67,7 +67,13 @@ if {$sdc_mode eq "shift"} {
 set data_inputs [get_ports {act_* wgt_* cfg_*}]
 set data_outputs [get_ports {sts_* res_*}]
 set_input_delay {*}$outside -max $data_delay $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+
+# Each data pin is driven by a mouth station flop of the top (SDFHx1, clock to QN at least 34.5 ps at FF into the
+# 2.88 fF of pin and wire, 32.7 ps with the early derate), clocked by the top's tree within 10 ps of the mean of this
+# tile's registers. Its data cannot come earlier than 22.7 ps after the mean, taken as 20 ps in both modes. Flat
+# timing checks the launch at every pin of every tile.
+set data_min_delay 20
+set_input_delay {*}$outside -min $data_min_delay $data_inputs
 
 # The three valid pins also enable the clock gates of their input registers, and a gate is clocked about 150 ps
 # ahead of the registers it feeds, so the split is 400 ps outside. The top drives them from the mouth station
@@ -92,8 +98,8 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan
 # scan_en and test_mode come through the top's buffer tree from its own ports, which have 30% of the period, so half
-# the period is outside. The top enters and leaves each tile chain through a lockup latch that opens on the falling
-# edge, so scan_in settles after mid-cycle and scan_out must be there by then: 55% outside on both.
+# the period is outside. scan_in comes from the top's scan_in port (30% outside the top, and the wire). scan_out goes
+# into a lockup latch of the top that opens on the falling edge, so it must be there by mid-cycle. Both get 55%.
 set test_delay [expr {0.50 * $clk_period}]
 set chain_delay [expr {0.55 * $clk_period}]
 set_input_delay {*}$outside -max $test_delay [get_ports {scan_en test_mode}]

@@ -174,12 +174,25 @@ beat on the link only while the count is above zero. Each beat costs one
 credit and each cycle with ``lnk_credit`` high returns one. The link has
 ``LINK_CREDITS = 8`` credits.
 
-``lnk_up`` rises once the core reset has been released in the top and in all
-four tiles. From the same edge the top drives ``lnk_credit`` high for eight
-consecutive cycles. Every accepted beat then has its credit returned after it
-has been written (bank or store), at most one credit a cycle, in the order of
-the beats. A beat is accepted at the earliest in the cycle right after
-``lnk_up`` rises, since the first credit is seen at that edge.
+``lnk_up`` rises on edge 6 of the release of the core reset, where edge 1 is
+the first rising edge of ``clk`` that samples ``rst_n`` high, so it is low
+after edges 1 to 5 and high after edge 6. The count follows from the reset
+path. The synchronizer and its two plain flops pass the release on at edge 4,
+so the logic of the top runs from edge 5. At edge 5 the reset register in
+each mouth station releases its tile, which runs from edge 6, and the link
+ingress registers that the tiles are released. ``lnk_up`` follows from that
+register at edge 6, the first edge on which every tile runs. The rule holds
+in ``func`` mode when ``rst_n`` rises clear of the synchronizer's recovery
+and removal window. A release inside that window may be taken one edge
+later, and in ``test_mode``, with the synchronizers bypassed, ``lnk_up``
+rises on edge 2.
+
+From the edge on which ``lnk_up`` rises the top drives ``lnk_credit`` high
+for eight consecutive cycles. Every accepted beat then has its credit
+returned after it has been written (bank or store), at most one credit a
+cycle, in the order of the beats. A beat is accepted at the earliest at edge
+7, in the cycle right after ``lnk_up`` rises, since the first credit is seen
+at edge 6.
 
 A beat that arrives while ``lnk_up`` is low is dropped and returns no credit.
 ``lnk_up`` falls within three edges of ``rst_n`` asserting, and a beat
@@ -508,3 +521,23 @@ pulse. It sends a record only when every tile has a free buffer, into buffer
 ``A`` or ``B`` by the parity of records sent since core reset. A tile frees a
 buffer when its requantizer has taken the last accumulator of the channel
 that used it.
+
+Tile boundary timing
+~~~~~~~~~~~~~~~~~~~~
+
+The tile is timed on its own against budgets at its pins, counted from the
+mean clock arrival at its registers. Data and valid inputs (``act_*``,
+``wgt_*``, ``cfg_*``) may change no earlier than 20 ps after that mean and
+must be settled 690 ps after it (400 ps for ``act_valid``, ``wgt_valid`` and
+``cfg_start``). Outputs (``sts_*``, ``res_*``) are valid 690 ps after the mean
+at the latest and hold until the mean of the next edge.
+
+The 20 ps follow from the flop that drives each input. Every data and valid
+pin is driven by a mouth station flop of the top (SDFHx1) through the
+inverter on its ``QN`` and the wire. At FF its clock to ``QN`` is at least 34.5 ps into the
+2.88 fF of pin and wire, or 32.7 ps with the 5% early derate. The top's tree
+clocks the mouth station within 10 ps of the mean of its tile's registers,
+so the earliest change reaches the pin 22.7 ps after that mean, which is
+rounded down to 20 ps. The same flops and wires serve the scan shift mode,
+so the figure holds there too. Flat timing measures this launch at every
+input pin of every tile on the routed netlists and fails below 20 ps.

@@ -44,14 +44,20 @@ reason = "flops are swapped for scan flops and the chains stitched on the databa
 [[timing.port]]
 name = ["act_valid", "wgt_valid", "cfg_start"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.020, 0.400]
 
 # Port budgets of the tile. Data pins are registered beside the pin, and the tile keeps about 250 ps of the
-# cycle inside, so the top has 943.4 - 250 = 693.4 ps, taken as 690 ps.
+# cycle inside, so the top has 943.4 - 250 = 693.4 ps, taken as 690 ps. The earliest launch is a mouth station
+# flop's clock to output at FF, 20 ps after the mean in either mode (derived in the interface specification).
 [[timing.port]]
 name = ["act_*", "wgt_*", "cfg_*"]
 modes = ["func"]
-input_ns = [0.0, 0.690]
+input_ns = [0.020, 0.690]
+
+[[timing.port]]
+name = ["act_*", "wgt_*", "cfg_*"]
+modes = ["shift"]
+input_pct = [0.2, 30.0]
 
 [[timing.port]]
 name = ["sts_*", "res_*"]
@@ -69,7 +75,7 @@ input_ns = [0.0, 0.250]
 name = ["scan_en", "test_mode"]
 input_pct = [0.0, 50.0]
 
-# the top enters and leaves each tile chain through a lockup latch
+# scan_in comes from the top's port, and scan_out goes into a lockup latch of the top
 [[timing.port]]
 name = ["scan_in*"]
 input_pct = [0.0, 55.0]

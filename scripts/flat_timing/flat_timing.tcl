@@ -245,6 +245,79 @@ foreach {check side} $checks {
   }
 }
 
+# Tile input launch
+# The tile's SDC lets its data and valid inputs change no earlier than data_min_delay after the mean clock
+# arrival at its registers. Here the earliest change at each pin is taken at the top's driver of the pin's net
+# (the wire to the pin only adds to it) and held to that figure, tile by tile.
+set tile_sdc [need constraints/npu_tile.sdc]
+set stream [open $tile_sdc]
+set sdc_text [read $stream]
+close $stream
+if {![regexp -line {^set data_min_delay ([0-9.]+)$} $sdc_text -> min_launch]} {
+  error "no 'set data_min_delay' in $tile_sdc"
+}
+if {[info exists ::env(FLAT_MIN_LAUNCH)] && $::env(FLAT_MIN_LAUNCH) ne ""} {
+  set min_launch $::env(FLAT_MIN_LAUNCH)
+  puts "MIN LAUNCH set to $min_launch ps for this run"
+}
+set latencies [::clock_arrival::latencies]
+if {![dict exists $latencies clk]} {
+  error "no register latencies of clk"
+}
+foreach tile $tiles {
+  set total 0.0
+  set count 0
+  dict for {pin corners} [dict get $latencies clk] {
+    if {[string match $tile/* [get_full_name $pin]]} {
+      set total [expr {$total + [lindex [dict values $corners] 0]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no registers of $tile are timed"
+  }
+  set mean [expr {$total / $count}]
+  set earliest ""
+  set earliest_pin ""
+  set pins 0
+  foreach tile_pin [get_pins [list $tile/act_* $tile/wgt_* $tile/cfg_*]] {
+    incr pins
+    set drivers 0
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $tile_pin]] {
+      if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      incr drivers
+      foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+          set iterator [$vertex path_iterator $edge min]
+          while {[$iterator has_next]} {
+            set arrival [expr {([[$iterator next] arrival] - $mean) * 1e12}]
+            if {$earliest eq "" || $arrival < $earliest} {
+              set earliest $arrival
+              set earliest_pin [get_full_name $tile_pin]
+            }
+          }
+          $iterator finish
+        }
+      }
+    }
+    if {$drivers != 1} {
+      problem "[get_full_name $tile_pin] has $drivers drivers"
+    }
+  }
+  if {$earliest eq ""} {
+    problem "no timed launch at the inputs of $tile"
+    set launch($tile) [list "" "" $pins]
+    continue
+  }
+  set launch($tile) [list $earliest $earliest_pin $pins]
+  if {$earliest < $min_launch} {
+    problem [format "earliest input change of %s at %.1f ps after its registers' mean, under the %s ps of its SDC (%s)" \
+               $tile $earliest $min_launch $earliest_pin]
+  }
+}
+
 # Reports
 proc ps {value} {
   if {$value eq ""} {
@@ -302,6 +375,13 @@ puts $report ""
 puts $report [format "%-18s %10s %10s" stage setup_ps hold_ps]
 foreach stage $stage_names {
   puts $report [format "%-18s %10s %10s" $stage [ps $stage_worst(setup,$stage)] [ps $stage_worst(hold,$stage)]]
+}
+
+puts $report ""
+puts $report "Earliest input change at each tile after its registers' mean (at least $min_launch ps)"
+foreach tile $tiles {
+  lassign $launch($tile) earliest pin pins
+  puts $report [format "%-8s %8s ps  %4d pins  %s" $tile [ps $earliest] $pins $pin]
 }
 
 foreach {check side} $checks {

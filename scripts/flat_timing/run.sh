@@ -9,9 +9,9 @@ usage() {
 usage: scripts/flat_timing/run.sh [options]
   --tile-netlist FILE         default build/signoff/npu_tile/layout/final.v, else build/npu_tile/final.v
   --cluster-netlist FILE      default build/signoff/npu_cluster/layout/final.v, else build/npu_cluster/final.v
-  --tile-spef-slow FILE       default build/signoff/npu_tile/parasitics/slow.spef, else build/npu_tile/final_slow.spef,
+  --tile-spef-slow FILE       default build/signoff/npu_tile/parasitics/SS.spef, else build/npu_tile/final_slow.spef,
                               else build/npu_tile/final.spef
-  --tile-spef-fast FILE       and likewise for the fast corner and the cluster
+  --tile-spef-fast FILE       and likewise for the fast corner (FF.spef) and the cluster
   --cluster-spef-slow FILE
   --cluster-spef-fast FILE
   --stand-in                  placed netlists and placement-estimated SPEF from build/*/placed.odb, ideal clocks
@@ -19,6 +19,7 @@ usage: scripts/flat_timing/run.sh [options]
   --ideal-clocks              leave the clocks ideal
   --only SESSION              one of func_slow func_fast shift_slow shift_fast, repeatable
   --setup-uncertainty PS      replace the SDC's setup uncertainty
+  --min-launch PS             replace the tile SDC's earliest input change
   --out DIR                   default build/flat_timing
   --self-test                 show that a missing SPEF, a wrong SPEF and a tight clock fail
 The same inputs can be given as FLAT_TILE_NETLIST, FLAT_CLUSTER_NETLIST, FLAT_TILE_SPEF_SLOW and so on.
@@ -55,12 +56,13 @@ clocks=propagated
 stand_in=0
 self_test=0
 setup_uncertainty=""
+min_launch=""
 sessions=()
 
 while [[ $# -gt 0 ]]; do
   option=$1
   shift
-  if [[ $option =~ ^--(tile-|cluster-|only$|setup-uncertainty$|out$) ]]; then
+  if [[ $option =~ ^--(tile-|cluster-|only$|setup-uncertainty$|min-launch$|out$) ]]; then
     [[ $# -gt 0 ]] || fail "$option needs a value"
     value=$1
     shift
@@ -77,6 +79,7 @@ while [[ $# -gt 0 ]]; do
     --ideal-clocks) clocks=ideal ;;
     --only) sessions+=("$value") ;;
     --setup-uncertainty) setup_uncertainty=$value ;;
+    --min-launch) min_launch=$value ;;
     --out) out_dir=$value ;;
     --self-test) self_test=1 ;;
     -h|--help) usage; exit 0 ;;
@@ -108,6 +111,7 @@ if [[ $self_test -eq 1 ]]; then
   expect_fail missing_spef "missing" --tile-spef-slow "$test_dir/no_such.spef"
   expect_fail wrong_spef "loaded nets without parasitics" --tile-spef-slow build/flat_timing/cluster_placed.spef
   expect_fail tight_clock "func slow setup" --no-spef --setup-uncertainty 600
+  expect_fail late_launch "earliest input change" --no-spef --min-launch 1000
   if [[ $failed -ne 0 ]]; then
     echo "SELF TEST FAIL"
     exit 1
@@ -159,7 +163,8 @@ tile_netlist=${tile_netlist:-$(first_of build/signoff/npu_tile/layout/final.v bu
 cluster_netlist=${cluster_netlist:-$(first_of build/signoff/npu_cluster/layout/final.v build/npu_cluster/final.v)}
 for level in tile cluster; do
   for corner in slow fast; do
-    spef[${level}_$corner]=${spef[${level}_$corner]:-$(first_of build/signoff/npu_$level/parasitics/$corner.spef \
+    tag=$([[ $corner == slow ]] && echo SS || echo FF)
+    spef[${level}_$corner]=${spef[${level}_$corner]:-$(first_of build/signoff/npu_$level/parasitics/$tag.spef \
       build/npu_$level/final_$corner.spef build/npu_$level/final.spef)}
   done
 done
@@ -204,7 +209,7 @@ run_session() {
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$out_dir FLAT_SPEF=$with_spef FLAT_CLOCKS=$clocks \
     FLAT_TILE_NETLIST=$tile_netlist FLAT_CLUSTER_NETLIST=$cluster_netlist \
     FLAT_TILE_SPEF=${spef[tile_$corner]} FLAT_CLUSTER_SPEF=${spef[cluster_$corner]} \
-    FLAT_SETUP_UNCERTAINTY=$setup_uncertainty \
+    FLAT_SETUP_UNCERTAINTY=$setup_uncertainty FLAT_MIN_LAUNCH=$min_launch \
     sta -no_init -no_splash -threads 1 -exit $script_dir/flat_timing.tcl > "$out_dir/$session.log" 2>&1
   echo "$? $((SECONDS - started))" > "$out_dir/$session.rc"
 }

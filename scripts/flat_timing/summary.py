@@ -67,6 +67,12 @@ def main():
     for session in sessions:
         session_header, rows, seconds = read_session(out_dir, session, problems)
         print(f"session {session}: {seconds} s")
+        log = out_dir / f"{session}.log"
+        lines = log.read_text(errors="replace").splitlines() if log.exists() else []
+        if any(line.startswith("SETUP UNCERTAINTY set") for line in lines):
+            banners.add("SETUP UNCERTAINTY REPLACED")
+        if any(line.startswith("MIN LAUNCH set") for line in lines):
+            banners.add("MIN LAUNCH REPLACED")
         if session_header is None:
             continue
         if session_header[:len(FIXED)] != FIXED or len(session_header) == len(FIXED):
