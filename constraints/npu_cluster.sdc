@@ -2,7 +2,8 @@
 
 # Mode and use
 # Sign-off sets SIGNOFF_MODE to func or shift. The flow leaves it unset, which gives func, and sets NPU_SDC_USE to
-# flow (scan_en and test_mode free, and the resets timed as synchronous inputs).
+# flow (scan_en and test_mode free, and the resets timed as synchronous inputs) or view (the same, and no port
+# drivers, for writing the timing views).
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set sdc_mode $::env(SIGNOFF_MODE)
     set sdc_use signoff
@@ -13,7 +14,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
         set sdc_use $::env(NPU_SDC_USE)
     }
 }
-if {$sdc_mode ni {func shift} || $sdc_use ni {signoff flow}} {
+if {$sdc_mode ni {func shift} || $sdc_use ni {signoff flow view}} {
     error "unknown mode $sdc_mode or use $sdc_use"
 }
 
@@ -48,7 +49,10 @@ if {$sdc_use eq "signoff"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views are written without drivers, because write_timing_model would count the clock driver into every arc.
+if {$sdc_use ne "view"} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers.
@@ -70,7 +74,7 @@ set test_delay [expr {0.30 * $clk_period}]
 
 # Resets
 set resets [get_ports {rst_n axi_rst_n}]
-if {$sdc_use eq "flow"} {
+if {$sdc_use in {flow view}} {
     # The flow times the resets from the clock edge, as the synchronizer outputs that drive the same nets in
     # func. That asks no more of the reset trees than func does, and it repairs the hold and removal paths that
     # shift needs.
@@ -139,8 +143,8 @@ if {$sdc_use eq "flow"} {
     set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
 }
 
-# The tiles' scan inputs change only in shift as well, half a cycle late behind their lockup latches, so the flow
-# gives that setup ten cycles too. Their hold stays on the same edge.
+# The tiles' scan inputs come from the scan_in ports, which change only in shift as well, so the flow gives that
+# setup ten cycles too. Their hold stays on the same edge.
 if {$sdc_use eq "flow"} {
     set_multicycle_path -setup 10 -to [get_pins u_tile*/scan_in*]
     set_multicycle_path -hold 9 -to [get_pins u_tile*/scan_in*]

@@ -504,11 +504,12 @@ asynchronous reset. The synchronizer flops stay off the chains, and test
 mode bypasses them. Flops are swapped for scan flops and the chains stitched
 by a project script on the database, since ``scan_replace`` fails on ASAP7.
 
-Each tile has four chains. The top has sixteen, each a segment of top flops
-followed by one tile chain. The segment enters the tile through a lockup
-latch (``DLLx1``, open while the clock is low), because the top's last flop
-and the tile's first hang on different trees. The tile chain leaves straight
-to a top scan port, so no latch is needed there. The chains are stitched by
+Each tile has four chains. The top has sixteen, each one tile chain followed
+by a segment of top flops. A tile chain starts straight at its top scan
+port, as in the RTL, so the equivalence checks find every tile input where
+the RTL has it. The tile chain leaves into the top segment through a lockup
+latch (``DLLx1``, open while the clock is low), because the tile's last flop
+and the top's first hang on different trees. The chains are stitched by
 location after global placement. In the tile the walk takes the flops of
 one clock gate at a time, because a shift path between two gates' flops
 crosses branches of the tree and needs hold buffers. Clock gates are ICG cells behind a wrapper

@@ -85,8 +85,9 @@ proc stitch_scan_chains { chain_count } {
   }
 }
 
-# Stitches the segments and returns the net at the end of each.
-proc stitch_scan_chains_to { chain_count walk { by_clock_gate 0 } } {
+# Stitches the segments and returns the net at the end of each. A segment
+# starts at its scan_in port, or at the given net.
+proc stitch_scan_chains_to { chain_count walk { by_clock_gate 0 } { starts {} } } {
   set block [ord::get_db_block]
   set band [expr 10 * 270]
 
@@ -146,8 +147,11 @@ proc stitch_scan_chains_to { chain_count walk { by_clock_gate 0 } } {
     set first [expr $chain * $total / $chain_count]
     set last [expr ($chain + 1) * $total / $chain_count - 1]
 
-    set in_net [scan_port_net scan_in\[$chain\]]
-    set previous $in_net
+    if { [llength $starts] > 0 } {
+      set previous [lindex $starts $chain]
+    } else {
+      set previous [scan_port_net scan_in\[$chain\]]
+    }
     for { set index $first } { $index <= $last } { incr index } {
       set inst [lindex [lindex $flops $index] end]
       set data_in [$inst findITerm SI]
@@ -280,12 +284,14 @@ proc add_port_buffer { bterm input_net output_net } {
   return $buffer
 }
 
-# Top chains: chain k is a segment of top flops from scan_in[k] into the
-# scan input (k mod 4) of tile k/4, cut from a west-to-east walk so that
-# each segment lies near its tile, and that tile chain's output drives
-# scan_out[k]. The top's last flop and the tile's first are clocked from
-# different trees, so each segment enters its tile through a lockup latch
-# that is open while the clock is low.
+# Top chains: chain k runs from scan_in[k] through chain (k mod 4) of tile
+# k/4, as the RTL connects them, and from that chain's output through a
+# segment of top flops to scan_out[k]. The segments are cut from a
+# west-to-east walk, so that each lies near its tile. The tile's last flop
+# and the top's first are clocked from different trees, so each segment
+# starts at a lockup latch that is open while the clock is low. The tiles'
+# scan inputs stay on the ports, because the equivalence checks compare a
+# macro's inputs with the RTL's and can't be told of a rewired macro pin.
 proc stitch_cluster_chains { tile_chains } {
   set block [ord::get_db_block]
   set tiles {}
@@ -300,29 +306,26 @@ proc stitch_cluster_chains { tile_chains } {
     error "no npu_tile instances"
   }
 
-  # top segments first, each ending on the tile's scan input
-  set segment_ends [stitch_scan_chains_to $chain_count columns]
+  set starts {}
   for { set chain 0 } { $chain < $chain_count } { incr chain } {
     set tile [lindex [lindex $tiles [expr $chain / $tile_chains]] 1]
     set bit [expr $chain % $tile_chains]
-    set tile_in [$tile findITerm scan_in\[$bit\]]
-    set old_net [$tile_in getNet]
-    $tile_in disconnect
-    $tile_in connect [lockup_latch $chain [lindex $segment_ends $chain] $tile_in]
-    if { $old_net ne "NULL" && [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0 } {
-      odb::dbNet_destroy $old_net
-    }
     set tile_out [$tile findITerm scan_out\[$bit\]]
     set out_net [$tile_out getNet]
     if { $out_net eq "NULL" } {
       set out_net [odb::dbNet_create $block "[$tile getName]_scan_out_$bit"]
       $tile_out connect $out_net
     }
-    connect_scan_out scan_out\[$chain\] $out_net
+    lappend starts [lockup_latch $chain $out_net $tile_out]
+  }
+
+  set ends [stitch_scan_chains_to $chain_count columns 0 $starts]
+  for { set chain 0 } { $chain < $chain_count } { incr chain } {
+    connect_scan_out scan_out\[$chain\] [lindex $ends $chain]
   }
 }
 
-# DLLx1 beside the tile's scan input, on the root clock net; the detailed
+# DLLx1 beside the tile's scan output, on the root clock net; the detailed
 # placer legalizes it.
 proc lockup_latch { chain data_net tile_pin } {
   global primary_vt
