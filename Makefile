@@ -5,7 +5,6 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS ?= 8
 VT_TAGS ?= L SL
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-VIEW_SOURCE ?= final
 export PLATFORM_DIR VT_TAGS
 
 RTL_npu_tile := $(shell python3 flow/common/rtl_files.py npu_tile)
@@ -77,9 +76,9 @@ $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),pdn,b
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),global,build/$(level)/pdn.odb,flow/common/global_place.tcl,flow/common/netlist.tcl flow/common/scan.tcl)))
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),placed,build/$(level)/global.odb,flow/common/place.tcl,flow/common/reports.tcl)))
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),cts,build/$(level)/placed.odb,flow/common/cts.tcl,flow/common/clock.tcl flow/common/reports.tcl)))
-$(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),groute,build/$(level)/cts.odb,flow/common/groute.tcl,flow/common/reports.tcl)))
+$(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),groute,build/$(level)/cts.odb,flow/common/groute.tcl,flow/common/reports.tcl $(wildcard flow/$(level)/route_rules.tcl flow/$(level)/buses.tcl))))
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),droute,build/$(level)/groute.odb,flow/common/droute.tcl)))
-$(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),eco,build/$(level)/droute.odb,flow/common/eco.tcl,flow/common/reports.tcl flow/common/extract.tcl)))
+$(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),eco,build/$(level)/droute.odb,flow/common/eco.tcl,flow/common/reports.tcl flow/common/extract.tcl $(wildcard flow/$(level)/route_rules.tcl flow/$(level)/buses.tcl))))
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),final,build/$(level)/eco.odb,flow/common/final.tcl,flow/common/reports.tcl)))
 $(foreach level,npu_tile npu_cluster,$(foreach stage,placed final,$(eval $(call picture,$(level),$(stage)))))
 
@@ -87,22 +86,25 @@ $(foreach level,npu_tile npu_cluster,$(foreach stage,placed final,$(eval $(call 
 build/npu_tile/final.gds: build/npu_tile/final.odb flow/common/gds.sh
 	flow/common/gds.sh npu_tile > build/npu_tile/logs/gds.log 2>&1 || { tail -20 build/npu_tile/logs/gds.log; exit 1; }
 
-build/npu_cluster/final.gds: build/npu_cluster/final.odb flow/common/gds.sh build/npu_tile/npu_tile.gds
+build/npu_cluster/final.gds: build/npu_cluster/final.odb flow/common/gds.sh flow/common/merge_block_gds.py \
+  build/npu_tile/npu_tile.gds
 	flow/common/gds.sh npu_cluster > build/npu_cluster/logs/gds.log 2>&1 || { tail -20 build/npu_cluster/logs/gds.log; exit 1; }
 
 build/npu_tile/npu_tile.gds: build/npu_tile/final.gds
 	cp $< $@
 
-# Tile views for the top, each corner in a run of its own
-build/npu_tile/views.hash: build/npu_tile/$(VIEW_SOURCE).odb FORCE
+# Tile views for the top, from the routed tile only, each corner in a run of
+# its own. Every stage of the top depends on them, and the top's tree reads
+# the tile's insertion from the slow view.
+build/npu_tile/views.hash: build/npu_tile/final.odb FORCE
 	@STAGE_VARS="$(THREADS) $(VT_TAGS)" scripts/stage_hash.sh $@ \
-	  build/npu_tile/$(VIEW_SOURCE).odb flow/common/views.tcl flow/common/abstract_edges.py \
+	  build/npu_tile/final.odb build/npu_tile/final.spef flow/common/views.tcl flow/common/abstract_edges.py \
 	  flow/common/setup.tcl flow/npu_tile/settings.tcl $(SDC_npu_tile)
 
 $(TILE_VIEWS) &: build/npu_tile/views.hash
-	$(call run_openroad,npu_tile,views_slow,flow/common/views.tcl,VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=slow)
-	$(call run_openroad,npu_tile,views_fast,flow/common/views.tcl,VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=fast)
-	$(call run_openroad,npu_tile,views_typical,flow/common/views.tcl,VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=typical)
+	$(call run_openroad,npu_tile,views_slow,flow/common/views.tcl,VIEW_SOURCE=final VIEW_CORNER=slow)
+	$(call run_openroad,npu_tile,views_fast,flow/common/views.tcl,VIEW_SOURCE=final VIEW_CORNER=fast)
+	$(call run_openroad,npu_tile,views_typical,flow/common/views.tcl,VIEW_SOURCE=final VIEW_CORNER=typical)
 
 # CI: the project's test command (scripts/ci.sh)
 ci:
@@ -130,3 +132,6 @@ signoff:
 
 clean-flow:
 	rm -rf build/npu_tile build/npu_cluster
+
+# Hand-off views for the chip
+include flow/handoff.mk

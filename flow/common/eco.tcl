@@ -5,6 +5,9 @@ source $flow_dir/common/reports.tcl
 load_stage droute {slow fast}
 set ::clock_tree_built 1
 read_constraints
+if { [file exists $flow_dir/$level/route_rules.tcl] } {
+  source $flow_dir/$level/route_rules.tcl
+}
 apply_platform_dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer \
   -clock $min_clock_layer-$max_signal_layer
@@ -57,6 +60,9 @@ while { ($setup < 0 || $hold < 0) && $rounds < $max_rounds } {
 
   global_route -start_incremental
   release_other_vt
+  if { [info procs level_net_repair] ne "" } {
+    level_net_repair
+  }
   if { $setup < 0 } {
     repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5 -skip_buffer_removal
   }

@@ -11,6 +11,15 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer \
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_adjustment
 set_wire_rc -clock -layer M5
 
+# The level's own rules and repairs of chosen nets (the top's long buses)
+# are procs of route_rules.tcl, called where the level defines them.
+if { [file exists $flow_dir/$level/route_rules.tcl] } {
+  source $flow_dir/$level/route_rules.tcl
+}
+if { [info procs level_route_rules] ne "" } {
+  level_route_rules
+}
+
 pin_access
 global_route -congestion_report_file [report_path groute].congestion.rpt \
   -congestion_iterations 100 -verbose
@@ -23,6 +32,9 @@ report_stage_timing routed_globally
 # without finishing its first pass.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+if { [info procs level_net_repair] ne "" } {
+  level_net_repair
+}
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_path groute].congestion_repair.rpt
