@@ -13,7 +13,8 @@ SDC_npu_tile ?= constraints/npu_tile.sdc
 SDC_npu_cluster ?= constraints/npu_cluster.sdc
 
 TILE_VIEWS := build/npu_tile/npu_tile.lef build/npu_tile/npu_tile_slow.lib build/npu_tile/npu_tile_fast.lib \
-  build/npu_tile/npu_tile_typical.lib
+  build/npu_tile/npu_tile_typical.lib build/npu_tile/npu_tile_slow.clock build/npu_tile/npu_tile_fast.clock \
+  build/npu_tile/npu_tile_typical.clock
 VIEWS_npu_cluster := $(TILE_VIEWS)
 
 .PHONY: all tile cluster placed views ci ci-flow check-floorplan check-final bumps signoff clean-flow FORCE
@@ -75,7 +76,8 @@ $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),floor
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),pdn,build/$(level)/floorplan.odb,flow/$(level)/pdn.tcl)))
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),global,build/$(level)/pdn.odb,flow/common/global_place.tcl,flow/common/netlist.tcl flow/common/scan.tcl)))
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),placed,build/$(level)/global.odb,flow/common/place.tcl,flow/common/reports.tcl)))
-$(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),cts,build/$(level)/placed.odb,flow/common/cts.tcl,flow/common/clock.tcl flow/common/reports.tcl)))
+$(eval $(call openroad_stage,npu_tile,cts,build/npu_tile/placed.odb,flow/common/cts.tcl,flow/common/clock.tcl flow/common/reports.tcl))
+$(eval $(call openroad_stage,npu_cluster,cts,build/npu_cluster/placed.odb,flow/npu_cluster/cts.tcl,flow/npu_cluster/trunk.tcl flow/common/clock.tcl flow/common/reports.tcl))
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),groute,build/$(level)/cts.odb,flow/common/groute.tcl,flow/common/reports.tcl $(wildcard flow/$(level)/route_rules.tcl flow/$(level)/buses.tcl))))
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),droute,build/$(level)/groute.odb,flow/common/droute.tcl)))
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),eco,build/$(level)/droute.odb,flow/common/eco.tcl,flow/common/reports.tcl flow/common/extract.tcl $(wildcard flow/$(level)/route_rules.tcl flow/$(level)/buses.tcl))))

@@ -277,6 +277,17 @@ strip on M4 and M6 (both horizontal) and drop into the tiles' north pins on
 M5. Over the tiles the top has only M7, which runs north to south and
 carries the top's power straps and nothing else.
 
+The router has no layer range for a chosen signal net, so the strip east of
+the west bay loses 60% of its M2 capacity at global route, which moves the
+long runs up to M4 and M6 with short M3 jogs (``reserve_strip_layers`` in
+``flow/npu_cluster/buses.tcl``). The bus wires run side by side, and
+extraction reads a bus load's slew up to 1.7 times the global-route
+estimate, because the estimate leaves out their coupling. Every long stage
+and every hop from a mouth station to its tile is therefore repaired to 55%
+of the 320 ps slew limit at global route (176 ps), with every other net
+held, and to the common 10% margin on extracted parasitics in the ECO stage
+(runs/cluster_bus_layers.rst).
+
 Memories
 --------
 
@@ -424,41 +435,47 @@ There is one clock. The AXI4-Lite slave runs on ``clk`` and acts only on the
 edges that end a cycle with ``axi_clk_en`` high, so its ports are timed over
 two core cycles and ``axi_clk_en`` itself is a single-cycle input.
 
-The clock enters at the north edge at mid-length. The top builds a balanced
-trunk along the strip to the four tile clock pins (at the north edge centre
-of each tile) and to its own register clusters: the ingress and store in the
-west bay, the mouth stations, the AXI registers and the east egress. Top
-registers that talk to a tile are balanced to the tile's internal insertion
-delay, taken from the tile's timing view, and not to the tile's clock pin.
-A mouth station clocked at the tile's pin would run 250 ps ahead of the
-tile's registers, which would take 250 ps from every result hop and make
-every input hop a hold risk. The first budget is 250 ps of
-insertion inside the tile and 200 ps for the top's trunk at SS, so the top's
-boundary registers sit near 450 ps. As built, the tile's registers sit
-364 ps behind its pin and the top's tree reaches the pins near 515 ps, so
-the top's registers sit near 880 ps at SS (runs/cluster_clock_tree.rst).
+The clock enters at the north edge at mid-length. The top builds a trunk of
+its own along the strip (``flow/npu_cluster/trunk.tcl``). One branch is a
+balanced tree of four buffers that ends right above the four tile clock pins
+(at the north edge centre of each tile), so the pins meet within a few ps.
+The other is a binary tree along the strip whose leaves feed taps over the
+top's register groups: bins of registers in the west bay, the mouth
+stations, the AXI registers and the east egress, one tap for each clock gate
+and one for each store memory. The builder then grows a local tree below
+each register tap only. Top registers that talk to a tile are balanced to
+the tile's registers, that is its clock pin plus the tile's own insertion,
+which the trunk reads from the tile's routed views. The Liberty view gives
+only the earliest sink (a memory) and the latest register, so the view
+session also writes the mean arrival at the tile's registers, from which
+the tile's port budgets count, beside each Liberty view
+(``npu_tile_slow.clock``). A mouth station clocked at the tile's pin would run the
+tile's insertion ahead of the tile's registers, which would take that much
+from every result hop and make every input hop a hold risk. Late taps move
+up the strip tree, and delay buffers on the early ones bring every group to
+the tiles' registers.
+
+Inside the tile the tree is our own as well (``build_clock_tree`` in
+``flow/common/clock.tcl``). Every clock gate is split by location into
+copies that drive at most 24 registers each, with the same enable and
+clock. The free registers are grouped by location under leaf buffers of at
+most 20 registers. Leaf buffers and gate copies then stand on one level and
+are grouped six at a time under a buffer at each group's centre, until one
+buffer is left, which a buffer beside the clock pin drives. So every
+register is six stages from the pin, a gate copy taking the place of a leaf
+buffer, and no stage is there only to add delay. The tree's buffers and
+gate copies are SLVT. The tree builder of the flow had treated each gate as
+a sink with an insertion delay of its own and delayed the free registers to
+match the slowest gate, which put the tile's registers at 290 to 400 ps
+(runs/tile_clock_tree.rst).
 
 Memories are clocked ahead of the registers around them, at both levels.
-Their clock pins are taken off the clock net before the tree is built, and
-each is then hung on the tree net whose driver switches about 100 ps before
-the registers' mean arrival. Every memory input needs 50 ps of hold, which
-an early memory clock meets without buffers, and the read paths gain the
-same 100 ps. At the top, where no tree net near the store switches early
-enough, a memory is hung on an earlier net through clock buffers added
-until it is no longer early.
-
-The tree builder treats a clock gate's pin as one more sink, so the
-registers behind a gate come out later than the free ones by the gate and
-its own subtree, and the gates' means in the tile spread from 338 to
-438 ps at SS. After the tree is built, each gate and each leaf buffer that
-drives registers only is moved to the nearby tree net that brings its
-registers to the mean, which gives 342 to 400 ps (runs/tile_clock_tree.rst).
-At the top the same step aims at the tiles' registers. Each tile pin is
-first hung on a tree net ahead of the wanted arrival, through buffers added
-one at a time until the pin is no longer early, so that the four tiles'
-registers meet (the builder alone reached the pins between 420 and 567 ps),
-and then the top's register subtrees, gates and leaves are moved to them
-(runs/cluster_clock_tree.rst).
+In the tile their clock pins are taken off the clock net before the tree is
+built, and each is then hung on the tree net whose driver switches about
+100 ps before the registers' mean arrival. At the top each store memory
+gets a tap of its own, balanced to 100 ps ahead of the registers. Every
+memory input needs 50 ps of hold, which an early memory clock meets without
+buffers, and the read paths gain the same 100 ps.
 
 Reset
 -----

@@ -1,4 +1,4 @@
-# Clock tree, then setup and hold repair at both corners
+# Tile clock tree, then setup and hold repair at both corners
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/clock.tcl
 source $flow_dir/common/reports.tcl
@@ -9,47 +9,25 @@ restrict_to_primary_vt
 set_routing_layers -signal $min_signal_layer-$max_signal_layer \
   -clock $min_clock_layer-$max_signal_layer
 
-# The platform estimates clock wires at 51 ohm/um, while the tree is routed
-# on M4 and M5 (19 ohm/um on M5).
+# Clock wires are estimated on M5 (19 ohm/um) until the constraints are
+# read again, which set the platform's 51 ohm/um for the rest of the stage.
 set_wire_rc -clock -layer M5
 
 # tree
+# The builder balanced the gated branches by delaying the free ones and put
+# the tile's registers at 290 to 400 ps. Our own tree has leaves of at most
+# 20 registers and six loads a branch.
 set memory_clocks [detach_memory_clocks]
-if { [info exists block_clock_insertion] } {
-  # Dummy loads are left out, since the builder finds no physical master for
-  # the inverter it picks for them (CTS-0118).
-  set clock_buffers {}
-  foreach size {4 8 12} {
-    lappend clock_buffers BUFx${size}_ASAP7_75t_$primary_vt
-  }
-  clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary_vt -buf_list $clock_buffers \
-    -sink_clustering_enable -dont_use_dummy_load {*}$cts_arguments
-} else {
-  # The builder balanced the gated branches by delaying the free ones and
-  # put the tile's registers at 290 to 400 ps. Our own tree has leaves of at
-  # most 20 registers and six loads a branch.
-  split_clock_gates $clock_gate_size $clock_vt
-  build_clock_tree [[ord::get_db_block] findNet clk] 20 6 $clock_vt
-  detailed_placement
-}
+split_clock_gates $clock_gate_size $clock_vt
+build_clock_tree [[ord::get_db_block] findNet clk] 20 6 $clock_vt
+detailed_placement
 
 # Port budgets now count from the registers' mean arrival, so the
 # constraints are read again on the built tree.
 set ::clock_tree_built 1
 read_constraints
-set clock_root [[ord::get_db_block] findNet clk]
-
-# At the top, the register subtrees and the tile pins move by up to 150 ps,
-# so the memories are hung on the tree after that.
-if { [info exists block_clock_insertion] } {
-  align_block_clock_pins $clock_root $block_clock_insertion
-  balance_clock_branches $clock_root 3 $block_clock_insertion
-}
 estimate_parasitics -placement
 reattach_memory_clocks $memory_clocks $memory_clock_lead
-if { [info exists block_clock_insertion] } {
-  align_memory_clocks $clock_root $memory_clocks $memory_clock_lead
-}
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
@@ -66,11 +44,8 @@ report_stage_timing tree
 # setup, then hold at both corners with margin for flat timing
 release_other_vt
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
-if { ![info exists hold_buffer_percent] } {
-  set hold_buffer_percent 40
-}
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations \
-  -max_buffer_percent $hold_buffer_percent
+  -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

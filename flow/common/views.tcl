@@ -22,6 +22,13 @@ if { [file exists $build_dir/$::env(VIEW_SOURCE).spef] } {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name npu_tile_$corner -cell_name npu_tile $build_dir/npu_tile_$corner.lib
 
+# The Liberty view gives only the earliest and latest clock sink, memories
+# included. The tile's port budgets count from its registers' mean arrival,
+# so that goes beside the view, and the top's trunk balances to it.
+set stream [open $build_dir/npu_tile_$corner.clock w]
+puts $stream [format "clk %.1f" [mean_clock_arrival clk]]
+close $stream
+
 # The abstract's obstructions reach the tile edges, so that the top routes
 # nothing but M7 over a tile.
 # The raw abstract stays out of the tile's folder, whose LEF files the GDS

@@ -13,13 +13,3 @@ set cts_arguments {}
 set hold_margin 15
 set memory_clock_lead 100
 set route_adjustment 0.25
-
-# The tile's registers sit this far behind its clock pin at SS (mean
-# arrival of the tile's tree stage), and the top's registers are brought
-# to them.
-set block_clock_insertion {npu_tile 364}
-
-# About 880 ps of insertion with 5% derates each way leaves every port bit
-# and every register pair on separate branches 60 to 100 ps of hold
-# padding, more than 40% of the top's own cells in buffers.
-set hold_buffer_percent 70
