@@ -130,3 +130,80 @@ for ``scan_en``. The top's insertion stays near 880 ps, with about 90 ps of
 derate between any two separate branches at SS, so the hold buffers now
 make up about a third of the top's cells; a top trunk of our own that
 reaches the tile pins well before 500 ps is the way to fewer of them.
+
+Fourth run: a trunk of our own
+------------------------------
+
+The builder reached the tile pins at 446 to 494 ps and put the top's
+registers at 735 to 1,005 ps at SS, so 5% derates put about 90 ps between
+any two branches and hold repair took 8,586 buffers. The top's tree is now
+our own (``flow/npu_cluster/trunk.tcl``, run by the top's tree stage
+``flow/npu_cluster/cts.tcl``). From a buffer under the ``clk`` pin, a tree
+of four buffers ends right above the four tile pins, and a binary tree
+along the strip ends in eight leaves of about 75 um. Register bins of
+40 x 45 um, each clock gate and each store memory get a tap (BUFx8) on the
+strip, and the builder grows local trees below the register taps only
+(``clock_tree_synthesis -clk_nets``). Leaves that the local trees stretched
+round the store's macros are split for slew. A late tap then moves up the
+strip tree, and delay buffers on the early ones bring every group to the
+tiles' registers, which are each tile's pin plus the mean register arrival
+that the tile's view session writes (``npu_tile_slow.clock``).
+
+A trial on the second pass's placed top, with the second pass's routed tile
+views, gave the first column below. There the target came from the
+Liberty view's latest register (299.1 ps), since the mean was not yet
+written beside the view. In the third pass the tile's mean is 168.5 ps at
+SS, and the balance at first aimed at 379.7 ps. One store memory's tap
+stayed about 250 ps later than its 100 ps lead asked, and the balance
+delayed the tile tree until that tap fitted, which put everything at
+593.3 ps and gave 5,930 hold buffers. A memory tap that stays late now only
+loses some of its lead, and the register taps alone set the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - Second pass (builder)
+     - Trial
+     - Third pass
+   * - Tile pins at SS (spread)
+     - 446 to 494 ps (48)
+     - 213.5 to 214.7 ps (1.2)
+     - see the pass record
+   * - Tiles' registers, SS / FF
+     - 770 / 485 ps
+     - 513 / 338 ps
+     - 539.8 / 350.1 ps
+   * - Top registers at SS
+     - 735 to 1,005 ps
+     - 486 to 548 ps
+     - taps within -32.0 to +21.0 ps of the tiles'
+   * - Clock pin slew at TT, worst
+     - 205 ps, 9 pins over 60
+     - 54.3 ps
+     - see the pass record
+   * - Hold buffers
+     - 8,586
+     - 4,529
+     - 5,073
+   * - Setup after repair
+     - -63.1 ps
+     - +61.1 ps
+     - +41.9 ps
+
+Even with the memory taps left out, the latest register taps were about
+160 ps behind the tiles' registers before balancing, so the target rose
+from 379.7 to 539.8 ps at SS. The hold buffers stay above the 2,500 asked
+for. The trial's hold paths below the 15 ps margin before repair came in
+two classes:
+
+- ``lnk_data[*]`` into ``u_ingress/beat_data[*]``, 256 endpoints down to
+  -67.9 ps. Each input counts from a reference register near the mean, and
+  the 5% derates act on both whole clock paths without common path credit,
+  about 0.1 x 513 ps, to which uncertainty, margin and the flop's hold
+  time add. This shrinks only with the insertion.
+- Scan shift (``QN`` to ``SI``), 1,385 endpoints. 526 of them diverge
+  inside one local tree, where the clock to ``QN`` at FF (about 30 ps) barely
+  covers hold time, uncertainty and margin, and 714 at the strip's root or
+  first level, between the act and weight gates of one mouth station and
+  between neighbouring mouth stations.

@@ -677,6 +677,8 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
 
 # Balance. A late tap moves up the strip tree, a level at a time, and what
 # is still late then sets the target through delay ahead of the tile tree.
+# A memory tap that stays late only loses some of its lead, since delaying
+# every register for one put the top's registers 213 ps later (593 ps at SS).
 # Delay that all taps below a tree buffer need goes ahead of that buffer,
 # where their registers share it, and each tap gets the rest as BUFx4 ahead
 # of its own buffer.
@@ -695,10 +697,15 @@ for { set round 1 } { $round <= 4 } { incr round } {
   time_tree
   set target [tile_register_arrival $tiles]
   set offsets {}
+  set register_offsets {}
   foreach tap $upper_taps {
-    lappend offsets [tap_offset $tap $target]
+    set offset [tap_offset $tap $target]
+    lappend offsets $offset
+    if { [lindex $tap 2] == 0 } {
+      lappend register_offsets $offset
+    }
   }
-  set latest [tcl::mathfunc::min {*}$offsets]
+  set latest [tcl::mathfunc::min {*}$register_offsets]
   puts [format "Clock balance: target %s, %s" [format_arrivals $target] [report_taps $upper_taps $target]]
   if { $latest > -$step / 2 } {
     break

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import re
 import struct
 import sys
 import zlib
@@ -60,6 +61,7 @@ def main():
     parser.add_argument("--scale-mv", type=float, required=True, help="drop shown in red")
     parser.add_argument("--bin-um", type=float, default=1.0)
     parser.add_argument("--pixels-per-bin", type=int, default=2)
+    parser.add_argument("--mark", default=None, help="regular expression of instances drawn as 5 x 5 bins")
     args = parser.parse_args()
 
     points = read_points(args.voltage_csv, args.net, args.volts)
@@ -68,10 +70,14 @@ def main():
     columns = int(width_um / args.bin_um) + 1
     rows = int(height_um / args.bin_um) + 1
     grid = [[None] * columns for _ in range(rows)]
-    for x, y, drop, _ in points:
+    marked = re.compile(args.mark) if args.mark else None
+    for x, y, drop, name in points:
         column, row = int(x / args.bin_um), int(y / args.bin_um)
-        if grid[row][column] is None or drop > grid[row][column]:
-            grid[row][column] = drop
+        reach = 2 if marked and marked.search(name) else 0
+        for r in range(max(row - reach, 0), min(row + reach, rows - 1) + 1):
+            for c in range(max(column - reach, 0), min(column + reach, columns - 1) + 1):
+                if grid[r][c] is None or drop > grid[r][c]:
+                    grid[r][c] = drop
 
     scale = args.pixels_per_bin
     image = []
