@@ -48,6 +48,7 @@ step reset_x_rtl scripts/reset_x/run.sh --rtl
 step reset_x_netlist scripts/reset_x/run.sh --netlist "$cluster_netlist" "$tile_netlist"
 step flat_timing scripts/flat_timing/run.sh
 step bus_plan scripts/bus_plan/run.sh
+step handoff make handoff THREADS="$threads"
 step latency_rtl scripts/latency/run.sh
 step latency_netlist scripts/latency/run.sh --netlist "$tile_netlist" "$cluster_netlist"
 

@@ -9,11 +9,13 @@ proc level_route_rules { } {
 # Extraction reads a bus load's slew up to 1.7 times the global-route
 # estimate, so at global route the buses are repaired to 55% of the limit.
 # The ECO stage (the one that sets max_rounds) times on extracted
-# parasitics and takes the common margin.
+# parasitics and takes the common margin, in its first round only: after a
+# round's reroute the global routes of the round's new nets are partial,
+# and repair_design stopped on one of them (RSZ-0074).
 proc level_net_repair { } {
-  if { [info exists ::max_rounds] } {
-    repair_bus_slew 10
-  } else {
+  if { ![info exists ::max_rounds] } {
     repair_bus_slew 45
+  } elseif { $::rounds == 1 } {
+    repair_bus_slew 10
   }
 }
