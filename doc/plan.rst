@@ -547,19 +547,18 @@ Bus plan
 Every long bus runs in the strip north of the tiles, from station to
 station, and none feeds through a tile: the tile has no pins but its own
 ports. The table below is written by ``scripts/bus_plan/run.sh`` from the
-second routed top (``build/npu_cluster/final.odb``), and its slacks are the
+third routed top (``build/npu_cluster/final.odb``, built with the flow of
+commit ``c237695``), and its slacks are the
 worst of the four flat sessions (func and shift at SS and FF) of
 ``scripts/flat_timing/run.sh`` on both routed netlists with their
-extracted parasitics (``runs/flat_timing.rst``). The top was built on the
-tile's tree-stage views, so the hold misses from the tiles into the mouth
-stations come from the 40 ps by which the routed tile clocks its registers
-earlier than that view. Repeaters count every buffer and inverter between
+extracted parasitics (``runs/flat_timing.rst``). Every stage meets setup
+and hold in all four. Repeaters count every buffer and inverter between
 the two stations, including the inverter after each flop's QN and the hold
 buffers, and wire lengths count whole nets, so a trunk shared by the hops
 to several mouth stations counts in each. No stage has wire below M7 over a
 tile, since the tile's abstract now blocks M1 to M6 up to its edges.
 
-.. list-table:: Long-bus stages of npu_cluster (final.odb of 2026-12-21 06:27 UTC, flat timing with parasitics spef, propagated clocks)
+.. list-table:: Long-bus stages of npu_cluster (final.odb of 2026-12-21 13:07 UTC, flat timing with parasitics spef, propagated clocks)
    :header-rows: 1
 
    * - Bus
@@ -579,361 +578,361 @@ tile, since the tile's abstract now blocks M1 to M6 up to its edges.
      - lnk_* ports
      - u_ingress u_store
      - 272
-     - 2-15
-     - 3453
-     - M2 1,491, M3 7,764, M4 380, M5 635, M6 977, M7 347
+     - 1-10
+     - 2089
+     - M2 1,463, M3 6,618, M4 265, M5 1,117, M6 692, M7 452
      - 0 (0, 0.0%)
      - 0
-     - 112.0
-     - -46.6
+     - 110.1
+     - 10.7
    * - activation
      - ``bus_to_mouth0``
      - u_ingress
      - u_mouth0
      - 263
-     - 1-7
+     - 1-6
      - 864
-     - M2 17,456, M3 10,776, M4 14,625, M5 7,759, M6 21,371, M7 957
+     - M2 9,308, M3 13,495, M4 18,235, M5 7,894, M6 23,373, M7 906
      - 0 (0, 0.0%)
      - 0
-     - 330.1
-     - 6.7
+     - 463.4
+     - 8.9
    * - activation
      - ``bus_to_mouth1``
      - u_ingress
      - u_mouth1
      - 263
-     - 2-9
-     - 1141
-     - M2 27,039, M3 14,381, M4 27,540, M5 8,730, M6 29,512, M7 966
+     - 2-7
+     - 1281
+     - M2 15,111, M3 19,830, M4 38,560, M5 9,796, M6 33,507, M7 946
      - 0 (0, 0.0%)
      - 0
-     - 246.7
-     - 14.4
+     - 307.7
+     - 30.7
    * - activation
      - ``bus_to_mouth2``
      - u_ingress
      - u_mouth2
      - 263
-     - 3-10
-     - 1499
-     - M2 37,889, M3 18,628, M4 41,946, M5 9,620, M6 36,509, M7 1,005
+     - 3-9
+     - 1679
+     - M2 18,790, M3 25,193, M4 56,116, M5 11,248, M6 42,253, M7 1,022
      - 0 (0, 0.0%)
      - 0
-     - 105.3
-     - 8.8
+     - 164.3
+     - 13.5
    * - activation
      - ``bus_to_mouth3``
      - u_ingress
      - u_mouth3
      - 263
-     - 3-10
-     - 1582
-     - M2 40,318, M3 19,393, M4 45,285, M5 9,991, M6 39,133, M7 1,016
+     - 4-10
+     - 1823
+     - M2 20,564, M3 27,651, M4 63,195, M5 11,905, M6 46,207, M7 1,020
      - 0 (0, 0.0%)
      - 0
-     - 49.3
-     - 96.8
+     - 109.9
+     - 66.5
    * - activation
      - ``mouth0_to_tile0``
      - u_mouth0
      - u_tile0 pins
-     - 263
-     - 1-1
-     - 263
-     - M2 686, M3 1,218, M4 859, M5 673, M6 5
-     - 0 (0, 0.0%)
-     - 0
-     - 340.0
-     - 78.0
-   * - activation
-     - ``mouth1_to_tile1``
-     - u_mouth1
-     - u_tile1 pins
-     - 263
-     - 1-1
-     - 263
-     - M2 769, M3 1,479, M4 488, M5 892, M6 4, M7 0
-     - 0 (0, 0.0%)
-     - 0
-     - 336.8
-     - 78.6
-   * - activation
-     - ``mouth2_to_tile2``
-     - u_mouth2
-     - u_tile2 pins
-     - 263
-     - 1-1
-     - 263
-     - M2 2,117, M3 2,443, M4 1,779, M5 1,695, M6 110, M7 40
-     - 0 (0, 0.0%)
-     - 0
-     - 309.7
-     - 61.0
-   * - activation
-     - ``mouth3_to_tile3``
-     - u_mouth3
-     - u_tile3 pins
      - 263
      - 1-3
-     - 309
-     - M2 5,114, M3 2,386, M4 3,684, M5 1,235, M6 3,129, M7 0
+     - 313
+     - M2 486, M3 945, M4 718, M5 793, M6 52
      - 0 (0, 0.0%)
      - 0
-     - 234.6
-     - 45.5
+     - 467.4
+     - 12.7
+   * - activation
+     - ``mouth1_to_tile1``
+     - u_mouth1
+     - u_tile1 pins
+     - 263
+     - 1-6
+     - 355
+     - M2 530, M3 1,270, M4 578, M5 821, M6 1, M7 0
+     - 0 (0, 0.0%)
+     - 0
+     - 491.5
+     - 0.9
+   * - activation
+     - ``mouth2_to_tile2``
+     - u_mouth2
+     - u_tile2 pins
+     - 263
+     - 1-9
+     - 666
+     - M2 1,193, M3 1,939, M4 1,334, M5 924, M6 19, M7 0
+     - 0 (0, 0.0%)
+     - 0
+     - 418.5
+     - 27.7
+   * - activation
+     - ``mouth3_to_tile3``
+     - u_mouth3
+     - u_tile3 pins
+     - 263
+     - 1-7
+     - 500
+     - M2 2,183, M3 2,890, M4 5,734, M5 1,092, M6 2,616, M7 4
+     - 0 (0, 0.0%)
+     - 0
+     - 336.7
+     - 19.0
    * - weight
      - ``bus_to_mouth0``
      - u_store
      - u_mouth0
      - 265
-     - 1-13
-     - 662
-     - M2 11,996, M3 11,177, M4 13,772, M5 6,134, M6 7,239, M7 1,196
+     - 1-4
+     - 498
+     - M2 5,240, M3 10,443, M4 15,848, M5 5,531, M6 7,621, M7 1,314
      - 0 (0, 0.0%)
      - 0
-     - 330.1
-     - 6.7
+     - 463.4
+     - 8.9
    * - weight
      - ``bus_to_mouth1``
      - u_store
      - u_mouth1
      - 265
-     - 2-14
-     - 934
-     - M2 21,458, M3 15,498, M4 25,359, M5 7,771, M6 16,904, M7 1,210
+     - 1-7
+     - 933
+     - M2 10,948, M3 18,266, M4 32,300, M5 8,870, M6 19,436, M7 1,466
      - 0 (0, 0.0%)
      - 0
-     - 246.7
-     - 14.4
+     - 307.7
+     - 30.7
    * - weight
      - ``bus_to_mouth2``
      - u_store
      - u_mouth2
      - 265
-     - 3-17
-     - 1349
-     - M2 34,388, M3 20,865, M4 39,185, M5 9,170, M6 27,625, M7 1,225
+     - 2-11
+     - 1488
+     - M2 16,788, M3 27,571, M4 50,494, M5 12,123, M6 30,928, M7 1,548
      - 0 (0, 0.0%)
      - 0
-     - 105.3
-     - 8.8
+     - 164.3
+     - 13.5
    * - weight
      - ``bus_to_mouth3``
      - u_store
      - u_mouth3
      - 265
-     - 4-18
-     - 1517
-     - M2 39,170, M3 22,616, M4 46,073, M5 9,931, M6 33,350, M7 1,227
+     - 3-12
+     - 1783
+     - M2 20,601, M3 31,865, M4 61,917, M5 14,042, M6 38,955, M7 1,556
      - 0 (0, 0.0%)
      - 0
-     - 49.3
-     - 96.8
+     - 109.9
+     - 66.5
    * - weight
      - ``mouth0_to_tile0``
      - u_mouth0
      - u_tile0 pins
      - 265
-     - 1-1
-     - 265
-     - M2 505, M3 1,183, M4 349, M5 615, M6 0
+     - 1-6
+     - 419
+     - M2 481, M3 920, M4 476, M5 928, M6 1, M7 0
      - 0 (0, 0.0%)
      - 0
-     - 340.0
-     - 78.0
+     - 467.4
+     - 12.7
    * - weight
      - ``mouth1_to_tile1``
      - u_mouth1
      - u_tile1 pins
      - 265
-     - 1-1
-     - 265
-     - M2 564, M3 1,631, M4 253, M5 645, M6 3, M7 2
+     - 1-7
+     - 524
+     - M2 526, M3 1,716, M4 284, M5 647, M6 3
      - 0 (0, 0.0%)
      - 0
-     - 336.8
-     - 78.6
+     - 491.5
+     - 0.9
    * - weight
      - ``mouth2_to_tile2``
      - u_mouth2
      - u_tile2 pins
      - 265
-     - 1-1
-     - 265
-     - M2 1,375, M3 2,490, M4 960, M5 2,293, M6 27
+     - 1-7
+     - 351
+     - M2 681, M3 2,065, M4 606, M5 1,090, M6 2
      - 0 (0, 0.0%)
      - 0
-     - 309.7
-     - 61.0
+     - 418.5
+     - 27.7
    * - weight
      - ``mouth3_to_tile3``
      - u_mouth3
      - u_tile3 pins
      - 265
-     - 1-8
-     - 272
-     - M2 1,168, M3 1,616, M4 1,348, M5 735, M6 90
+     - 1-4
+     - 420
+     - M2 1,135, M3 1,870, M4 2,301, M5 824, M6 65
      - 0 (0, 0.0%)
      - 0
-     - 234.6
-     - 45.5
+     - 336.7
+     - 19.0
    * - control
      - ``bus_to_mouth0``
      - u_control
      - u_mouth0
      - 32
-     - 1-9
+     - 2-4
+     - 78
+     - M2 1,100, M3 1,684, M4 3,126, M5 290, M6 863, M7 14
+     - 0 (0, 0.0%)
+     - 0
+     - 463.4
+     - 8.9
+   * - control
+     - ``bus_to_mouth1``
+     - u_control
+     - u_mouth1
+     - 32
+     - 1-3
+     - 45
+     - M2 483, M3 1,214, M4 1,739, M5 169, M6 354, M7 14
+     - 0 (0, 0.0%)
+     - 0
+     - 307.7
+     - 30.7
+   * - control
+     - ``bus_to_mouth2``
+     - u_control
+     - u_mouth2
+     - 32
+     - 2-4
      - 84
-     - M2 2,203, M3 915, M4 1,169, M5 7, M6 10
+     - M2 1,190, M3 1,991, M4 2,857, M5 289, M6 710, M7 38
      - 0 (0, 0.0%)
      - 0
-     - 330.1
-     - 6.7
-   * - control
-     - ``bus_to_mouth1``
-     - u_control
-     - u_mouth1
-     - 32
-     - 1-9
-     - 65
-     - M2 1,390, M3 566, M4 831, M5 5, M6 9
-     - 0 (0, 0.0%)
-     - 0
-     - 246.7
-     - 14.4
-   * - control
-     - ``bus_to_mouth2``
-     - u_control
-     - u_mouth2
-     - 32
-     - 2-14
-     - 120
-     - M2 3,354, M3 1,276, M4 2,231, M5 99, M6 891, M7 2
-     - 0 (0, 0.0%)
-     - 0
-     - 105.3
-     - 8.8
+     - 164.3
+     - 13.5
    * - control
      - ``bus_to_mouth3``
      - u_control
      - u_mouth3
      - 32
-     - 3-14
-     - 138
-     - M2 3,372, M3 1,485, M4 3,420, M5 260, M6 1,750, M7 2
+     - 3-6
+     - 127
+     - M2 1,965, M3 2,662, M4 4,153, M5 520, M6 1,989, M7 44
      - 0 (0, 0.0%)
      - 0
-     - 49.3
-     - 96.8
+     - 109.9
+     - 66.5
    * - control
      - ``mouth0_to_tile0``
      - u_mouth0
      - u_tile0 pins
      - 32
-     - 1-1
-     - 32
-     - M2 343, M3 208, M4 1,559, M5 368, M6 79, M7 1
+     - 1-2
+     - 50
+     - M2 86, M3 160, M4 655, M5 251, M6 380, M7 1
      - 0 (0, 0.0%)
      - 0
-     - 340.0
-     - 78.0
+     - 467.4
+     - 12.7
    * - control
      - ``mouth1_to_tile1``
      - u_mouth1
      - u_tile1 pins
      - 32
-     - 1-1
-     - 32
-     - M2 50, M3 224, M4 22, M5 117
+     - 1-4
+     - 66
+     - M2 58, M3 128, M4 27, M5 168, M7 0
      - 0 (0, 0.0%)
      - 0
-     - 336.8
-     - 78.6
+     - 491.5
+     - 0.9
    * - control
      - ``mouth2_to_tile2``
      - u_mouth2
      - u_tile2 pins
      - 32
-     - 1-1
-     - 32
-     - M2 130, M3 161, M4 186, M5 508, M6 1
+     - 1-4
+     - 58
+     - M2 68, M3 195, M4 33, M5 236
      - 0 (0, 0.0%)
      - 0
-     - 309.7
-     - 61.0
+     - 418.5
+     - 27.7
    * - control
      - ``mouth3_to_tile3``
      - u_mouth3
      - u_tile3 pins
      - 32
-     - 1-9
-     - 51
-     - M2 76, M3 301, M4 46, M5 73
+     - 1-5
+     - 38
+     - M2 69, M3 244, M4 132, M5 78
      - 0 (0, 0.0%)
      - 0
-     - 234.6
-     - 45.5
+     - 336.7
+     - 19.0
    * - status
      - ``tile0_to_mouth0``
      - u_tile0 pins
      - u_mouth0
      - 3
-     - 0-5
-     - 5
-     - M2 2, M3 15, M4 55, M5 24
+     - 0-0
+     - 0
+     - M2 1, M3 5, M4 2, M5 18
      - 0 (0, 0.0%)
      - 0
-     - 645.0
-     - -15.8
+     - 640.7
+     - 9.3
    * - status
      - ``tile1_to_mouth1``
      - u_tile1 pins
      - u_mouth1
+     - 3
+     - 0-0
+     - 0
+     - M2 1, M3 9, M4 3, M5 25
+     - 0 (0, 0.0%)
+     - 0
+     - 618.7
+     - 3.9
+   * - status
+     - ``tile2_to_mouth2``
+     - u_tile2 pins
+     - u_mouth2
      - 3
      - 0-2
-     - 3
-     - M2 2, M3 29, M4 2, M5 10
-     - 0 (0, 0.0%)
-     - 0
-     - 654.1
-     - -42.8
-   * - status
-     - ``tile2_to_mouth2``
-     - u_tile2 pins
-     - u_mouth2
-     - 3
-     - 0-1
      - 2
-     - M2 8, M3 59, M4 119, M5 10
+     - M2 4, M3 28, M4 0, M5 36, M6 84
      - 0 (0, 0.0%)
      - 0
-     - 516.0
-     - -31.5
+     - 472.4
+     - 12.4
    * - status
      - ``tile3_to_mouth3``
      - u_tile3 pins
      - u_mouth3
      - 3
-     - 1-3
-     - 6
-     - M2 4, M3 26, M4 1, M5 8
+     - 1-1
+     - 3
+     - M2 2, M3 15, M4 2, M5 10
      - 0 (0, 0.0%)
      - 0
-     - 598.5
-     - -20.8
+     - 674.7
+     - 3.5
    * - status
      - ``mouth0_to_strip``
      - u_mouth0
      - u_broadcast u_control
      - 3
-     - 1-5
-     - 8
-     - M2 53, M3 22, M4 4, M5 0
+     - 2-4
+     - 9
+     - M2 37, M3 20, M4 76, M5 22, M6 66
      - 0 (0, 0.0%)
      - 0
-     - 340.6
-     - 7.5
+     - 300.1
+     - 11.2
    * - status
      - ``mouth1_to_strip``
      - u_mouth1
@@ -941,143 +940,143 @@ tile, since the tile's abstract now blocks M1 to M6 up to its edges.
      - 3
      - 1-1
      - 3
-     - M2 15, M3 15, M4 1
+     - M2 31, M3 16
      - 0 (0, 0.0%)
      - 0
-     - 314.1
-     - 21.8
+     - 407.3
+     - 17.1
    * - status
      - ``mouth2_to_strip``
      - u_mouth2
      - u_broadcast u_control
      - 3
-     - 1-10
-     - 16
-     - M2 98, M3 30, M4 33, M6 2
+     - 1-3
+     - 5
+     - M2 30, M3 74, M4 54, M5 0, M6 28
      - 0 (0, 0.0%)
      - 0
-     - 485.5
-     - 8.2
+     - 561.2
+     - 11.6
    * - status
      - ``mouth3_to_strip``
      - u_mouth3
      - u_broadcast u_control
      - 3
-     - 2-3
-     - 7
-     - M2 273, M3 73, M4 0, M5 34, M6 219
+     - 3-4
+     - 10
+     - M2 216, M3 147, M4 185, M5 37, M6 165
      - 0 (0, 0.0%)
      - 0
-     - 479.8
-     - 17.3
+     - 469.3
+     - 12.5
    * - result
      - ``tile0_to_mouth0``
      - u_tile0 pins
      - u_mouth0
      - 65
-     - 0-1
-     - 1
-     - M2 819, M3 190, M4 1,871, M5 242, M6 1,250
+     - 0-0
+     - 0
+     - M2 267, M3 176, M4 1,096, M5 239
      - 0 (0, 0.0%)
      - 0
-     - 645.0
-     - -15.8
+     - 640.7
+     - 9.3
    * - result
      - ``tile1_to_mouth1``
      - u_tile1 pins
      - u_mouth1
      - 65
-     - 0-6
-     - 65
-     - M2 469, M3 663, M4 1,056, M5 574, M6 14
+     - 0-2
+     - 14
+     - M2 344, M3 674, M4 2,382, M5 1,457, M6 564, M7 10
      - 0 (0, 0.0%)
      - 0
-     - 654.1
-     - -42.8
+     - 618.7
+     - 3.9
    * - result
      - ``tile2_to_mouth2``
      - u_tile2 pins
      - u_mouth2
      - 65
-     - 0-6
-     - 264
-     - M2 6,854, M3 1,503, M4 3,379, M5 397, M6 479
+     - 0-1
+     - 62
+     - M2 1,297, M3 1,837, M4 7,109, M5 1,578, M6 2,287, M7 0
      - 0 (0, 0.0%)
      - 0
-     - 516.0
-     - -31.5
+     - 472.4
+     - 12.4
    * - result
      - ``tile3_to_mouth3``
      - u_tile3 pins
      - u_mouth3
      - 65
-     - 1-7
-     - 176
-     - M2 344, M3 1,334, M4 98, M5 314, M6 3
+     - 0-2
+     - 68
+     - M2 64, M3 884, M4 49, M5 690, M6 4
      - 0 (0, 0.0%)
      - 0
-     - 598.5
-     - -20.8
+     - 674.7
+     - 3.5
    * - result
      - ``mouth0_to_strip``
      - u_mouth0
      - u_egress
      - 65
-     - 4-4
-     - 260
-     - M2 5,347, M3 951, M4 7,538, M5 596, M6 11,540, M7 13
+     - 4-7
+     - 301
+     - M2 1,149, M3 1,570, M4 10,065, M5 1,417, M6 16,672, M7 18
      - 0 (0, 0.0%)
      - 0
-     - 340.6
-     - 7.5
+     - 300.1
+     - 11.2
    * - result
      - ``mouth1_to_strip``
      - u_mouth1
      - u_egress
      - 65
-     - 2-13
-     - 347
-     - M2 6,422, M3 2,196, M4 6,786, M5 628, M6 4,378
+     - 3-9
+     - 336
+     - M2 3,324, M3 3,469, M4 8,602, M5 1,135, M6 5,135, M7 17
      - 0 (0, 0.0%)
      - 0
-     - 314.1
-     - 21.8
+     - 407.3
+     - 17.1
    * - result
      - ``mouth2_to_strip``
      - u_mouth2
      - u_egress
      - 65
-     - 1-10
-     - 266
-     - M2 528, M3 392, M4 136, M5 0
+     - 1-3
+     - 77
+     - M2 282, M3 274, M4 399, M5 3, M6 21
      - 0 (0, 0.0%)
      - 0
-     - 485.5
-     - 8.2
+     - 561.2
+     - 11.6
    * - result
      - ``mouth3_to_strip``
      - u_mouth3
      - u_egress
      - 65
-     - 1-10
-     - 281
-     - M2 1,335, M3 308, M4 242, M5 0
+     - 1-2
+     - 72
+     - M2 156, M3 308, M4 92, M5 0
      - 0 (0, 0.0%)
      - 0
-     - 479.8
-     - 17.3
+     - 469.3
+     - 12.5
    * - result
      - ``egress_to_port``
      - u_egress
      - res_* ports
      - 260
-     - 2-2
-     - 520
-     - M2 1,692, M3 975, M4 1,542, M5 1, M6 28
+     - 2-3
+     - 521
+     - M2 2,047, M3 949, M4 3,173, M5 5, M6 152
      - 0 (0, 0.0%)
      - 0
-     - 147.7
-     - 69.8
+     - 263.7
+     - 44.4
 
 Power
 -----

@@ -316,3 +316,70 @@ whose registers sit 40 ps later than the routed tile's. The verdict::
     FLAT TIMING FAIL: func slow setup -261.0 ps at 16 endpoints; func slow hold -66.1 ps at 226 endpoints;
     func fast hold -30.7 ps at 247 endpoints; shift slow hold -54.4 ps at 162 endpoints; shift fast hold
     -30.7 ps at 183 endpoints
+
+Third pass
+----------
+
+Both levels were built again: the tile with its own clock tree and a 20 ps
+earliest input change, the top with its own trunk balanced to the mean
+arrival at the tiles' registers that the tile's view session writes
+(``runs/tile_third_pass.rst``, ``runs/cluster_clock_tree.rst``). The run
+took the flow's netlists and SPEF of both levels (``build/*/final.v``,
+``build/*/final.spef``; the kit's one RC set serves both corners)::
+
+    scripts/flat_timing/run.sh --tile-netlist build/npu_tile/final.v \
+      --cluster-netlist build/npu_cluster/final.v \
+      --tile-spef-slow build/npu_tile/final.spef --tile-spef-fast build/npu_tile/final.spef \
+      --cluster-spef-slow build/npu_cluster/final.spef --cluster-spef-fast build/npu_cluster/final.spef
+
+The run now also measures the earliest change at every input pin of every
+tile against the tile's registers' mean arrival and holds it to the 20 ps
+of the tile's SDC (``data_min_delay``). The self-test shows it failing with
+``--min-launch 1000``, and the second pass's netlists read 25.4 to 42.9 ps
+at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Failing endpoints
+   * - func, SS
+     - +11.6
+     - +10.7
+     - 0
+   * - func, FF
+     - +194.6
+     - +0.9
+     - 0
+   * - shift, SS
+     - +4611.3
+     - +14.6
+     - 0
+   * - shift, FF
+     - +4757.9
+     - +3.5
+     - 0
+
+Every bus stage now meets setup and hold in all four sessions (bus plan
+table in ``doc/plan.rst``), and the hops from the tiles into their mouth
+stations, which missed by up to 42.8 ps, read +3.5 ps and more at FF. The
+tightest hold is the hop from mouth station 1 into tile 1 at FF (+0.9 ps).
+
+The verdict is still ``FLAT TIMING FAIL``, on the input launch alone::
+
+    func_fast: earliest input change of u_tile0 at 4.3 ps after its registers' mean, under the 20 ps of its SDC (u_tile0/wgt_valid)
+    func_fast: earliest input change of u_tile1 at -11.1 ps after its registers' mean, under the 20 ps of its SDC (u_tile1/wgt_data[29])
+    func_fast: earliest input change of u_tile3 at 14.1 ps after its registers' mean, under the 20 ps of its SDC (u_tile3/cfg_rounds[4])
+
+Tile 2's earliest change is 20.0 ps. The pins are driven straight from the
+mouth stations' flops through their output inverters (``u_mouth1/_0998_``
+for ``u_tile1/wgt_data[29]``), so at FF those flops are clocked up to about
+45 ps ahead of their tile's registers' mean. The trunk balances each tap on
+its error at SS and FF summed, and its taps end within -32.0 to +21.0 ps of
+that sum, so a tap can be early at FF and late at SS. The tile's input
+budget assumed 10 ps. Flat hold on these hops is met, because the tile's
+hold repair kept its 15 ps margin, but the budget is not kept. The next
+pass balances the mouth stations' taps at FF on their own, no earlier than
+the tile's registers.
