@@ -2,18 +2,18 @@ Integration notes
 =================
 
 The cluster ``npu_cluster`` is delivered as one hard block of
-590.382 x 204.390 um (present pass), and the chip places four copies. The input link
-enters on the west edge and the result bus leaves on the east edge.
+607.662 x 204.390 um (present pass), and the chip places four copies. The
+input link enters on the west edge and the result bus leaves on the east edge.
 AXI4-Lite, clock, resets and scan come in on the north edge. Supplies are
 taken from bumps directly above the block. The ports, beat formats and
 registers are specified in the interface specification
 (``doc/interface.rst``).
 
-Figures marked *present pass* were taken from the routed databases
-(``build/npu_tile/final.odb`` and ``build/npu_cluster/final.odb``) when the
-hand-off was first built, at commit ``33c3fbd``, and change when the levels
-are built again. Every other figure is a rule
-from the constraints or the sign-off configuration and names its file.
+Figures marked *present pass* were taken from the routed databases of the
+third pass (``build/npu_tile/final.odb`` and ``build/npu_cluster/final.odb``)
+and the hand-off built from them, at commit ``951ca44``, and change when the
+levels are built again. Every other figure is a rule from the constraints or
+the sign-off configuration and names its file.
 
 Hand-off set
 ------------
@@ -35,7 +35,7 @@ pass.
      - Layout of the cluster with the four tiles and the cells of all 36
        memories
      - ``gds.py``
-     - 182.0 MB
+     - 181.5 MB
    * - ``npu_cluster.lef``
      - Abstract of the cluster, pins and obstructions
      - ``views.tcl``, ``abstract_obs.py``
@@ -43,23 +43,27 @@ pass.
    * - ``npu_cluster_{slow,typical,fast}.lib``
      - Timing view of the cluster at SS, TT and FF
      - ``views.tcl``
-     - 520 to 522 kB each
+     - 520 to 521 kB each
+   * - ``npu_cluster_{slow,typical,fast}.clock``
+     - Mean clock arrival at the top's registers at SS, TT and FF
+     - ``views.tcl``
+     - 10 bytes each
    * - ``npu_cluster.odb``
      - Routed database of the top, tiles as macros
      - copy of ``build/npu_cluster/final.odb``
-     - 240.1 MB
+     - 244.4 MB
    * - ``npu_cluster.v``
      - Routed, scan-stitched netlist of the top
      - copy of ``build/npu_cluster/final.v``
-     - 35.5 MB
+     - 36.2 MB
    * - ``npu_cluster.spef``
      - Parasitics of the top
      - copy of ``build/npu_cluster/final.spef``
-     - 59.2 MB
+     - 57.3 MB
    * - ``npu_cluster.{func,shift}.sdc``
      - Constraints of the top in each mode
      - ``sdc.tcl``
-     - 297 kB, 288 kB
+     - 292 kB, 283 kB
    * - ``npu_tile.lef``
      - Abstract of the tile, as the top was routed against
      - ``views.tcl``, ``flow/common/abstract_edges.py``
@@ -67,30 +71,43 @@ pass.
    * - ``npu_tile_{slow,typical,fast}.lib``
      - Timing view of the tile at SS, TT and FF
      - ``views.tcl``
-     - 402 to 404 kB each
+     - 401 to 402 kB each
+   * - ``npu_tile_{slow,typical,fast}.clock``
+     - Mean clock arrival at the tile's registers at SS, TT and FF
+     - ``views.tcl``
+     - 10 bytes each
    * - ``npu_tile.v``, ``npu_tile.spef``
      - Routed netlist and parasitics of the tile
      - copies of ``build/npu_tile/final.v`` and ``final.spef``
-     - 21.6 MB, 74.4 MB
+     - 22.5 MB, 71.8 MB
    * - ``npu_tile.{func,shift}.sdc``
      - Port budgets of the tile in each mode
      - ``sdc.tcl``
-     - 321 kB, 333 kB
+     - 283 kB, 331 kB
    * - ``npu_{tile,cluster}.clock.rpt``
-     - Clock arrival at the registers, for the balance below
+     - Clock arrival at the registers and the tile pins, with the SDC's
+       driver
      - ``sdc.tcl``
-     - 1.4 kB, 1.6 kB
+     - 1.3 kB, 1.5 kB
 
 Each Liberty file is written by ``write_timing_model`` in an OpenROAD
 session that loads its corner alone, because with several corners loaded
-the fast view gets the slow clock-to-output. The constraints of those
-sessions carry no ``set_driving_cell``, which ``write_timing_model`` would
-count into every arc. The tile's SDC drops its drivers in the ``view`` use.
-The cluster's SDC has no such use, so ``views.tcl`` reads its ``flow`` use
-with ``set_driving_cell`` made a no-op. The cluster's views time the tiles
-by the tile's hand-off views, not by the copies in ``build/npu_tile/``.
+the fast view gets the slow clock-to-output. Those sessions read the
+``view`` use of each level's SDC, which has no ``set_driving_cell``, since
+``write_timing_model`` would count the driver into every arc. The cluster's
+views time the tiles by the tile's hand-off views, and those equal the
+views in ``build/npu_tile/`` that the top was built against (present pass).
 ``write_timing_model`` lists ``VDD`` and ``VSS`` in the Liberty views as
 inputs without arcs, and no view has ``pg_pin`` groups.
+
+A Liberty view gives only the earliest and the latest clock sink, with
+memories and tiles counted as sinks, while the port budgets count from the
+mean arrival at the level's own registers. The same session therefore
+writes that mean beside each view, as one line (``clk 560.6``, in ps), and
+fails if the clock reaches no register. The top's trunk reads the same file for the tile
+(the tile's hand-off copies equal those in ``build/npu_tile/``), so a chip's
+tree can be balanced to the cluster in the same way. Like the Liberty view,
+it assumes an ideal clock at the ``clk`` pin.
 
 The SDC files are the project's constraints as read in sign-off
 (``SIGNOFF_MODE`` set to ``func`` or ``shift``) on the routed database,
@@ -101,29 +118,38 @@ written file in a second session and fails unless the worst and total
 negative slack at SS and FF, setup and hold, equal the project's. Sign-off
 loads one corner a session and picks the register nearest the mean at that
 corner, while the written SDC names one register for SS and FF together,
-so port paths can differ from sign-off's by a few ps. The tile's worst
-setup slack reads -29.9 ps at SS with the written SDC and -28.1 ps in
-sign-off (present pass, ``build/handoff/logs/npu_tile_sdc_func.log``).
+so port paths can differ from sign-off's by a few ps. In the present pass
+the tile reads the same with the written SDC as in sign-off, setup +11.6 ps
+at SS and hold +8.1 ps at FF. The top reads setup +47.5 ps at SS with both,
+and hold at FF -0.1 ps with the written SDC against -1.5 ps in sign-off, on
+the output port ``s_axi_bvalid`` (``build/handoff/logs/*_sdc_func.log``,
+``build/signoff/*/report.json``).
 
 The kit's extraction rules hold one model, so one SPEF serves every corner.
 Each level's SPEF equals the parasitics that sign-off extracts for SS, TT
-and FF alike, but for the escaping of the hierarchy divider (present pass,
-compared with ``build/signoff/*/parasitics/SS.spef``).
+and FF alike, but for the ``*DIVIDER`` line of the header (present pass,
+compared with ``build/signoff/*/parasitics/*.spef``).
 
 The kit has no layout for its memories (``fakeram_256x128`` in the top,
 ``fakeram_256x64`` and ``fakeregfile_64x64`` in the tiles), so their cells
 are empty in the GDS. The chip's merge must fill them, by cell name. The
 GDS is ``build/npu_cluster/final.gds`` byte for byte, the file that the
-top's DRC and LVS judge. ``gds.py`` checks that it holds four ``npu_tile``
-instances whose hierarchy equals the tile's own ``build/npu_tile/final.gds``,
-36 memory instances (4, 16 and 16), and no empty cell but the memories'.
-The hierarchy is kept, as sign-off requires. Every standard cell and via
-cell that the tile uses carries its shapes twice (12,362 repeated shapes,
-present pass), because the top's stream reads both the kit's cell GDS and
-the tile's GDS, which holds the same cells. The repeats lie exactly on the
-originals. The top's sign-off run of the present pass judged this very
-file (SHA-256 ``8487bd4a...`` in ``build/signoff/npu_cluster/report.json``),
-and its DRC and LVS passed.
+top's DRC and LVS judge. The top's stream leaves the tile's cell empty and
+then puts the tile's own GDS into it (``flow/common/merge_block_gds.py``),
+so the kit's cells are drawn once. ``gds.py`` checks that the file has the
+single top cell ``npu_cluster`` with four ``npu_tile`` instances, that the
+tile's cell and every cell below it equal the tile's own
+``build/npu_tile/final.gds`` shape for shape with every copy counted, that
+there are 36 memory instances (4, 16 and 16), and that no cell but the
+memories' is empty. The hierarchy is kept, as sign-off requires. A stream
+that added the tile's cells to the kit's, as the top's stream did in the
+second pass, draws each standard cell twice and fails. Shapes that are
+repeated in the tile's own GDS as well pass, since the kit's cells and the
+tile's wiring hold a few. In the present pass the tile in the top has 212
+repeated shapes, exactly those of ``build/npu_tile/final.gds``, against
+12,362 in the second pass (``gds.py`` output). The top's sign-off run of
+the present pass judged this very file (SHA-256 ``0481d80f...`` in
+``build/signoff/npu_cluster/report.json``), and its DRC and LVS passed.
 
 Pin map
 -------
@@ -195,152 +221,152 @@ is left open, or if a Liberty view has other signal pins or directions.
      - M5
      - ``scan_in[15:0]``
      - 16
-     - 291.324
-     - 294.204
+     - 299.964
+     - 302.844
    * - north
      - M5
      - ``scan_en``
      - 1
-     - 294.396
-     - 294.396
+     - 303.036
+     - 303.036
    * - north
      - M5
      - ``test_mode``
      - 1
-     - 294.588
-     - 294.588
+     - 303.228
+     - 303.228
    * - north
      - M5
      - ``rst_n``
      - 1
-     - 294.780
-     - 294.780
+     - 303.420
+     - 303.420
    * - north
      - M5
      - ``axi_rst_n``
      - 1
-     - 294.972
-     - 294.972
+     - 303.612
+     - 303.612
    * - north
      - M5
      - ``clk``
      - 1
-     - 295.164
-     - 295.164
+     - 303.804
+     - 303.804
    * - north
      - M5
      - ``s_axi_awvalid``
      - 1
-     - 295.356
-     - 295.356
+     - 303.996
+     - 303.996
    * - north
      - M5
      - ``s_axi_awready``
      - 1
-     - 295.548
-     - 295.548
+     - 304.188
+     - 304.188
    * - north
      - M5
      - ``s_axi_awaddr[11:0]``
      - 12
-     - 295.740
-     - 297.852
+     - 304.380
+     - 306.492
    * - north
      - M5
      - ``s_axi_wvalid``
      - 1
-     - 298.044
-     - 298.044
+     - 306.684
+     - 306.684
    * - north
      - M5
      - ``s_axi_wready``
      - 1
-     - 298.236
-     - 298.236
+     - 306.876
+     - 306.876
    * - north
      - M5
      - ``s_axi_wdata[31:0]``
      - 32
-     - 298.428
-     - 304.380
+     - 307.068
+     - 313.020
    * - north
      - M5
      - ``s_axi_wstrb[3:0]``
      - 4
-     - 304.572
-     - 305.148
+     - 313.212
+     - 313.788
    * - north
      - M5
      - ``s_axi_bvalid``
      - 1
-     - 305.340
-     - 305.340
+     - 313.980
+     - 313.980
    * - north
      - M5
      - ``s_axi_bready``
      - 1
-     - 305.532
-     - 305.532
+     - 314.172
+     - 314.172
    * - north
      - M5
      - ``s_axi_bresp[1:0]``
      - 2
-     - 305.724
-     - 305.916
+     - 314.364
+     - 314.556
    * - north
      - M5
      - ``s_axi_arvalid``
      - 1
-     - 306.108
-     - 306.108
+     - 314.748
+     - 314.748
    * - north
      - M5
      - ``s_axi_arready``
      - 1
-     - 306.300
-     - 306.300
+     - 314.940
+     - 314.940
    * - north
      - M5
      - ``s_axi_araddr[11:0]``
      - 12
-     - 306.492
-     - 308.604
+     - 315.132
+     - 317.244
    * - north
      - M5
      - ``s_axi_rvalid``
      - 1
-     - 308.796
-     - 308.796
+     - 317.436
+     - 317.436
    * - north
      - M5
      - ``s_axi_rready``
      - 1
-     - 308.988
-     - 308.988
+     - 317.628
+     - 317.628
    * - north
      - M5
      - ``s_axi_rdata[31:0]``
      - 32
-     - 309.180
-     - 315.132
+     - 317.820
+     - 323.772
    * - north
      - M5
      - ``s_axi_rresp[1:0]``
      - 2
-     - 315.324
-     - 315.516
+     - 323.964
+     - 324.156
    * - north
      - M5
      - ``axi_clk_en``
      - 1
-     - 315.708
-     - 315.708
+     - 324.348
+     - 324.348
    * - north
      - M5
      - ``scan_out[15:0]``
      - 16
-     - 315.900
-     - 318.780
+     - 324.540
+     - 327.420
    * - east
      - M4
      - ``res_valid[3:0]``
@@ -356,9 +382,9 @@ is left open, or if a Liberty view has other signal pins or directions.
    * - straps over the die
      - M9
      - ``VDD``
-     - 27
+     - 28
      - 8.280
-     - 569.880
+     - 591.480
    * - straps over the die
      - M9
      - ``VSS``
@@ -366,7 +392,7 @@ is left open, or if a Liberty view has other signal pins or directions.
      - 5.080
      - 588.280
 
-The abstract is 590.382 x 204.390 um. Positions are pin centres along the edge, from the
+The abstract is 607.662 x 204.390 um. Positions are pin centres along the edge, from the
 south-west corner (y on the west and east edges, x on the north edge, x of the strap centre for the
 supplies).
 
@@ -461,10 +487,10 @@ so it is high in every second cycle. We expect it to come from a register
 on ``clk`` in the chip's clock generator, next to the divider that makes the
 AXI clock, so that it reaches the pin within its single-cycle budget.
 
-The cluster's tree is long, since it drives the tiles' trees behind the
-top's own. The Liberty views give the insertion at the ``clk`` pin as
-``min_clock_tree_path`` and ``max_clock_tree_path`` (present pass, from
-``build/handoff/npu_cluster_{slow,typical,fast}.lib``, rise and fall):
+The Liberty views give the insertion at the ``clk`` pin as
+``min_clock_tree_path`` and ``max_clock_tree_path``, from the earliest to
+the latest sink, tiles and memories included (present pass,
+from ``build/handoff/npu_cluster_{slow,typical,fast}.lib``, rise and fall):
 
 .. list-table::
    :header-rows: 1
@@ -473,34 +499,41 @@ top's own. The Liberty views give the insertion at the ``clk`` pin as
      - Min, rise / fall
      - Max, rise / fall
    * - SS
-     - 367.2 / 399.0 ps
-     - 913.3 / 1044.0 ps
+     - 433.3 / 469.6 ps
+     - 666.4 / 723.0 ps
    * - TT
-     - 293.9 / 314.1 ps
-     - 691.3 / 752.5 ps
+     - 340.9 / 367.0 ps
+     - 528.8 / 568.8 ps
    * - FF
-     - 244.5 / 255.1 ps
-     - 566.6 / 594.7 ps
+     - 287.9 / 308.7 ps
+     - 447.8 / 478.7 ps
 
-The budgets count from the mean arrival at the top's own registers, which
-is 789.8 ps at SS and 478.6 ps at FF behind the ``clk`` pin, with the
-``BUFx2`` driver of the SDC (present pass,
-``build/handoff/npu_cluster.clock.rpt``). The tiles' clock pins are reached
-413.8 to 440.7 ps at SS behind it, and the tile's registers follow their
-pin by a mean of 304.1 ps (``build/handoff/npu_tile.clock.rpt``), so they
-sit 718 to 745 ps behind the cluster's pin.
+The budgets count from the mean arrival at the top's own registers. With an
+ideal clock at the pin, as in the Liberty views, that mean is 560.6 ps at
+SS, 435.9 ps at TT and 362.9 ps at FF
+(``build/handoff/npu_cluster_{slow,typical,fast}.clock``). With the
+``BUFx2`` driver of the SDC it is 567.6 ps at SS and 366.4 ps at FF
+(``build/handoff/npu_cluster.clock.rpt``). The top's trunk reaches the
+tiles' clock pins 368.7 to 377.0 ps at SS (237.5 to 244.7 ps at FF) behind
+the ``clk`` pin, with that driver. The tile's registers follow their pin by
+a mean of 168.5 ps at SS and 114.4 ps at FF
+(``build/handoff/npu_tile_{slow,fast}.clock``), so they sit 537 to 546 ps
+behind the cluster's pin at SS (352 to 359 ps at FF), a little ahead of the
+top's registers. All figures are from the present pass.
 
 The four clusters are balanced when their ``clk`` pins see the same arrival
 from the chip's clock root, within the chip's own skew budget. The budgets
 assume that a chip register exchanging data with a cluster is clocked at
 that cluster's mean arrival, so the chip's tree taps each ``clk`` pin
-earlier than its own interface registers by about 790 ps at SS (479 ps at
-FF). That is most of a cycle, so the tap belongs near the root of the
-chip's tree, and the chip's interface registers sit at the end of a branch
-of matching length. A clock tree tool that balances the cluster by the
-clock tree path of its Liberty balances it to the span above, not to the
-mean that the budgets count from, so the chip's interface paths must be
-checked against the written SDC and the ``-reference_pin`` it names.
+earlier than its own interface registers by about 561 ps at SS (363 ps at
+FF), or a few ps more behind a weaker driver. That is more than half a
+cycle, so the tap belongs near the root of the chip's tree, and the chip's
+interface registers sit at the end of a branch of matching length. A clock
+tree tool that balances the cluster by the clock tree path of its Liberty
+view balances it to the span above, not to the mean that the budgets count
+from. The chip's tree should take the insertion from the ``.clock`` files,
+as the top's trunk does for the tiles, and the chip's interface paths must
+be checked against the written SDC and the ``-reference_pin`` it names.
 
 Reset
 -----
@@ -592,15 +625,15 @@ Power
 -----
 
 The cluster is fed at bumps above it, on its M9 straps, which carry
-``VDD`` and ``VSS`` as pins of the abstract (27 ``VDD`` and 28 ``VSS``
-straps, 1.6 um wide, 21.6 um apart on each net). The bump footprints are
-generated by ``flow/npu_cluster/bumps.tcl`` into
-``signoff/npu_cluster.power.toml``. There are 35 ``VDD`` and 35 ``VSS``
-sites, 14 columns by 5 rows on a 43.2 um grid, in a checkerboard with
-``VDD`` at the south-west site. The grid is centred on the die, with the
-first site at (14.391, 15.795) um, and each site is a 16 um pad that feeds
-the nearest M9 strap of its net at five points. The chip's bumps must sit
-on these sites, or the IR drop below must be analysed again.
+``VDD`` and ``VSS`` as pins of the abstract (28 straps of each net, 1.6 um
+wide, 21.6 um apart). The bump footprints are generated by
+``flow/npu_cluster/bumps.tcl`` into ``signoff/npu_cluster.power.toml``.
+There are 35 ``VDD`` and 35 ``VSS`` sites, 14 columns by 5 rows on a
+43.2 um grid, in a checkerboard with ``VDD`` at the south-west site. The
+grid is centred on the die, with the first site at (23.031, 15.795) um, and
+each site is a 16 um pad that feeds the nearest M9 strap of its net at five
+points. The chip's bumps must sit on these sites, or the IR drop below must
+be analysed again.
 
 The static IR-drop limit is 3% per rail from the bump to the cell rails,
 in all. The tile has 0.6% of it and the top 2.4%, so the split leaves
@@ -617,64 +650,59 @@ present pass read the following (``build/signoff/npu_tile/report.json`` and
      - Top (share 2.4%)
      - Sum (limit 3%)
    * - ``VDD``
-     - 0.794%
-     - 1.073%
-     - 1.867%
+     - 0.478%
+     - 4.586%
+     - 5.064%
    * - ``VSS``
-     - 0.759%
-     - 2.044%
-     - 2.803%
+     - 0.445%
+     - 6.675%
+     - 7.120%
 
-The sums leave 1.133% on ``VDD`` and 0.197% on ``VSS`` below the limit in
-the present pass, but the split leaves none, and the tile is over its share
-on both rails, which is an open item below.
+The tile is within its share on both rails. The top's worst drop is at the
+centre of ``u_tile0``, because its run now draws each tile's own 63.3 mW
+from the top's grid at one node of the tile. The second pass counted no
+tile power there and read 2.04%. The sums are over the limit on both rails,
+which is an open item below.
 
 Open items
 ----------
 
-The hand-off is not signed off. These rows of ``signoff/pending`` fail in
-the present pass.
+The tile is signed off (SIGNOFF PASS), and the top's run of the present
+pass is OPEN. These are the rows of ``signoff/pending`` in the present pass.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Status
-   * - ``npu_tile:slack:setup/*``
-     - -28.1 ps at SS on 17 ``act_data`` input registers, whose hold padding
-       overshoots
-   * - ``npu_tile:ir:drop/*``
-     - ``VDD`` 0.79% and ``VSS`` 0.76% against the tile's 0.6% share, at the
-       west staging register file
-   * - ``npu_cluster:equiv:macros``, ``npu_cluster:rtl:macros``
-     - the tiles' ``scan_in`` pins are fed through the lockup latches, which
-       the synthesized netlist and the RTL do not have
-   * - ``npu_cluster:slack:hold/*``
-     - -39.8 ps at SS and -26.6 ps at FF from the tiles' outputs into the
-       mouth stations. The top was balanced to the tile's tree-stage view,
-       and the routed tile's registers come about 40 ps earlier
+   * - ``npu_cluster:slack:output_hold/*``
+     - -1.5 ps at FF on 5 of 299 output ports (``s_axi_bvalid`` and four
+       more AXI outputs), in ``func`` and ``shift``. The AXI registers sit
+       on a tap clocked ahead of the top's mean, against an output delay of
+       0 ps
    * - ``npu_cluster:clocks:port_skew/*``
-     - port registers up to 91.1 ps from the mean against 47.2 ps
+     - port registers up to 68.5 ps (SS), 58.8 ps (TT) and 55.0 ps (FF)
+       from the mean against 47.2 ps, in mouth station 3 and the AXI
+       registers
    * - ``npu_cluster:clocks:slew/*``
-     - clock pin slew 114 ps at TT against 60 ps on 5 store registers
-   * - ``npu_cluster:electrical:slew/*``
-     - 16 data pins over 320 ps at SS in the far mouth station
-   * - ``npu_cluster:levels``
-     - the tile's own run is not SIGNOFF PASS
+     - clock pin slew 92.8 ps at TT against 60 ps on 9 of 3,952 pins, the
+       activation registers of mouth station 3
+   * - ``npu_cluster:ir:drop/*``
+     - ``VDD`` 4.59% and ``VSS`` 6.68% against the top's 2.4%, at each
+       tile's centre
    * - ``flat_timing``
-     - hold -66.1 ps at SS and -30.7 ps at FF in ``func`` on the routed
-       netlists (``runs/flat_timing.rst``)
+     - every path meets setup and hold on the routed netlists, but the
+       tiles' inputs change as early as -11.1 ps after the tile's registers'
+       mean at FF, under the 20 ps that the tile's SDC takes
+       (``runs/flat_timing.rst``)
    * - ``ir_split``
-     - tile 0.794% over its 0.6% share, top 2.044% within 2.4%, sum 2.838%
-       within 3%
+     - tile 0.478% within its 0.6%, top 6.68% over its 2.4%
+   * - ``floorplan_final``
+     - tile utilization 46.8% against 47 to 49%
+       (``runs/tile_third_pass.rst``)
 
-The hand-off views of the present pass bear these out. The cluster's SDC
-read on its routed database gives the same hold miss at SS and FF
-(``build/handoff/logs/npu_cluster_sdc_func.log``), and the tile's views in
-``build/npu_tile/`` predate the tile's last final stage. Those copies,
-which the top was routed and timed against, differ from the hand-off's
-only on the tile's ``scan_in`` and ``scan_out`` arcs, which now see their
-port buffers' parasitics.
+The hand-off of the present pass bears the first of these out. The top's
+written SDC gives the same hold miss at FF on ``s_axi_bvalid``, by 0.1 ps.
 
 The cluster's outline was first estimated at about 545 x 186 um and is
-590.382 x 204.390 um in the present pass. It becomes final at RTL freeze.
+607.662 x 204.390 um in the present pass. It becomes final at RTL freeze.

@@ -10,9 +10,10 @@ handoff_run = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) PYTH
   flow/handoff/openroad.sh
 HANDOFF_COMMON := flow/handoff/openroad.sh flow/handoff/blocks.tcl flow/common/setup.tcl
 
-HANDOFF_TILE_VIEWS := $(HANDOFF_DIR)/npu_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/npu_tile_$(corner).lib)
+HANDOFF_TILE_VIEWS := $(HANDOFF_DIR)/npu_tile.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/npu_tile_$(corner).lib $(HANDOFF_DIR)/npu_tile_$(corner).clock)
 HANDOFF_CLUSTER_VIEWS := $(HANDOFF_DIR)/npu_cluster.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/npu_cluster_$(corner).lib)
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/npu_cluster_$(corner).lib $(HANDOFF_DIR)/npu_cluster_$(corner).clock)
 HANDOFF_FILES := $(HANDOFF_TILE_VIEWS) $(HANDOFF_CLUSTER_VIEWS) \
   $(foreach level,npu_tile npu_cluster,$(HANDOFF_DIR)/$(level).v $(HANDOFF_DIR)/$(level).spef \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level).$(mode).sdc)) \
@@ -35,7 +36,7 @@ $(HANDOFF_CLUSTER_VIEWS) &: build/npu_cluster/final.odb build/npu_cluster/final.
     flow/handoff/check_abstract.py doc/interface.rst $(HANDOFF_TILE_VIEWS) $(HANDOFF_COMMON)
 	$(foreach corner,$(HANDOFF_CORNERS),$(handoff_run) npu_cluster npu_cluster_views_$(corner) flow/handoff/views.tcl \
 	  VIEW_CORNER=$(corner) &&) true
-	$(PYTHON_EXE) flow/handoff/check_abstract.py $(HANDOFF_CLUSTER_VIEWS) doc/interface.rst
+	$(PYTHON_EXE) flow/handoff/check_abstract.py $(filter %.lef %.lib,$(HANDOFF_CLUSTER_VIEWS)) doc/interface.rst
 
 # Constraints by mode, written as plain SDC and read back to the same slack.
 # The func run also writes the level's clock arrival report.

@@ -7,6 +7,7 @@ The file handed off is the top's final.gds byte for byte, since that is the
 layout that the top's DRC and LVS judge. The kit ships no layout for its
 memories, so their cells are empty there, and the chip's merge fills them.
 """
+import collections
 import hashlib
 import shutil
 import sys
@@ -39,19 +40,16 @@ def geometry(shape):
 
 
 def cell_content(layout, cell):
-    """The cell's shapes and instances as a set, and how many there are."""
-    content = set()
-    count = 0
+    """The cell's shapes and instances, each with the number of its copies."""
+    content = collections.Counter()
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         for shape in cell.shapes(index).each():
-            content.add((info.layer, info.datatype, geometry(shape)))
-            count += 1
+            content[(info.layer, info.datatype, geometry(shape))] += 1
     for inst in cell.each_inst():
         array = (str(inst.a), str(inst.b), inst.na, inst.nb) if inst.is_regular_array() else ()
-        content.add((layout.cell(inst.cell_index).name, str(inst.cplx_trans), *array))
-        count += 1
-    return content, count
+        content[(layout.cell(inst.cell_index).name, str(inst.cplx_trans), *array)] += 1
+    return content
 
 
 def placements(layout, top):
@@ -92,11 +90,11 @@ def main():
     if shape_count(cluster, tile_cell) == 0:
         fail(f"{TILE} is empty in {cluster_path}")
 
-    # The tile there against the tile's own GDS, cell by cell. The top's stream
-    # reads the kit's cells and the tile's GDS, which holds them too, into one
-    # layout, so every cell inside the tile carries its shapes twice. Shapes
-    # are therefore compared as sets, and the repeats are counted. Net names
-    # on the wires are left out.
+    # The tile there against the tile's own GDS, cell by cell and copy for
+    # copy, so that a stream which adds the tile's cells to the kit's, and
+    # draws each shape twice, fails. The kit's cells and the tile's own
+    # wiring hold a few repeated shapes already, and those are counted. Net
+    # names on the wires are left out.
     tile = db.Layout()
     tile.read(tile_path)
     if [cell.name for cell in tile.top_cells()] != [TILE]:
@@ -107,11 +105,10 @@ def main():
         own = tile.cell(cell.name)
         if own is None:
             fail(f"{cell.name} in {TILE} of {cluster_path} is not in {tile_path}")
-        shapes, count = cell_content(cluster, cell)
-        own_shapes, _ = cell_content(tile, own)
-        if shapes != own_shapes:
+        shapes = cell_content(cluster, cell)
+        if shapes != cell_content(tile, own):
             fail(f"{cell.name} in {cluster_path} differs from {tile_path}; stream the top again")
-        repeats += count - len(shapes)
+        repeats += sum(copies - 1 for copies in shapes.values())
 
     # memories: every instance counted, and their cells empty
     counts = placements(cluster, top)
@@ -131,7 +128,7 @@ def main():
     width = top.bbox().width() * cluster.dbu
     height = top.bbox().height() * cluster.dbu
     print(f"{TOP}: {width:.3f} x {height:.3f} um, {len(direct)} {TILE} instances, "
-          f"{TILE} equal to {tile_path} but for {repeats} repeated shapes")
+          f"{TILE} equal to {tile_path} with its {repeats} repeated shapes")
     for name in MEMORIES:
         state = "empty" if name in empty else "drawn"
         print(f"{name}: {memories[name]} instances, cell {state}")

@@ -4,6 +4,7 @@
 set -eu
 manifest=$1
 shift
+trap 'rm -f "$manifest.tmp"' EXIT
 {
   echo "commit $(git log -1 --format=%h)"
   if [ -n "$(git status --porcelain --untracked-files=no)" ]; then

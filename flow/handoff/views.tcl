@@ -23,6 +23,19 @@ read_spef $build_dir/final.spef
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$corner -cell_name $level $handoff_dir/${level}_$corner.lib
 
+# The Liberty view gives only the earliest and latest clock sink, blocks
+# and memories included. The port budgets count from the mean arrival at
+# the level's own registers, so that goes beside the view in the form the
+# top's trunk reads (NAME.clock), and a chip's tree can balance to it.
+set mean [mean_clock_arrival clk]
+if { $mean <= 0 } {
+  puts "FAIL: no propagated clock arrival at the registers of $level"
+  exit 1
+}
+set stream [open $handoff_dir/${level}_$corner.clock w]
+puts $stream [format "clk %.1f" $mean]
+close $stream
+
 # The raw abstract stays in the work folder. The tile's keeps the flow's
 # obstructions, which the top was routed against. The top's wires reach its
 # edges, so its raw obstructions cover its pins and are drawn anew.
