@@ -335,8 +335,10 @@ took the flow's netlists and SPEF of both levels (``build/*/final.v``,
 The run now also measures the earliest change at every input pin of every
 tile against the tile's registers' mean arrival and holds it to the 20 ps
 of the tile's SDC (``data_min_delay``). The self-test shows it failing with
-``--min-launch 1000``, and the second pass's netlists read 25.4 to 42.9 ps
-at FF.
+``--min-launch 1000``. On the self-test's stand-in netlists, with ideal
+clocks and no parasitics, the earliest change reads about -11,789 ps at
+every tile whatever the limit, so that case shows only the failure; the
+second pass's routed netlists read 25.4 to 42.9 ps at FF and pass it.
 
 .. list-table::
    :header-rows: 1
