@@ -65,6 +65,11 @@ build/$(1)/$(2).odb: build/$(1)/$(2).hash
 	$$(call run_openroad,$(1),$(2),$(4))
 endef
 
+# A level's route rules and the scripts they source (the top's clock trim
+# takes the trunk's procs)
+route_rule_files = $(wildcard flow/$(1)/route_rules.tcl flow/$(1)/buses.tcl flow/$(1)/trunk_procs.tcl) \
+  $(if $(wildcard flow/$(1)/trunk_procs.tcl),flow/common/clock.tcl)
+
 # Layout picture of a level at a stage
 define picture
 build/$(1)/$(2).png: build/$(1)/$(2).odb flow/common/image.tcl flow/common/image.py flow/common/setup.tcl
@@ -77,10 +82,10 @@ $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),pdn,b
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),global,build/$(level)/pdn.odb,flow/common/global_place.tcl,flow/common/netlist.tcl flow/common/scan.tcl)))
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),placed,build/$(level)/global.odb,flow/common/place.tcl,flow/common/reports.tcl)))
 $(eval $(call openroad_stage,npu_tile,cts,build/npu_tile/placed.odb,flow/common/cts.tcl,flow/common/clock.tcl flow/common/reports.tcl))
-$(eval $(call openroad_stage,npu_cluster,cts,build/npu_cluster/placed.odb,flow/npu_cluster/cts.tcl,flow/npu_cluster/trunk.tcl flow/common/clock.tcl flow/common/reports.tcl))
-$(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),groute,build/$(level)/cts.odb,flow/common/groute.tcl,flow/common/reports.tcl $(wildcard flow/$(level)/route_rules.tcl flow/$(level)/buses.tcl))))
+$(eval $(call openroad_stage,npu_cluster,cts,build/npu_cluster/placed.odb,flow/npu_cluster/cts.tcl,flow/npu_cluster/trunk.tcl flow/npu_cluster/trunk_procs.tcl flow/common/clock.tcl flow/common/reports.tcl))
+$(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),groute,build/$(level)/cts.odb,flow/common/groute.tcl,flow/common/reports.tcl $(call route_rule_files,$(level)))))
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),droute,build/$(level)/groute.odb,flow/common/droute.tcl)))
-$(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),eco,build/$(level)/droute.odb,flow/common/eco.tcl,flow/common/reports.tcl flow/common/extract.tcl $(wildcard flow/$(level)/route_rules.tcl flow/$(level)/buses.tcl))))
+$(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),eco,build/$(level)/droute.odb,flow/common/eco.tcl,flow/common/reports.tcl flow/common/extract.tcl $(call route_rule_files,$(level)))))
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),final,build/$(level)/eco.odb,flow/common/final.tcl,flow/common/reports.tcl)))
 $(foreach level,npu_tile npu_cluster,$(foreach stage,placed final,$(eval $(call picture,$(level),$(stage)))))
 

@@ -22,16 +22,17 @@ The core height is fixed and the width follows from the cell area.
   the cluster near 3:1 (see below).
 
 * **Width.** Utilization is counted as sign-off counts it: standard cells,
-  taps and memories over the core. Synthesis gives 4,702 um2 of cells. The
-  scan flops (4,972 flops at 0.073 um2 more each), the clock tree and about
-  3,000 hold buffers for the memory inputs add about 12%, so we plan for
-  5,270 um2. With 3,745 um2 of memories, 48% gives 18,770 um2, and at
-  159.84 um that is 117.4 um. The script rounds the width up to a multiple of
-  8 sites, which keeps the die on the 0.048 um M5 pitch, and takes
-  2,176 sites (117.50 um).
+  taps and memories over the core. Synthesis gives 4,702 um2 of cells. Scan
+  flops, the clock tree, timing repair and hold buffers then add to them: 19%
+  in the second pass, with the tree builder's tree, and 14% in the third,
+  with our own tree and fewer hold buffers (5,360 um2 with taps). We plan for
+  14%. With 3,745 um2 of memories, 48% gives 18,970 um2, and at 159.84 um
+  that is 118.7 um. The script rounds the width up to a multiple of 8 sites,
+  which keeps the die on the 0.048 um M5 pitch, and takes 2,200 sites
+  (118.80 um).
 
 * **Die.** The core has a margin of 1.08 um (4 rows) on every side, so the
-  die is 119.66 x 162.00 um.
+  die is 120.96 x 162.00 um.
 
 The script repeats this sum on every run, so a change of ``LANES`` or of the
 RTL moves the width and, through the tile's abstract, the top.
@@ -204,16 +205,23 @@ Power
      - as in the tile
    * - M7
      - vertical straps over the whole die, onto the tiles' M6 pins
-     - 0.544, 0.128, 10.8
+     - 0.544, 0.128, 5.4
    * - M8
      - horizontal mesh
-     - 1.6, 1.6, 21.6
+     - 1.6, 2.0, 7.2
    * - M9
      - vertical mesh, the top's supply pins
-     - 1.6, 1.6, 21.6
+     - 1.6, 2.0, 7.2
 
-The M7 straps take about one track in eight, and the signals that cross the
-tiles have the rest. pdngen's default via arrays break the kit's via spacing
+Each tile draws about 90 mA over its 20,000 um2, so nearly all of the
+cluster's current comes down through M9, M8 and M7 onto the tiles' M6 pins.
+The M7 straps take a fifth of M7, which over the tiles carries no signals,
+and M8 and M9 carry no signals at all, so they are as dense as the kit's
+spacing rule for wide metal allows at 1.6 um (44% of each layer; the rules
+cap both layers at 2 um wide). With M7 at a 10.8 um pitch and M8 and M9 at
+21.6 um, the third pass read 4.6% (``VDD``) and 6.7% (``VSS``) of drop at
+the tiles' centres, most of it along single M9 and M8 straps away from each
+bump. pdngen's default via arrays break the kit's via spacing
 above M6, so the M6 to M7 vias have a cut pitch of 0.078 um and the M8 to M9
 vias one of 0.114 um. The platform gives M8 and M9 no resistance, so the
 flow gives them the extraction rules' 8.4e-3 and 8.9e-3 ohm per um.

@@ -455,6 +455,19 @@ from every result hop and make every input hop a hold risk. Late taps move
 up the strip tree, and delay buffers on the early ones bring every group to
 the tiles' registers.
 
+The tree stage balances on placement estimates, with the clock wires taken
+as M5. In the third pass the routed taps came out 0 to 136 ps later than
+that estimate, and the taps of the east strip, where the buses crowd the
+routing, the most (``runs/cluster_clock_tree.rst``). So the first round of
+the top's ECO stage balances again on extracted parasitics
+(``level_clock_trim`` in ``flow/npu_cluster/route_rules.tcl``). Where most
+taps are late or early, delay stages ahead of the tile tree move first.
+Each tap that drives registers or a memory then gets BUFx4 stages ahead of
+it, or sheds its own, on the same measure as the tree stage: its error at
+SS and FF, summed. Taps of clock gates are left as built, since their own
+registers hang on lower taps. A tap that is late with no stage to shed
+stays late, and the trim reports it.
+
 Inside the tile the tree is our own as well (``build_clock_tree`` in
 ``flow/common/clock.tcl``). Every clock gate is split by location into
 copies that drive at most 24 registers each, with the same enable and

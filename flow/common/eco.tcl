@@ -47,9 +47,13 @@ lassign [routed_slack] setup hold
 puts [format "Routed before ECO: setup %.1f ps, hold %.1f ps" $setup $hold]
 report_stage_timing routed
 
+# A level can trim its clock on the extracted parasitics (level_clock_trim
+# in its route_rules.tcl). That runs in the first round, ahead of its
+# repairs, and the second round then repairs on the rerouted clock.
 set max_rounds 2
 set rounds 0
-while { ($setup < 0 || $hold < 0) && $rounds < $max_rounds } {
+set trim_pending [expr { [info procs level_clock_trim] ne "" }]
+while { ($setup < 0 || $hold < 0 || $trim_pending) && $rounds < $max_rounds } {
   incr rounds
   set before [net_signatures]
 
@@ -60,6 +64,10 @@ while { ($setup < 0 || $hold < 0) && $rounds < $max_rounds } {
 
   global_route -start_incremental
   release_other_vt
+  if { $trim_pending } {
+    level_clock_trim
+    set trim_pending 0
+  }
   if { [info procs level_net_repair] ne "" } {
     level_net_repair
   }

@@ -9,6 +9,14 @@ set min_clock_layer M4
 set place_density 0.60
 
 # clock tree and hold
+# The trunk, its taps and their local trees are SLVT like the tiles' own
+# trees, so that the top's branches and the tiles' scale alike from SS to
+# FF. A BUFx4 delay stage is about 20 ps at SS and 12 ps at FF. Clock gates
+# stay whole: split into copies of 32 registers, or only moved to their
+# registers, they put the tiles' registers 65 to 215 ps later at the tree
+# stage than whole gates did (575 to 725 ps at SS, against 510 ps).
+set clock_vt SL
+set delay_step {slow 20 fast 12 typical 15}
 set cts_arguments {}
 set hold_margin 15
 set memory_clock_lead 100

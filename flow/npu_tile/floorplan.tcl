@@ -14,9 +14,11 @@ connect_gate_test_enables
 # (140 um) with room below, and keeps the cluster near 3:1. The width gives
 # 48% utilization (standard cells, taps and memories over the core) once
 # scan flops, the clock tree, timing repair and hold buffers have added
-# their 19% to the cells of synthesis (4,702 to 5,589 um2 in the second
-# pass). It is a multiple of 8 sites, so that the die stays on
-# the 0.048 um M5 pitch and the copies in the top land on track.
+# their share to the cells of synthesis: 14% in the third pass (4,702 to
+# 5,360 um2 with taps, with the tile's own clock tree; the second pass, with
+# the builder's tree and more hold buffers, grew 19%). It is a multiple of
+# 8 sites, so that the die stays on the 0.048 um M5 pitch and the copies in
+# the top land on track.
 set site_width 0.054
 set row_height 0.27
 set margin [expr 4 * $row_height]
@@ -35,7 +37,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set utilization 0.48
-set growth 1.19
+set growth 1.14
 set core_area [expr ($cell_area * $growth + $memory_area) / $utilization]
 set core_columns [expr int(ceil($core_area / $core_height / $site_width / 8.0)) * 8]
 set core_width [expr $core_columns * $site_width]
