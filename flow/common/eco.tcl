@@ -42,6 +42,47 @@ proc net_signatures { } {
   return $signatures
 }
 
+# Hold misses on routed parasitics, instance pins only: pin -> slack (ps)
+proc hold_misses { } {
+  set misses [dict create]
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 \
+                      -endpoint_path_count 1] {
+    set name [get_full_name [$path_end pin]]
+    if { [llength [get_ports -quiet $name]] == 0 } {
+      dict set misses $name [sta::time_sta_ui [$path_end slack]]
+    }
+  }
+  return $misses
+}
+
+# A miss that the last round's repair left exactly as it was gets buffers
+# right at the pin: on the tile's scan_in[3] the repair buffered the
+# neighbouring ports' paths instead, round after round. A BUFx2 adds at
+# least 9 ps at FF.
+proc mend_hold_misses { misses earlier margin } {
+  global primary_vt
+  set mended 0
+  dict for {name slack} $misses {
+    if { ![dict exists $earlier $name] || abs([dict get $earlier $name] - $slack) > 0.5 } {
+      continue
+    }
+    set box [[[sta::sta_to_db_pin [get_pins $name]] getInst] getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    set stages [expr int(ceil((-$slack + $margin) / 9.0))]
+    for { set stage 0 } { $stage < $stages } { incr stage } {
+      set index 0
+      while { [[ord::get_db_block] findInst hold_mend_$index] ne "NULL" } {
+        incr index
+      }
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_$primary_vt -load_pins [get_pins $name] \
+        -location $location -buffer_name hold_mend_$index -net_name hold_mend_${index}_net
+    }
+    puts [format "Hold mended at %s: %.1f ps, %d buffers" $name $slack $stages]
+    incr mended
+  }
+  return $mended
+}
+
 save_stage eco
 lassign [routed_slack] setup hold
 puts [format "Routed before ECO: setup %.1f ps, hold %.1f ps" $setup $hold]
@@ -55,6 +96,7 @@ set rounds 0
 set trim_pending [expr { [info procs level_clock_trim] ne "" }]
 while { ($setup < 0 || $hold < 0 || $trim_pending) && $rounds < $max_rounds } {
   incr rounds
+  set misses [hold_misses]
   set before [net_signatures]
 
   set masters [dict create]
@@ -68,6 +110,10 @@ while { ($setup < 0 || $hold < 0 || $trim_pending) && $rounds < $max_rounds } {
     level_clock_trim
     set trim_pending 0
   }
+  if { $rounds > 1 } {
+    puts "Hold misses left as they were, mended: [mend_hold_misses $misses $earlier_misses 8]"
+  }
+  set earlier_misses $misses
   if { [info procs level_net_repair] ne "" } {
     level_net_repair
   }
