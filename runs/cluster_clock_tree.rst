@@ -207,3 +207,124 @@ two classes:
   covers hold time, uncertainty and margin, and 714 at the strip's root or
   first level, between the act and weight gates of one mouth station and
   between neighbouring mouth stations.
+
+Fifth look: the third pass's taps, routed against estimated
+------------------------------------------------------------
+
+The third pass balanced every tap at the tree stage, on placement
+estimates with the clock wires taken as M5. ``scripts/clock_taps.tcl``
+times each tap's registers on the third pass's routed top, once with that
+estimate and once with the sign-off run's extracted parasitics, at SS and
+at FF. An offset is the tap's mean register arrival less the mean of the
+tiles' registers (clock pin plus the view's insertion), so a positive one
+is late. The tiles' registers moved from 539.8 to 563.4 ps at SS once
+extracted, and the taps by 34 ps on average, but unevenly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap (location, um)
+     - Registers
+     - SS, estimate
+     - SS, extracted
+     - FF, estimate
+     - FF, extracted
+   * - ``clk_tap_75`` (305, 193), AXI
+     - 60
+     - +23.9
+     - +0.9
+     - -19.8
+     - -36.5
+   * - ``clk_tap_47`` (262, 172), mouth 1
+     - 155
+     - +27.6
+     - +15.9
+     - -12.0
+     - -22.9
+   * - ``clk_tap_23`` (540, 171), mouth 3
+     - 146
+     - +5.1
+     - +73.1
+     - -9.3
+     - +48.0
+   * - ``clk_tap_31`` (445, 174), mouth 3
+     - 19
+     - +9.2
+     - +96.9
+     - -10.2
+     - +63.9
+   * - ``clk_tap_25`` (444, 172), mouth 3
+     - 17
+     - +12.9
+     - +125.3
+     - -4.4
+     - +87.3
+   * - all 50 register taps
+     - 3,955
+     - -10.5 to +29.7
+     - +0.9 to +125.3
+     - -24.7 to +5.4
+     - -36.5 to +87.3
+
+The taps of mouth station 3 sit behind the station's gate for its
+activation registers, which the placer left at x = 358 um, about 150 um
+west of them, so their clock runs back along the east strip, where the
+buses crowd the routing, and that wire came out two to three times slower
+than its M5 estimate. The AXI tap came out earlier than estimated at FF,
+which is the output hold miss. No placement estimate, M5's 19 ohm/um or the
+platform's 51 ohm/um, came within 28 ps (one standard deviation) of the
+extracted arrivals, so the fourth pass balances again on extracted
+parasitics in the ECO stage (``level_clock_trim``), with the tree stage's
+balance as the starting point.
+
+Trials of the tree stage on the third pass's placed top, with the fourth
+pass's scripts and the third pass's tile views (tiles' registers at SS once
+balanced):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk, taps and local trees
+     - Clock gates
+     - Tiles' registers, SS
+     - Delay buffers
+     - Hold buffers
+   * - LVT (third pass)
+     - whole
+     - 539.8 ps
+     - 130
+     - 5,073
+   * - SLVT
+     - whole
+     - 510.1 ps
+     - 142
+     - 4,549
+   * - SLVT
+     - moved to their registers' centre
+     - 575.4 ps
+     - 179
+     - 4,874
+   * - SLVT
+     - split by location, 128 registers at most
+     - 665.6 ps
+     - 573
+     - 6,551
+   * - SLVT
+     - split by location, 32 registers at most
+     - 823.1 ps
+     - 2,596
+     - 9,260
+   * - LVT
+     - moved to their registers' centre
+     - 619.1 ps
+     - 181
+     - 6,483
+   * - LVT
+     - split by location, 64 registers at most
+     - 725.4 ps
+     - 981
+     - 8,471
+
+Moving or splitting the gates put their taps on slower strip nets and
+made the latest register taps later, so the gates stay whole, and the
+trunk, taps and local trees are SLVT, like the tiles' own trees.
