@@ -24,15 +24,15 @@ npu_tile,bench_lanes,12
 npu_tile,bench_layer_end_ns,7847.7
 npu_tile,bench_layer_start_ns,569.3
 npu_tile,bench_tile_pairs_per_kcycle,23293
-npu_tile,cell_area_um2,5295.75
-npu_tile,core_area_um2,19472.3
-npu_tile,die_area_um2,20085.4
+npu_tile,cell_area_um2,5310.66
+npu_tile,core_area_um2,18989
+npu_tile,die_area_um2,19595.5
 npu_tile,excepted_endpoints,0
 npu_tile,exceptions,2
-npu_tile,hold_slack_ns,0.008056
+npu_tile,hold_slack_ns,0.009246
 npu_tile,period_ns,0.9434
-npu_tile,power_mw,63.2804
-npu_tile,setup_slack_ns,0.011607
+npu_tile,power_mw,63.2402
+npu_tile,setup_slack_ns,0.020449
 npu_tile,synth_cells,37312
 npu_tile,timed_endpoints,21690
-npu_tile,wire_length_um,262404
+npu_tile,wire_length_um,261555
