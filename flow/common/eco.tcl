@@ -89,11 +89,17 @@ puts [format "Routed before ECO: setup %.1f ps, hold %.1f ps" $setup $hold]
 report_stage_timing routed
 
 # A level can trim its clock on the extracted parasitics (level_clock_trim
-# in its route_rules.tcl). That runs in the first round, ahead of its
-# repairs, and the second round then repairs on the rerouted clock.
+# in its route_rules.tcl). The trim runs ahead of the repairs in the first
+# two rounds, and a third then repairs on the rerouted clock. In the top's
+# fourth pass one trim left taps 45 ps early and 36 ps late at SS, since the
+# delay stages ahead of the tile tree moved the tiles' registers by more
+# than the trim had assumed.
 set max_rounds 2
-set rounds 0
 set trim_pending [expr { [info procs level_clock_trim] ne "" }]
+if { $trim_pending } {
+  set max_rounds 3
+}
+set rounds 0
 while { ($setup < 0 || $hold < 0 || $trim_pending) && $rounds < $max_rounds } {
   incr rounds
   set misses [hold_misses]
@@ -108,7 +114,7 @@ while { ($setup < 0 || $hold < 0 || $trim_pending) && $rounds < $max_rounds } {
   release_other_vt
   if { $trim_pending } {
     level_clock_trim
-    set trim_pending 0
+    set trim_pending [expr { $rounds + 1 < $max_rounds }]
   }
   if { $rounds > 1 } {
     puts "Hold misses left as they were, mended: [mend_hold_misses $misses $earlier_misses 8]"
