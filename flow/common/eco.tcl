@@ -93,11 +93,13 @@ report_stage_timing routed
 # two rounds, and a third then repairs on the rerouted clock. In the top's
 # fourth pass one trim left taps 45 ps early and 36 ps late at SS, since the
 # delay stages ahead of the tile tree moved the tiles' registers by more
-# than the trim had assumed.
+# than the trim had assumed. Such a level may take a fourth round, a repair
+# only, if the third leaves a miss: in the fourth pass the second trim left
+# setup at -13.2 ps and hold at -8.0 ps for the third round to repair.
 set max_rounds 2
 set trim_pending [expr { [info procs level_clock_trim] ne "" }]
 if { $trim_pending } {
-  set max_rounds 3
+  set max_rounds 4
 }
 set rounds 0
 while { ($setup < 0 || $hold < 0 || $trim_pending) && $rounds < $max_rounds } {
@@ -114,7 +116,7 @@ while { ($setup < 0 || $hold < 0 || $trim_pending) && $rounds < $max_rounds } {
   release_other_vt
   if { $trim_pending } {
     level_clock_trim
-    set trim_pending [expr { $rounds + 1 < $max_rounds }]
+    set trim_pending [expr { $rounds < 2 }]
   }
   if { $rounds > 1 } {
     puts "Hold misses left as they were, mended: [mend_hold_misses $misses $earlier_misses 8]"
