@@ -560,18 +560,19 @@ Bus plan
 Every long bus runs in the strip north of the tiles, from station to
 station, and none feeds through a tile: the tile has no pins but its own
 ports. The table below is written by ``scripts/bus_plan/run.sh`` from the
-third routed top (``build/npu_cluster/final.odb``, built with the flow of
-commit ``c237695``), and its slacks are the
-worst of the four flat sessions (func and shift at SS and FF) of
-``scripts/flat_timing/run.sh`` on both routed netlists with their
-extracted parasitics (``runs/flat_timing.rst``). Every stage meets setup
-and hold in all four. Repeaters count every buffer and inverter between
+fourth routed top (``build/npu_cluster/final.odb``, built with the flow of
+commit ``737293c``), and its slacks are the worst of the four flat
+sessions (func and shift at SS and FF) of ``scripts/flat_timing/run.sh``
+on both routed netlists with the parasitics that sign-off extracted
+(``runs/cluster_fourth_pass.rst``). Every stage meets setup in all four.
+Three hops from a mouth station into its tile miss hold at FF by up to
+1.3 ps (tiles 0, 2 and 3), and every other stage meets hold. Repeaters count every buffer and inverter between
 the two stations, including the inverter after each flop's QN and the hold
 buffers, and wire lengths count whole nets, so a trunk shared by the hops
 to several mouth stations counts in each. No stage has wire below M7 over a
 tile, since the tile's abstract now blocks M1 to M6 up to its edges.
 
-.. list-table:: Long-bus stages of npu_cluster (final.odb of 2026-12-21 13:07 UTC, flat timing with parasitics spef, propagated clocks)
+.. list-table:: Long-bus stages of npu_cluster (final.odb of 2026-12-22 00:28 UTC, flat timing with parasitics spef, propagated clocks)
    :header-rows: 1
 
    * - Bus
@@ -591,361 +592,361 @@ tile, since the tile's abstract now blocks M1 to M6 up to its edges.
      - lnk_* ports
      - u_ingress u_store
      - 272
-     - 1-10
-     - 2089
-     - M2 1,463, M3 6,618, M4 265, M5 1,117, M6 692, M7 452
+     - 2-10
+     - 2151
+     - M2 1,284, M3 5,605, M4 247, M5 1,519, M6 947, M7 247
      - 0 (0, 0.0%)
      - 0
-     - 110.1
-     - 10.7
+     - 27.3
+     - 23.5
    * - activation
      - ``bus_to_mouth0``
      - u_ingress
      - u_mouth0
      - 263
-     - 1-6
-     - 864
-     - M2 9,308, M3 13,495, M4 18,235, M5 7,894, M6 23,373, M7 906
+     - 1-7
+     - 1075
+     - M2 9,836, M3 13,067, M4 17,718, M5 8,034, M6 22,220, M7 1,069
      - 0 (0, 0.0%)
      - 0
-     - 463.4
-     - 8.9
+     - 381.5
+     - 8.5
    * - activation
      - ``bus_to_mouth1``
      - u_ingress
      - u_mouth1
      - 263
+     - 2-10
+     - 1470
+     - M2 13,011, M3 19,012, M4 35,345, M5 10,135, M6 30,609, M7 1,121
+     - 0 (0, 0.0%)
+     - 0
+     - 279.4
+     - 27.5
+   * - activation
+     - ``bus_to_mouth2``
+     - u_ingress
+     - u_mouth2
+     - 263
+     - 3-13
+     - 1963
+     - M2 17,291, M3 26,432, M4 52,796, M5 12,712, M6 42,191, M7 1,235
+     - 0 (0, 0.0%)
+     - 0
+     - 135.4
+     - 38.2
+   * - activation
+     - ``bus_to_mouth3``
+     - u_ingress
+     - u_mouth3
+     - 263
+     - 4-14
+     - 2100
+     - M2 18,924, M3 28,405, M4 58,662, M5 13,550, M6 46,212, M7 1,215
+     - 0 (0, 0.0%)
+     - 0
+     - 98.6
+     - 100.0
+   * - activation
+     - ``mouth0_to_tile0``
+     - u_mouth0
+     - u_tile0 pins
+     - 263
+     - 1-2
+     - 264
+     - M2 695, M3 1,142, M4 1,462, M5 864, M6 139
+     - 0 (0, 0.0%)
+     - 0
+     - 488.5
+     - -1.3
+   * - activation
+     - ``mouth1_to_tile1``
+     - u_mouth1
+     - u_tile1 pins
+     - 263
+     - 1-3
+     - 269
+     - M2 653, M3 1,446, M4 733, M5 1,209, M6 18
+     - 0 (0, 0.0%)
+     - 0
+     - 472.3
+     - 13.6
+   * - activation
+     - ``mouth2_to_tile2``
+     - u_mouth2
+     - u_tile2 pins
+     - 263
+     - 1-4
+     - 484
+     - M2 2,130, M3 2,924, M4 2,488, M5 1,969, M6 55, M7 0
+     - 0 (0, 0.0%)
+     - 0
+     - 502.6
+     - -0.7
+   * - activation
+     - ``mouth3_to_tile3``
+     - u_mouth3
+     - u_tile3 pins
+     - 263
+     - 1-5
+     - 394
+     - M2 2,364, M3 3,372, M4 7,718, M5 1,714, M6 3,909, M7 0
+     - 0 (0, 0.0%)
+     - 0
+     - 375.3
+     - -1.2
+   * - weight
+     - ``bus_to_mouth0``
+     - u_store
+     - u_mouth0
+     - 265
+     - 1-6
+     - 621
+     - M2 6,021, M3 13,525, M4 13,241, M5 7,486, M6 9,731, M7 2,480
+     - 0 (0, 0.0%)
+     - 0
+     - 381.5
+     - 8.5
+   * - weight
+     - ``bus_to_mouth1``
+     - u_store
+     - u_mouth1
+     - 265
      - 2-7
-     - 1281
-     - M2 15,111, M3 19,830, M4 38,560, M5 9,796, M6 33,507, M7 946
+     - 1065
+     - M2 11,879, M3 21,769, M4 29,983, M5 10,475, M6 19,442, M7 2,582
      - 0 (0, 0.0%)
      - 0
-     - 307.7
-     - 30.7
-   * - activation
-     - ``bus_to_mouth2``
-     - u_ingress
-     - u_mouth2
-     - 263
-     - 3-9
-     - 1679
-     - M2 18,790, M3 25,193, M4 56,116, M5 11,248, M6 42,253, M7 1,022
-     - 0 (0, 0.0%)
-     - 0
-     - 164.3
-     - 13.5
-   * - activation
-     - ``bus_to_mouth3``
-     - u_ingress
-     - u_mouth3
-     - 263
-     - 4-10
-     - 1823
-     - M2 20,564, M3 27,651, M4 63,195, M5 11,905, M6 46,207, M7 1,020
-     - 0 (0, 0.0%)
-     - 0
-     - 109.9
-     - 66.5
-   * - activation
-     - ``mouth0_to_tile0``
-     - u_mouth0
-     - u_tile0 pins
-     - 263
-     - 1-3
-     - 313
-     - M2 486, M3 945, M4 718, M5 793, M6 52
-     - 0 (0, 0.0%)
-     - 0
-     - 467.4
-     - 12.7
-   * - activation
-     - ``mouth1_to_tile1``
-     - u_mouth1
-     - u_tile1 pins
-     - 263
-     - 1-6
-     - 355
-     - M2 530, M3 1,270, M4 578, M5 821, M6 1, M7 0
-     - 0 (0, 0.0%)
-     - 0
-     - 491.5
-     - 0.9
-   * - activation
-     - ``mouth2_to_tile2``
-     - u_mouth2
-     - u_tile2 pins
-     - 263
-     - 1-9
-     - 666
-     - M2 1,193, M3 1,939, M4 1,334, M5 924, M6 19, M7 0
-     - 0 (0, 0.0%)
-     - 0
-     - 418.5
-     - 27.7
-   * - activation
-     - ``mouth3_to_tile3``
-     - u_mouth3
-     - u_tile3 pins
-     - 263
-     - 1-7
-     - 500
-     - M2 2,183, M3 2,890, M4 5,734, M5 1,092, M6 2,616, M7 4
-     - 0 (0, 0.0%)
-     - 0
-     - 336.7
-     - 19.0
-   * - weight
-     - ``bus_to_mouth0``
-     - u_store
-     - u_mouth0
-     - 265
-     - 1-4
-     - 498
-     - M2 5,240, M3 10,443, M4 15,848, M5 5,531, M6 7,621, M7 1,314
-     - 0 (0, 0.0%)
-     - 0
-     - 463.4
-     - 8.9
-   * - weight
-     - ``bus_to_mouth1``
-     - u_store
-     - u_mouth1
-     - 265
-     - 1-7
-     - 933
-     - M2 10,948, M3 18,266, M4 32,300, M5 8,870, M6 19,436, M7 1,466
-     - 0 (0, 0.0%)
-     - 0
-     - 307.7
-     - 30.7
+     - 279.4
+     - 27.5
    * - weight
      - ``bus_to_mouth2``
      - u_store
      - u_mouth2
      - 265
-     - 2-11
-     - 1488
-     - M2 16,788, M3 27,571, M4 50,494, M5 12,123, M6 30,928, M7 1,548
+     - 3-11
+     - 1637
+     - M2 18,025, M3 30,858, M4 49,178, M5 13,218, M6 31,218, M7 2,620
      - 0 (0, 0.0%)
      - 0
-     - 164.3
-     - 13.5
+     - 135.4
+     - 38.2
    * - weight
      - ``bus_to_mouth3``
      - u_store
      - u_mouth3
      - 265
-     - 3-12
-     - 1783
-     - M2 20,601, M3 31,865, M4 61,917, M5 14,042, M6 38,955, M7 1,556
+     - 4-12
+     - 1870
+     - M2 21,237, M3 34,325, M4 60,029, M5 14,445, M6 38,142, M7 2,647
      - 0 (0, 0.0%)
      - 0
-     - 109.9
-     - 66.5
+     - 98.6
+     - 100.0
    * - weight
      - ``mouth0_to_tile0``
      - u_mouth0
      - u_tile0 pins
      - 265
-     - 1-6
-     - 419
-     - M2 481, M3 920, M4 476, M5 928, M6 1, M7 0
+     - 1-7
+     - 328
+     - M2 504, M3 1,185, M4 895, M5 862, M6 1
      - 0 (0, 0.0%)
      - 0
-     - 467.4
-     - 12.7
+     - 488.5
+     - -1.3
    * - weight
      - ``mouth1_to_tile1``
      - u_mouth1
      - u_tile1 pins
      - 265
-     - 1-7
-     - 524
-     - M2 526, M3 1,716, M4 284, M5 647, M6 3
+     - 1-8
+     - 526
+     - M2 594, M3 1,559, M4 383, M5 1,058, M6 2, M7 0
      - 0 (0, 0.0%)
      - 0
-     - 491.5
-     - 0.9
+     - 472.3
+     - 13.6
    * - weight
      - ``mouth2_to_tile2``
      - u_mouth2
      - u_tile2 pins
      - 265
-     - 1-7
-     - 351
-     - M2 681, M3 2,065, M4 606, M5 1,090, M6 2
+     - 1-5
+     - 369
+     - M2 1,584, M3 3,224, M4 1,718, M5 1,967, M6 2, M7 4
      - 0 (0, 0.0%)
      - 0
-     - 418.5
-     - 27.7
+     - 502.6
+     - -0.7
    * - weight
      - ``mouth3_to_tile3``
      - u_mouth3
      - u_tile3 pins
      - 265
-     - 1-4
-     - 420
-     - M2 1,135, M3 1,870, M4 2,301, M5 824, M6 65
+     - 1-5
+     - 433
+     - M2 1,207, M3 2,156, M4 1,636, M5 635, M6 47
      - 0 (0, 0.0%)
      - 0
-     - 336.7
-     - 19.0
+     - 375.3
+     - -1.2
    * - control
      - ``bus_to_mouth0``
      - u_control
      - u_mouth0
      - 32
-     - 2-4
-     - 78
-     - M2 1,100, M3 1,684, M4 3,126, M5 290, M6 863, M7 14
+     - 1-4
+     - 81
+     - M2 1,001, M3 1,655, M4 1,664, M5 162, M6 281
      - 0 (0, 0.0%)
      - 0
-     - 463.4
-     - 8.9
+     - 381.5
+     - 8.5
    * - control
      - ``bus_to_mouth1``
      - u_control
      - u_mouth1
      - 32
      - 1-3
-     - 45
-     - M2 483, M3 1,214, M4 1,739, M5 169, M6 354, M7 14
+     - 46
+     - M2 381, M3 1,044, M4 1,365, M5 71, M6 80
      - 0 (0, 0.0%)
      - 0
-     - 307.7
-     - 30.7
+     - 279.4
+     - 27.5
    * - control
      - ``bus_to_mouth2``
      - u_control
      - u_mouth2
      - 32
-     - 2-4
-     - 84
-     - M2 1,190, M3 1,991, M4 2,857, M5 289, M6 710, M7 38
+     - 2-5
+     - 117
+     - M2 1,045, M3 1,906, M4 4,030, M5 300, M6 1,653, M7 20
      - 0 (0, 0.0%)
      - 0
-     - 164.3
-     - 13.5
+     - 135.4
+     - 38.2
    * - control
      - ``bus_to_mouth3``
      - u_control
      - u_mouth3
      - 32
      - 3-6
-     - 127
-     - M2 1,965, M3 2,662, M4 4,153, M5 520, M6 1,989, M7 44
+     - 140
+     - M2 1,249, M3 2,174, M4 4,874, M5 539, M6 2,837, M7 20
      - 0 (0, 0.0%)
      - 0
-     - 109.9
-     - 66.5
+     - 98.6
+     - 100.0
    * - control
      - ``mouth0_to_tile0``
      - u_mouth0
      - u_tile0 pins
      - 32
-     - 1-2
-     - 50
-     - M2 86, M3 160, M4 655, M5 251, M6 380, M7 1
+     - 1-1
+     - 32
+     - M2 447, M3 291, M4 988, M5 357, M6 486
      - 0 (0, 0.0%)
      - 0
-     - 467.4
-     - 12.7
+     - 488.5
+     - -1.3
    * - control
      - ``mouth1_to_tile1``
      - u_mouth1
      - u_tile1 pins
      - 32
-     - 1-4
-     - 66
-     - M2 58, M3 128, M4 27, M5 168, M7 0
+     - 1-3
+     - 47
+     - M2 55, M3 164, M4 34, M5 118
      - 0 (0, 0.0%)
      - 0
-     - 491.5
-     - 0.9
+     - 472.3
+     - 13.6
    * - control
      - ``mouth2_to_tile2``
      - u_mouth2
      - u_tile2 pins
      - 32
-     - 1-4
-     - 58
-     - M2 68, M3 195, M4 33, M5 236
+     - 1-5
+     - 43
+     - M2 139, M3 267, M4 185, M5 201
      - 0 (0, 0.0%)
      - 0
-     - 418.5
-     - 27.7
+     - 502.6
+     - -0.7
    * - control
      - ``mouth3_to_tile3``
      - u_mouth3
      - u_tile3 pins
      - 32
-     - 1-5
-     - 38
-     - M2 69, M3 244, M4 132, M5 78
+     - 1-6
+     - 69
+     - M2 66, M3 257, M4 187, M5 99, M6 1
      - 0 (0, 0.0%)
      - 0
-     - 336.7
-     - 19.0
+     - 375.3
+     - -1.2
    * - status
      - ``tile0_to_mouth0``
      - u_tile0 pins
      - u_mouth0
      - 3
-     - 0-0
-     - 0
-     - M2 1, M3 5, M4 2, M5 18
+     - 0-2
+     - 2
+     - M2 4, M3 26, M4 75, M5 44
      - 0 (0, 0.0%)
      - 0
-     - 640.7
-     - 9.3
+     - 634.3
+     - 7.4
    * - status
      - ``tile1_to_mouth1``
      - u_tile1 pins
      - u_mouth1
      - 3
-     - 0-0
-     - 0
-     - M2 1, M3 9, M4 3, M5 25
+     - 0-1
+     - 2
+     - M2 2, M3 17, M4 0, M5 20
      - 0 (0, 0.0%)
      - 0
-     - 618.7
-     - 3.9
+     - 451.2
+     - 8.7
    * - status
      - ``tile2_to_mouth2``
      - u_tile2 pins
      - u_mouth2
      - 3
-     - 0-2
-     - 2
-     - M2 4, M3 28, M4 0, M5 36, M6 84
+     - 0-0
+     - 0
+     - M2 5, M3 44, M4 80, M5 24
      - 0 (0, 0.0%)
      - 0
-     - 472.4
-     - 12.4
+     - 435.2
+     - 42.8
    * - status
      - ``tile3_to_mouth3``
      - u_tile3 pins
      - u_mouth3
      - 3
-     - 1-1
-     - 3
-     - M2 2, M3 15, M4 2, M5 10
+     - 0-0
+     - 0
+     - M2 2, M3 37, M4 1, M5 7
      - 0 (0, 0.0%)
      - 0
-     - 674.7
-     - 3.5
+     - 579.4
+     - 13.4
    * - status
      - ``mouth0_to_strip``
      - u_mouth0
      - u_broadcast u_control
      - 3
-     - 2-4
-     - 9
-     - M2 37, M3 20, M4 76, M5 22, M6 66
+     - 1-2
+     - 4
+     - M2 9, M3 39, M4 86
      - 0 (0, 0.0%)
      - 0
-     - 300.1
-     - 11.2
+     - 336.3
+     - 20.7
    * - status
      - ``mouth1_to_strip``
      - u_mouth1
@@ -953,143 +954,143 @@ tile, since the tile's abstract now blocks M1 to M6 up to its edges.
      - 3
      - 1-1
      - 3
-     - M2 31, M3 16
+     - M2 8, M3 5, M4 15
      - 0 (0, 0.0%)
      - 0
-     - 407.3
-     - 17.1
+     - 408.0
+     - 23.3
    * - status
      - ``mouth2_to_strip``
      - u_mouth2
      - u_broadcast u_control
      - 3
      - 1-3
-     - 5
-     - M2 30, M3 74, M4 54, M5 0, M6 28
+     - 7
+     - M2 53, M3 62, M4 104, M5 0
      - 0 (0, 0.0%)
      - 0
-     - 561.2
-     - 11.6
+     - 637.0
+     - 14.4
    * - status
      - ``mouth3_to_strip``
      - u_mouth3
      - u_broadcast u_control
      - 3
-     - 3-4
-     - 10
-     - M2 216, M3 147, M4 185, M5 37, M6 165
+     - 1-5
+     - 9
+     - M2 59, M3 98, M4 225, M5 16, M6 89
      - 0 (0, 0.0%)
      - 0
-     - 469.3
-     - 12.5
+     - 540.8
+     - 17.6
    * - result
      - ``tile0_to_mouth0``
      - u_tile0 pins
      - u_mouth0
      - 65
-     - 0-0
-     - 0
-     - M2 267, M3 176, M4 1,096, M5 239
+     - 0-2
+     - 46
+     - M2 146, M3 278, M4 1,616, M5 164, M6 132
      - 0 (0, 0.0%)
      - 0
-     - 640.7
-     - 9.3
+     - 634.3
+     - 7.4
    * - result
      - ``tile1_to_mouth1``
      - u_tile1 pins
      - u_mouth1
      - 65
-     - 0-2
-     - 14
-     - M2 344, M3 674, M4 2,382, M5 1,457, M6 564, M7 10
+     - 0-3
+     - 40
+     - M2 382, M3 700, M4 1,543, M5 825, M6 96, M7 0
      - 0 (0, 0.0%)
      - 0
-     - 618.7
-     - 3.9
+     - 451.2
+     - 8.7
    * - result
      - ``tile2_to_mouth2``
      - u_tile2 pins
      - u_mouth2
      - 65
      - 0-1
-     - 62
-     - M2 1,297, M3 1,837, M4 7,109, M5 1,578, M6 2,287, M7 0
+     - 64
+     - M2 1,481, M3 1,842, M4 7,035, M5 1,404, M6 2,360, M7 3
      - 0 (0, 0.0%)
      - 0
-     - 472.4
-     - 12.4
+     - 435.2
+     - 42.8
    * - result
      - ``tile3_to_mouth3``
      - u_tile3 pins
      - u_mouth3
      - 65
-     - 0-2
-     - 68
-     - M2 64, M3 884, M4 49, M5 690, M6 4
+     - 0-0
+     - 0
+     - M2 49, M3 156, M4 1,523, M5 1,538, M6 142, M7 26
      - 0 (0, 0.0%)
      - 0
-     - 674.7
-     - 3.5
+     - 579.4
+     - 13.4
    * - result
      - ``mouth0_to_strip``
      - u_mouth0
      - u_egress
      - 65
-     - 4-7
-     - 301
-     - M2 1,149, M3 1,570, M4 10,065, M5 1,417, M6 16,672, M7 18
+     - 4-6
+     - 278
+     - M2 1,566, M3 1,103, M4 8,460, M5 1,242, M6 15,902, M7 12
      - 0 (0, 0.0%)
      - 0
-     - 300.1
-     - 11.2
+     - 336.3
+     - 20.7
    * - result
      - ``mouth1_to_strip``
      - u_mouth1
      - u_egress
      - 65
-     - 3-9
-     - 336
-     - M2 3,324, M3 3,469, M4 8,602, M5 1,135, M6 5,135, M7 17
+     - 1-7
+     - 292
+     - M2 2,313, M3 2,522, M4 7,701, M5 1,269, M6 7,047, M7 1
      - 0 (0, 0.0%)
      - 0
-     - 407.3
-     - 17.1
+     - 408.0
+     - 23.3
    * - result
      - ``mouth2_to_strip``
      - u_mouth2
      - u_egress
      - 65
-     - 1-3
-     - 77
-     - M2 282, M3 274, M4 399, M5 3, M6 21
+     - 1-1
+     - 65
+     - M2 206, M3 465, M4 206, M5 0
      - 0 (0, 0.0%)
      - 0
-     - 561.2
-     - 11.6
+     - 637.0
+     - 14.4
    * - result
      - ``mouth3_to_strip``
      - u_mouth3
      - u_egress
      - 65
-     - 1-2
-     - 72
-     - M2 156, M3 308, M4 92, M5 0
+     - 1-1
+     - 65
+     - M2 153, M3 174, M4 36
      - 0 (0, 0.0%)
      - 0
-     - 469.3
-     - 12.5
+     - 540.8
+     - 17.6
    * - result
      - ``egress_to_port``
      - u_egress
      - res_* ports
      - 260
-     - 2-3
-     - 521
-     - M2 2,047, M3 949, M4 3,173, M5 5, M6 152
+     - 2-2
+     - 520
+     - M2 1,043, M3 787, M4 1,524, M5 1
      - 0 (0, 0.0%)
      - 0
-     - 263.7
-     - 44.4
+     - 351.1
+     - 34.2
 
 Power
 -----

@@ -12,24 +12,22 @@ with a zero operand and steal work from idle neighbours.
 
 ![Routed cluster: weight store in the west bay, four tiles, bus strip along the north edge](runs/cluster_final.png)
 
-Both levels were built a third time from synthesis to GDS, and `signoff
-run` ran whole on each. The tile (`npu_tile`) is signed off: SIGNOFF PASS.
-The top (`npu_cluster`) is not: its run ends in SIGNOFF OPEN, and every
-failing item is listed in `signoff/pending` with its figure (IR drop with
-the tiles' own power counted, output hold of five AXI ports at FF, port
-register skew and clock pin slew at two taps). Flat timing across both
-levels meets setup and hold everywhere, but fails its own check of the
-tiles' input launch. The design is therefore not signed off. The RTL is
-frozen.
+Both levels were built a fourth time from synthesis to GDS, at 8 threads,
+and `signoff run` ran whole on each. The tile (`npu_tile`) is signed off:
+SIGNOFF PASS. The top (`npu_cluster`) is not: its whole run ends in
+SIGNOFF FAIL. Setup, hold, IR drop, DRC and LVS pass there. What fails is one
+data pin's slew (329 ps against 320 ps, a scan input of tile 3) and two
+pending rows that the run found clear and that are now removed. Port
+register skew and clock pin slew at mouth station 3 stay open in
+`signoff/pending`. The design is therefore not
+signed off. The RTL is frozen.
 
 ## Targets and measured results
 
-Figures come from the third full pass of both levels, at 8 threads, in
-the runs that the table names; the sign-off figures are from whole runs
-(`runs/signoff.csv`). The flow is that of this commit, except where the
-pass records say that a stage ran with an earlier text of a script whose
-commands for that level are the same (`runs/tile_third_pass.rst`,
-`runs/cluster_third_pass.rst`). RTL figures come from the frozen RTL
+Figures come from the fourth full pass of both levels, at 8 threads, built
+from an empty `build/` at commit `737293c` (the later commits change only
+records and notes), in the runs that the table names. Sign-off figures are
+from whole runs (`runs/signoff.csv`). RTL figures come from the frozen RTL
 (commit `6dc4c17`). Timing is extracted, with 5% derates and 28 ps setup and
 8 ps hold uncertainty; memory paths, power and IR drop rest on the kit's
 typical-only SRAM views and are estimates.
@@ -40,22 +38,22 @@ typical-only SRAM views and are estimates.
 | West beat to bank write, every tile | at most 5, equal | 4, 4, 4, 4 (RTL and routed netlists) | `scripts/latency/run.sh` |
 | Tile result register to east edge, every tile | at most 4, equal | 2, 2, 2, 2 (RTL and routed netlists) | same |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (whole run) | `signoff run signoff/npu_tile.toml` |
-| Tile setup / hold, extracted | 0 ps | +11.6 ps (SS) / +8.1 ps (FF) | same |
-| Tile clock insertion at SS, latest register | at most 260 ps | 215.8 ps (mean 179.6 ps) | same, and the tile's slow view |
-| Tile clock pin slew at TT | at most 60 ps | 59.6 ps | same |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN (ir, slack, clocks; whole run) | `signoff run signoff/npu_cluster.toml` |
-| Top setup / hold, extracted | 0 ps | +47.5 ps (SS) / +7.7 ps on registers, -1.5 ps on five AXI outputs (FF) | same |
-| Top registers and tiles' registers at SS | meet within 20 ps, at most 550 ps | tiles' registers and the top's taps within -32.0 to +21.0 ps (SS and FF summed), at 539.8 ps; 567.6 ps mean in sign-off, with the port's driver | tree stage (`build/npu_cluster/logs/cts.log`) |
-| Top hold buffers | at most 2,500 | 6,151 (5,073 at the tree stage) | tree and ECO stages |
-| Flat timing across both levels, extracted | 0 ps | setup +11.6 ps, hold +10.7 ps (SS) and +0.9 ps (FF); input launch check fails (-11.1 ps against 20 ps) | `scripts/flat_timing/run.sh` |
+| Tile setup / hold, extracted | 0 ps | +20.4 ps (SS) / +9.2 ps (FF) | same |
+| Tile clock insertion at SS, latest register | at most 260 ps | 213.0 ps (mean 194.1 ps in sign-off, 183.0 ps in the slow view) | same, and the tile's slow view |
+| Tile clock pin slew at TT | at most 60 ps | 50.7 ps | same |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (electrical, one pin; clocks open; whole run) | `signoff run signoff/npu_cluster.toml` |
+| Top setup / hold, extracted | 0 ps | +9.7 ps (SS) / +6.9 ps (FF), outputs included | same |
+| Top registers and tiles' registers at SS | meet within 20 ps, at most 550 ps | tiles' registers at 574.3 ps (SS), the top's taps 33.6 ps early to 35.9 ps late against them, tile clock pins 41.1 ps apart; top registers' mean 539.7 ps in sign-off | ECO stage (`build/npu_cluster/logs/eco.log`), `scripts/clock_taps.tcl` |
+| Top hold buffers | at most 2,500 | 7,071 (5,183 at the tree stage) | tree and ECO stages |
+| Flat timing across both levels, extracted | 0 ps | setup +9.7 ps, hold +9.4 ps (SS) and -1.3 ps on 20 endpoints (FF); input launch check fails (-9.2 ps against 20 ps) | `scripts/flat_timing/run.sh` |
 | Routing, DRC, LVS | clean | no router violations; DRC and LVS pass at both levels | `signoff run` of each level |
-| Power, tile / top with its four tiles | none | 63.3 mW / 282.7 mW (tiles counted) | same |
-| Static IR drop, tile / top | 0.6% / 2.4%, 3% in all | tile 0.48% / 0.44% (VDD / VSS), top 4.59% / 6.68% (over its share) | same, and `scripts/ir_split/ir_split.py` |
-| Tile utilization | 48%, within one point | 46.8% (cells, taps and memories over the core) | `scripts/check_floorplan.tcl` |
-| Outline, tile / cluster | at most 20,100 / 124,300 um2, near 3:1 | 123.98 x 162.00 um / 607.66 x 204.39 um (2.97:1) | `signoff run` (goals), `make check-final` |
+| Power, tile / top with its four tiles | none | 63.2 mW / 282.8 mW (tiles counted) | same |
+| Static IR drop, tile / top | 0.6% / 2.4%, 3% in all | tile 0.478% / 0.445% (VDD / VSS), top 1.76% / 1.63% | same, and `scripts/ir_split/ir_split.py` |
+| Tile utilization | 48%, within one point | 48.0% (cells, taps and memories over the core) | `scripts/check_floorplan.tcl` |
+| Outline, tile / cluster | at most 20,100 / 124,300 um2, near 3:1 | 120.96 x 162.00 um (19,596 um2) / 595.57 x 204.39 um (121,729 um2, 2.91:1) | `signoff run` (goals), `make check-final` |
 | Channels between tiles | at most 12 um | 10.08 um | `make check-final` |
-| SLVT share | at most 25% | 1.5% tile (of 41,864 cells), 0.2% (of 27,457 cells) top | `make check-final` |
-| Scan shift through every chain | all | tile 4 chains, 4,972 flops; top 16 chains, 23,820 flops | `scripts/scan_shift/run.sh` |
+| SLVT share | at most 25% | 1.2% tile (of 41,963 cells), 3.1% top (of 28,516 cells) | `make check-final` |
+| Scan shift through every chain | all | tile 4 chains, 4,972 flops; top 16 chains, 23,820 flops through both levels | `scripts/scan_shift/run.sh` |
 | Control outputs known after reset | all | 42 signals, RTL and routed netlists | `scripts/reset_x/run.sh` |
 | Mutants caught | 26 of 30 and 14 of 20 | tile 26 and 18, top 26 and 20 | `signoff run --only mutants` |
 | Coverage, lines and branches | 90% | pass at both levels | `signoff run --only coverage` |
@@ -72,39 +70,49 @@ Closed:
   the synthesized and routed netlists of both levels, with coverage and
   mutants in CI. It checks the edge on which `lnk_up` rises after every
   core reset.
-- The tile, signed off in a whole run: its own clock tree with the clock
-  gates split to 24 registers (latest register 215.8 ps at SS), a 20 ps
-  earliest input change derived from the mouth station flop, M5 straps over
-  every memory (IR 0.48%), setup +11.6 ps and hold +8.1 ps.
+- The tile, signed off in a whole run of the fourth pass
+  (`runs/tile_fourth_pass.rst`): its own clock tree with the clock gates
+  split to 24 registers (latest register 213.0 ps at SS), a 20 ps earliest
+  input change derived from the mouth station flop, M5 straps over every
+  memory (IR 0.48%), setup +20.4 ps and hold +9.2 ps, utilization 48.0%.
 - The flow from synthesis to GDS at both levels (`flow/`, `Makefile`),
   including the top's own clock trunk (`flow/npu_cluster/trunk.tcl`), which
-  reads the tile's insertion from the tile's routed views, the long-bus
-  rules at global route, the ECO stage, the GDS with the tile merged into
-  its cell, and `make handoff`.
-- The project's own checks (`scripts/`), run on the routed netlists and
-  databases of this pass: scan shift, the four-state reset simulation,
-  latencies and the bus plan (table in `doc/plan.rst`) pass. Each check was
-  seen to fail on a bad input.
+  reads the tile's insertion from the tile's routed views, the clock trim on
+  extracted parasitics in the ECO stage, the long-bus rules at global route,
+  the GDS with the tile merged into its cell, and `make handoff`.
+- The top's IR drop, 1.76% (VDD) and 1.63% (VSS) against its 2.4% with
+  each tile's own power counted, on a grid of M7 straps at a 5.4 um pitch
+  and M8 and M9 straps in pairs at 7.2 um, each bump feeding the two M9
+  straps of its net beneath it (`runs/cluster_fourth_pass.rst`).
+- The top's setup and hold in sign-off, +9.7 ps at SS and +6.9 ps at FF,
+  the AXI outputs included, after a clock trim on extracted parasitics in
+  the ECO stage.
+- The project's own checks on the routed netlists and databases of this
+  pass: floorplan and final checks of both levels, scan shift through all
+  20 chains, the four-state reset simulation and the latencies pass. Each
+  check was seen to fail on a bad input.
 
 Open (each miss is listed in `signoff/pending` with its figure):
-- Top IR drop, 4.59% / 6.68% against 2.4%: sign-off now adds each tile's
-  own 63.3 mW, which enters the top's grid at one node at the tile's
-  centre, and the top's grid over the tiles was sized for its own 30 mW
-  (`runs/cluster_third_pass.rst`). The IR split fails with it.
-- Top output hold at FF on five AXI outputs (-1.5 ps), port register skew
-  (68.5 ps against 47.2 ps) and clock pin slew (92.8 ps against 60 ps at
-  mouth station 3): the trunk balances each tap on its SS and FF errors
-  summed. The same cause makes the mouth stations launch into the tiles
-  earlier than the tiles' 20 ps input budget at FF (-11.1 ps at tile 1),
-  which flat timing's own check fails, although every flat path meets hold.
-- The top's registers sit at 567.6 ps at SS in sign-off against the 550 ps
-  asked for, and the top carries 6,151 hold buffers against 2,500; the
-  classes of hold paths that set that floor are in
-  `runs/cluster_clock_tree.rst`.
-- Tile utilization is 46.8% against 47 to 49%: our tree and the derived
-  input budget saved more cells than the floorplan allowed for. A core of
-  117.94 um gives 48.0%; it changes the tile's outline and so the top, and
-  was not built in this pass.
+- One data pin's slew at SS, 329 ps against 320 ps, on the buffer that
+  drives tile 3's scan input from the strip. The ECO stage repairs slew on
+  the long-bus nets only.
+- The clock. The tiles' registers sit at 574.3 ps at SS against 550 ps,
+  the top's taps 33.6 ps early to 35.9 ps late against them (20 ps asked
+  for), and the four tile clock pins 41.1 ps apart on extracted parasitics,
+  because the trim moves the tile tree as a whole. Port register skew is
+  53.4 ps against 47.2 ps on 3 registers. Clock pin slew at mouth station 3
+  is 94.5 ps against 60 ps on 2 pins, as in the third pass.
+- The top carries 7,071 hold buffers against 2,500; the classes of hold
+  paths that set that floor are in `runs/cluster_clock_tree.rst`.
+- Flat timing across both levels fails at FF: 20 endpoints inside tiles 0,
+  2 and 3 miss hold by up to 1.3 ps from their mouth stations, and the
+  mouth stations launch as early as 9.2 ps before the tiles' registers'
+  mean against the 20 ps after it that the tile's SDC takes. Setup meets
+  (+9.7 ps), and hold meets at SS (+9.4 ps) and in shift.
+- The hand-off set was not built from this pass: `make handoff` was started
+  with another thread count than the build, which changes every stage's
+  inputs, and it was stopped. The integration notes keep figures of the
+  third pass where they say so.
 - Six mutants survive at the two levels (tile 5, 13 and 22; top 16, 19 and
   20). Each changes no port of the design, for the reasons given in
   `doc/testbench.rst`, so no test can catch it.
@@ -128,7 +136,9 @@ NumPy.
 the generator's output, runs `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, takes the tile through global placement with the CI and
 floorplan checks, runs `signoff run --early` at both levels (the tile on its
-placed database, the top on its netlist), and measures the latencies. It ends
+placed database, the top on its netlist), and measures the latencies. The
+tile's source and bench runs, the cluster's, and the flow steps run side by
+side; at 4 threads on a loaded machine the whole took 13.7 minutes. It ends
 with a line `N passed, N failed`. `.ci/run` installs what these use and calls
 it. `make signoff` (`scripts/signoff.sh`) builds both levels, runs
 `signoff run` on each with `--record`, and then the own checks; a step
