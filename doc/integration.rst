@@ -2,18 +2,22 @@ Integration notes
 =================
 
 The cluster ``npu_cluster`` is delivered as one hard block of
-607.662 x 204.390 um (present pass), and the chip places four copies. The
+595.566 x 204.390 um (present pass), and the chip places four copies. The
 input link enters on the west edge and the result bus leaves on the east edge.
 AXI4-Lite, clock, resets and scan come in on the north edge. Supplies are
 taken from bumps directly above the block. The ports, beat formats and
 registers are specified in the interface specification
 (``doc/interface.rst``).
 
-Figures marked *present pass* were taken from the routed databases of the
-third pass (``build/npu_tile/final.odb`` and ``build/npu_cluster/final.odb``)
-and the hand-off built from them, at commit ``951ca44``, and change when the
-levels are built again. Every other figure is a rule from the constraints or
-the sign-off configuration and names its file.
+Figures marked *present pass* were taken from the fourth pass, which built
+both levels from an empty build folder at commit ``737293c``
+(``runs/tile_fourth_pass.rst``, ``runs/cluster_fourth_pass.rst``). They come
+from its routed databases (``build/npu_tile/final.odb`` and
+``build/npu_cluster/final.odb``), the views and sign-off runs of both levels
+and the hand-off built from them, and change when the levels are built
+again. A figure that is still from the third pass (commit ``951ca44``) is
+marked as such. Every other figure is a rule from the constraints or the
+sign-off configuration and names its file.
 
 Hand-off set
 ------------
@@ -21,8 +25,8 @@ Hand-off set
 ``make handoff`` builds the set into ``build/handoff/`` from the routed
 databases of both levels. The scripts are in ``flow/handoff/`` and the
 rules in ``flow/handoff.mk``. ``MANIFEST`` lists every file with its size,
-its SHA-256 and the commit that built it. Sizes below are from the present
-pass.
+its SHA-256 and the commit that built it. Sizes below are still from the
+third pass's hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +100,8 @@ the fast view gets the slow clock-to-output. Those sessions read the
 ``view`` use of each level's SDC, which has no ``set_driving_cell``, since
 ``write_timing_model`` would count the driver into every arc. The cluster's
 views time the tiles by the tile's hand-off views, and those equal the
-views in ``build/npu_tile/`` that the top was built against (present pass).
+views in ``build/npu_tile/`` that the top was built against (checked on the
+third pass's hand-off).
 ``write_timing_model`` lists ``VDD`` and ``VSS`` in the Liberty views as
 inputs without arcs, and no view has ``pg_pin`` groups.
 
@@ -118,16 +123,16 @@ written file in a second session and fails unless the worst and total
 negative slack at SS and FF, setup and hold, equal the project's. Sign-off
 loads one corner a session and picks the register nearest the mean at that
 corner, while the written SDC names one register for SS and FF together,
-so port paths can differ from sign-off's by a few ps. In the present pass
-the tile reads the same with the written SDC as in sign-off, setup +11.6 ps
-at SS and hold +8.1 ps at FF. The top reads setup +47.5 ps at SS with both,
-and hold at FF -0.1 ps with the written SDC against -1.5 ps in sign-off, on
-the output port ``s_axi_bvalid`` (``build/handoff/logs/*_sdc_func.log``,
-``build/signoff/*/report.json``).
+so port paths can differ from sign-off's by a few ps. In the third pass's
+hand-off the tile read the same with the written SDC as in sign-off, setup
++11.6 ps at SS and hold +8.1 ps at FF. The top read setup +47.5 ps at SS
+with both, and hold at FF -0.1 ps with the written SDC against -1.5 ps in
+sign-off, on the output port ``s_axi_bvalid``
+(``build/handoff/logs/*_sdc_func.log``, ``build/signoff/*/report.json``).
 
 The kit's extraction rules hold one model, so one SPEF serves every corner.
 Each level's SPEF equals the parasitics that sign-off extracts for SS, TT
-and FF alike, but for the ``*DIVIDER`` line of the header (present pass,
+and FF alike, but for the ``*DIVIDER`` line of the header (third pass,
 compared with ``build/signoff/*/parasitics/*.spef``).
 
 The kit has no layout for its memories (``fakeram_256x128`` in the top,
@@ -145,11 +150,11 @@ memories' is empty. The hierarchy is kept, as sign-off requires. A stream
 that added the tile's cells to the kit's, as the top's stream did in the
 second pass, draws each standard cell twice and fails. Shapes that are
 repeated in the tile's own GDS as well pass, since the kit's cells and the
-tile's wiring hold a few. In the present pass the tile in the top has 212
-repeated shapes, exactly those of ``build/npu_tile/final.gds``, against
-12,362 in the second pass (``gds.py`` output). The top's sign-off run of
-the present pass judged this very file (SHA-256 ``0481d80f...`` in
-``build/signoff/npu_cluster/report.json``), and its DRC and LVS passed.
+tile's wiring hold a few. In the third pass the tile in the top had 212
+repeated shapes, exactly those of its own ``final.gds``, against 12,362 in
+the second pass (``gds.py`` output). The top's sign-off run of the third
+pass judged that very file (SHA-256 ``0481d80f...``), and its DRC and LVS
+passed.
 
 Pin map
 -------
@@ -158,8 +163,9 @@ Signal pins are on M4 on the west and east edges and on M5 on the north
 edge, each 0.384 um deep from the edge. The abstract obstructs M1 to M9
 over the whole die, less 0.2 um around each pin, so the chip routes
 nothing over the cluster. ``VDD`` and ``VSS`` are pins on the M9 straps.
-The table (present pass) is generated from ``build/handoff/npu_cluster.lef`` by
-``make handoff-pin-map`` (``scripts/handoff/pin_map.py``), and
+The table is generated from ``build/handoff/npu_cluster.lef`` by
+``make handoff-pin-map`` (``scripts/handoff/pin_map.py``), and it is still
+the third pass's, for a die of 607.662 um.
 ``flow/handoff/check_abstract.py`` fails the hand-off if a pin is off the
 edge that the interface specification names or off its layers, if a layer
 is left open, or if a Liberty view has other signal pins or directions.
@@ -489,7 +495,7 @@ AXI clock, so that it reaches the pin within its single-cycle budget.
 
 The Liberty views give the insertion at the ``clk`` pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, from the earliest to
-the latest sink, tiles and memories included (present pass,
+the latest sink, tiles and memories included (third pass,
 from ``build/handoff/npu_cluster_{slow,typical,fast}.lib``, rise and fall):
 
 .. list-table::
@@ -509,24 +515,33 @@ from ``build/handoff/npu_cluster_{slow,typical,fast}.lib``, rise and fall):
      - 447.8 / 478.7 ps
 
 The budgets count from the mean arrival at the top's own registers. With an
-ideal clock at the pin, as in the Liberty views, that mean is 560.6 ps at
-SS, 435.9 ps at TT and 362.9 ps at FF
+ideal clock at the pin, as in the Liberty views, that mean was 560.6 ps at
+SS, 435.9 ps at TT and 362.9 ps at FF in the third pass
 (``build/handoff/npu_cluster_{slow,typical,fast}.clock``). With the
-``BUFx2`` driver of the SDC it is 567.6 ps at SS and 366.4 ps at FF
-(``build/handoff/npu_cluster.clock.rpt``). The top's trunk reaches the
-tiles' clock pins 368.7 to 377.0 ps at SS (237.5 to 244.7 ps at FF) behind
-the ``clk`` pin, with that driver. The tile's registers follow their pin by
-a mean of 168.5 ps at SS and 114.4 ps at FF
-(``build/handoff/npu_tile_{slow,fast}.clock``), so they sit 537 to 546 ps
-behind the cluster's pin at SS (352 to 359 ps at FF), a little ahead of the
-top's registers. All figures are from the present pass.
+``BUFx2`` driver of the SDC, sign-off reads it at 539.7 ps at SS, 432.2 ps
+at TT and 373.3 ps at FF in the present pass
+(``build/signoff/npu_cluster/report.json``).
+
+In the present pass, with that driver, the top's trunk reaches the tiles'
+clock pins 372.4 to 413.5 ps at SS (256.9 to 293.6 ps at FF) behind the
+``clk`` pin. The tile's registers follow their pin by a mean of 183.0 ps at
+SS and 126.0 ps at FF (``build/npu_tile/npu_tile_{slow,fast}.clock``, the
+views that the top was built on), so they sit 555.4 to 596.5 ps behind the
+cluster's pin at SS (382.9 to 419.6 ps at FF), 574.3 ps (399.6 ps) on
+average. The taps of the top's registers lie from 33.6 ps ahead of that
+average to 35.9 ps behind it at SS (24.2 ps ahead to 31.2 ps behind at FF).
+These figures were read by ``scripts/clock_taps.tcl`` on the ECO stage's
+database and its extraction. They place the top's registers around the
+tiles' mean of 574.3 ps at SS, while sign-off reads their mean 34.6 ps
+earlier on the final database, and the difference has not been traced.
 
 The four clusters are balanced when their ``clk`` pins see the same arrival
 from the chip's clock root, within the chip's own skew budget. The budgets
 assume that a chip register exchanging data with a cluster is clocked at
 that cluster's mean arrival, so the chip's tree taps each ``clk`` pin
-earlier than its own interface registers by about 561 ps at SS (363 ps at
-FF), or a few ps more behind a weaker driver. That is more than half a
+earlier than its own interface registers by that mean (about 561 ps at SS
+and 363 ps at FF in the third pass), or a few ps more behind a weaker
+driver. That is more than half a
 cycle, so the tap belongs near the root of the chip's tree, and the chip's
 interface registers sit at the end of a branch of matching length. A clock
 tree tool that balances the cluster by the clock tree path of its Liberty
@@ -606,11 +621,12 @@ that it lies near its tile, and leaves on ``scan_out[k]``. The stitching is
 
 The lengths are from ``runs/scan_shift.rst``, where
 ``scripts/scan_shift/run.sh`` shifted a random pattern through every chain
-on placed stand-in netlists, and the stitching logs of the present pass
-(``build/npu_tile/logs/global.log``, ``build/npu_cluster/logs/global.log``)
-give the same counts. The scan flops (``SDFH``) have only ``QN``, so
-every stage inverts and a chain of odd length returns its input inverted.
-The lockup latches add no cycle. The four reset-synchronizer flops are off
+on placed stand-in netlists. The present pass gives the same counts, in
+the top's stitching log (``build/npu_cluster/logs/global.log``) and in
+``scripts/check_floorplan.tcl`` on both final databases (16 chains of
+3,932 top flops, 4 chains of 4,972 tile flops). The scan flops (``SDFH``)
+have only ``QN``, so every stage inverts and a chain of odd length returns
+its input inverted. The lockup latches add no cycle. The four reset-synchronizer flops are off
 the chains. A load takes 1,489 shift cycles, 14.9 us at 100 MHz.
 
 The tester must settle ``scan_in``, ``scan_en``, ``test_mode`` and both
@@ -651,58 +667,51 @@ present pass read the following (``build/signoff/npu_tile/report.json`` and
      - Sum (limit 3%)
    * - ``VDD``
      - 0.478%
-     - 4.586%
-     - 5.064%
+     - 1.757%
+     - 2.235%
    * - ``VSS``
      - 0.445%
-     - 6.675%
-     - 7.120%
+     - 1.635%
+     - 2.080%
 
-The tile is within its share on both rails. The top's worst drop is at the
-centre of ``u_tile0``, because its run now draws each tile's own 63.3 mW
-from the top's grid at one node of the tile. The second pass counted no
-tile power there and read 2.04%. The sums are over the limit on both rails,
-which is an open item below.
+Both levels are within their shares on both rails, and the sums are within
+the limit. The top's run counts each tile with the 63.24 mW of the tile's
+own run, and its worst drop is in ``u_tile0`` on both rails. The third pass
+read 4.59% and 6.68% on the top, with a sparser grid above M6.
 
 Open items
 ----------
 
-The tile is signed off (SIGNOFF PASS), and the top's run of the present
-pass is OPEN. These are the rows of ``signoff/pending`` in the present pass.
+The tile is signed off (SIGNOFF PASS). The top's run of the present pass
+ends in SIGNOFF FAIL (``build/signoff/npu_cluster/report.json``), with the
+checks ``electrical``, ``slack`` and ``ir`` failed and ``clocks`` open.
+Output hold and IR drop now pass, and ``slack`` and ``ir`` fail only
+because ``signoff/pending`` still holds rows for them under which nothing
+fails. The following items remain.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Status
-   * - ``npu_cluster:slack:output_hold/*``
-     - -1.5 ps at FF on 5 of 299 output ports (``s_axi_bvalid`` and four
-       more AXI outputs), in ``func`` and ``shift``. The AXI registers sit
-       on a tap clocked ahead of the top's mean, against an output delay of
-       0 ps
-   * - ``npu_cluster:clocks:port_skew/*``
-     - port registers up to 68.5 ps (SS), 58.8 ps (TT) and 55.0 ps (FF)
-       from the mean against 47.2 ps, in mouth station 3 and the AXI
-       registers
+   * - ``npu_cluster:electrical:slew/*``
+     - failed, slew 329 ps at SS against 320 ps on one pin
+       (``place10279/Y``) in ``func`` and ``shift``, with no row in
+       ``signoff/pending``
+   * - ``npu_cluster:clocks:port_skew/func/SS/clk``
+     - open, port registers up to 53.4 ps from the mean at SS against
+       47.2 ps, on 3 of 613 (``u_ingress/act_addr[0]`` at 486.3 ps against
+       a mean of 539.7 ps). TT and FF pass with 39.6 ps and 31.4 ps
    * - ``npu_cluster:clocks:slew/*``
-     - clock pin slew 92.8 ps at TT against 60 ps on 9 of 3,952 pins, the
-       activation registers of mouth station 3
-   * - ``npu_cluster:ir:drop/*``
-     - ``VDD`` 4.59% and ``VSS`` 6.68% against the top's 2.4%, at each
-       tile's centre
+     - open, clock pin slew 94.5 ps at TT against 60 ps on 2 of 3,952 pins
+       (``u_mouth3/tile_act_data[114]``), in ``func`` and ``shift``
    * - ``flat_timing``
-     - every path meets setup and hold on the routed netlists, but the
-       tiles' inputs change as early as -11.1 ps after the tile's registers'
-       mean at FF, under the 20 ps that the tile's SDC takes
-       (``runs/flat_timing.rst``)
-   * - ``ir_split``
-     - tile 0.478% within its 0.6%, top 6.68% over its 2.4%
-   * - ``floorplan_final``
-     - tile utilization 46.8% against 47 to 49%
-       (``runs/tile_third_pass.rst``)
-
-The hand-off of the present pass bears the first of these out. The top's
-written SDC gives the same hold miss at FF on ``s_axi_bvalid``, by 0.1 ps.
+     - failed on the routed netlists (``build/flat_timing/``). Setup is met,
+       +9.7 ps at SS, and hold is +9.4 ps at SS but -1.3 ps at FF on 20
+       endpoints of the paths from the mouth stations into tiles 0, 2 and
+       3. The tiles' inputs change as early as 9.2 ps ahead of the tile's
+       registers' mean at FF (``u_tile3``), under the 20 ps that the tile's
+       SDC takes
 
 The cluster's outline was first estimated at about 545 x 186 um and is
-607.662 x 204.390 um in the present pass. It becomes final at RTL freeze.
+595.566 x 204.390 um in the present pass. It becomes final at RTL freeze.

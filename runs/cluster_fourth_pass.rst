@@ -100,7 +100,11 @@ for.
 
 The second trim left ``u_broadcast/read_address[4]`` 13.2 ps short of
 setup, which the third round's repair closed by resizing two cells. The
-final stage read the same +9.7 ps and +6.9 ps.
+final stage read the same +9.7 ps and +6.9 ps. The stage may now take a
+fourth round, a repair only, when the third leaves a miss; this pass did
+not need it. The stage took 2 hours 8 minutes at 8 threads, most of
+it in detailed route (18 minutes for the first iteration after each round's
+edits).
 
 Clock at the end
 ----------------
