@@ -142,8 +142,34 @@ tile clock pins are 41.1 ps apart at SS, where they were within 10 ps on
 the tree stage's estimate. The east tiles (``u_tile2``, ``u_tile3``) come
 out late: the trim moves the tile tree as a whole, by the mean of the four,
 and nothing balances the branches to the tile pins on extracted
-parasitics. A trim of each tile pin's branch, like the taps', is the next
-step. The top ends with 7,071 hold buffers in its netlist, against 2,500.
+parasitics. The tile tree is placed symmetrically about its root at
+x = 332.5 um, but its routed east half is slower. Arrivals at SS on
+``eco.spef``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop
+     - West half (ps)
+     - East half (ps)
+   * - ``clk_trunk_tile/Y`` to the half's buffer input, 131 um
+     - 38.4
+     - 60.7
+   * - half buffer (``BUFx16f``)
+     - 34.9
+     - 40.0
+   * - half buffer output to the leaf buffers' inputs
+     - 21.8 and 17.7
+     - 28.2 and 18.5
+   * - tile clock pins
+     - 377.8 and 372.4
+     - 413.5 and 401.5
+
+The eight delay stages ahead of the tile tree (``clk_trunk_tile_delay_*``)
+take 160 ps of the tile pins' arrival. Routing the tile tree's nets on
+fixed upper layers with a wider rule, and a trim of each tile pin's
+branch like the taps', are the next steps; neither was tried in this
+pass. The top ends with 7,071 hold buffers in its netlist, against 2,500.
 The stages' repair messages add up to 7,017 (5,183 at the tree stage and
 1,834 in the ECO rounds), and the difference of 54 was not traced.
 
