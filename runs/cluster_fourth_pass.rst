@@ -166,7 +166,7 @@ x = 332.5 um, but its routed east half is slower. Arrivals at SS on
      - 413.5 and 401.5
 
 The eight delay stages ahead of the tile tree (``clk_trunk_tile_delay_*``)
-take 160 ps of the tile pins' arrival. Routing the tile tree's nets on
+take 188 ps of the tile pins' arrival. Routing the tile tree's nets on
 fixed upper layers with a wider rule, and a trim of each tile pin's
 branch like the taps', are the next steps; neither was tried in this
 pass. The top ends with 7,071 hold buffers in its netlist, against 2,500.
