@@ -295,7 +295,8 @@ The stages after placement are these:
      - ``flow/common/eco.tcl``
      - extraction, and for any setup or hold miss up to two rounds of repair
        with the unchanged cells locked, the touched nets' wires removed and
-       routed again
+       routed again; at the top, a clock trim ahead of the repairs in the
+       first two rounds, a third round and, for a miss left, a fourth
    * - ``final``
      - ``flow/common/final.tcl``
      - fillers, supplies, DEF, netlist and SPEF

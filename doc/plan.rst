@@ -458,8 +458,8 @@ the tiles' registers.
 The tree stage balances on placement estimates, with the clock wires taken
 as M5. In the third pass the routed taps came out 0 to 136 ps later than
 that estimate, and the taps of the east strip, where the buses crowd the
-routing, the most (``runs/cluster_clock_tree.rst``). So the first round of
-the top's ECO stage balances again on extracted parasitics
+routing, the most (``runs/cluster_clock_tree.rst``). So the first two rounds
+of the top's ECO stage balance again on extracted parasitics
 (``level_clock_trim`` in ``flow/npu_cluster/route_rules.tcl``). Where most
 taps are late or early, delay stages ahead of the tile tree move first.
 Each tap that drives registers or a memory then gets BUFx4 stages ahead of
