@@ -212,7 +212,7 @@ this pass (``-j 6``) gave SIGNOFF PASS with the figures of
    * - Hold WNS, SS / FF (ps)
      - +10.7 / -1.5 (five AXI outputs)
      - +9.4 / +6.9
-   * - Top registers' mean clock arrival, SS (ps)
+   * - Mean clock arrival in sign-off, SS (ps)
      - 567.6
      - 539.7
    * - Port register skew, SS (ps)
@@ -236,6 +236,11 @@ this pass (``-j 6``) gave SIGNOFF PASS with the figures of
    * - DRC, LVS, router
      - pass, 0 markers
      - pass, 0 markers
+
+Sign-off's mean clock arrival (539.7 ps at SS, with the SDC's driver on
+``clk``) is 34.6 ps below the tap report's 574.3 ps for the tiles'
+registers, around which the top's taps sit (573.1 ps weighted by register
+count). Which registers sign-off's mean covers was not traced.
 
 With the tile's 0.478%, the IR split is 2.235% of 3%
 (``scripts/ir_split/ir_split.py``: IR SPLIT PASS).

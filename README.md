@@ -43,7 +43,7 @@ typical-only SRAM views and are estimates.
 | Tile clock pin slew at TT | at most 60 ps | 50.7 ps | same |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (electrical, one pin; clocks open; whole run) | `signoff run signoff/npu_cluster.toml` |
 | Top setup / hold, extracted | 0 ps | +9.7 ps (SS) / +6.9 ps (FF), outputs included | same |
-| Top registers and tiles' registers at SS | meet within 20 ps, at most 550 ps | tiles' registers at 574.3 ps (SS), the top's taps 33.6 ps early to 35.9 ps late against them, tile clock pins 41.1 ps apart; top registers' mean 539.7 ps in sign-off | ECO stage (`build/npu_cluster/logs/eco.log`), `scripts/clock_taps.tcl` |
+| Top registers and tiles' registers at SS | meet within 20 ps, at most 550 ps | tiles' registers at 574.3 ps (SS), the top's taps 33.6 ps early to 35.9 ps late against them, tile clock pins 41.1 ps apart; sign-off's mean clock arrival 539.7 ps | ECO stage (`build/npu_cluster/logs/eco.log`), `scripts/clock_taps.tcl` |
 | Top hold buffers | at most 2,500 | 7,071 (5,183 at the tree stage) | tree and ECO stages |
 | Flat timing across both levels, extracted | 0 ps | setup +9.7 ps, hold +9.4 ps (SS) and -1.3 ps on 20 endpoints (FF); input launch check fails (-9.2 ps against 20 ps) | `scripts/flat_timing/run.sh` |
 | Routing, DRC, LVS | clean | no router violations; DRC and LVS pass at both levels | `signoff run` of each level |
