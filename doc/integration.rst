@@ -685,9 +685,10 @@ Open items
 The tile is signed off (SIGNOFF PASS). The top's run of the present pass
 ends in SIGNOFF FAIL (``build/signoff/npu_cluster/report.json``), with the
 checks ``electrical``, ``slack`` and ``ir`` failed and ``clocks`` open.
-Output hold and IR drop now pass, and ``slack`` and ``ir`` fail only
-because ``signoff/pending`` still holds rows for them under which nothing
-fails. The following items remain.
+Output hold and IR drop now pass, and ``slack`` and ``ir`` failed only
+because ``signoff/pending`` still held rows for them under which nothing
+fails. Those rows are removed, and each item below is a row of
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -696,8 +697,8 @@ fails. The following items remain.
      - Status
    * - ``npu_cluster:electrical:slew/*``
      - failed, slew 329 ps at SS against 320 ps on one pin
-       (``place10279/Y``) in ``func`` and ``shift``, with no row in
-       ``signoff/pending``
+       (``place10279/Y``, the buffer that drives ``u_tile3``'s scan input)
+       in ``func`` and ``shift``
    * - ``npu_cluster:clocks:port_skew/func/SS/clk``
      - open, port registers up to 53.4 ps from the mean at SS against
        47.2 ps, on 3 of 613 (``u_ingress/act_addr[0]`` at 486.3 ps against
