@@ -26,7 +26,7 @@ signed off. The RTL is frozen.
 
 Figures come from the fourth full pass of both levels, at 8 threads, built
 from an empty `build/` at commit `737293c` (the later commits change only
-records and notes), in the runs that the table names. Sign-off figures are
+the CI script, records and notes), in the runs that the table names. Sign-off figures are
 from whole runs (`runs/signoff.csv`). RTL figures come from the frozen RTL
 (commit `6dc4c17`). Timing is extracted, with 5% derates and 28 ps setup and
 8 ps hold uncertainty; memory paths, power and IR drop rest on the kit's
