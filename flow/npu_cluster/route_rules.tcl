@@ -12,6 +12,31 @@ proc level_route_rules { } {
 # parasitics and takes the common margin, in its first round only: after a
 # round's reroute the global routes of the round's new nets are partial,
 # and repair_design stopped on one of them (RSZ-0074).
+# Hold into the tiles is repaired with 10 ps more clock uncertainty at the
+# tiles' clock pins (18 ps in place of the SDC's 8 ps), for the ECO's
+# repairs only. The top times a tile by its views, and in the fourth pass
+# flat timing read the paths from the mouth stations into the tiles 8.2 ps
+# worse than the views did (-1.3 ps against +6.9 ps at FF). A clock
+# uncertainty on a pin replaces the clock's for the checks captured at that
+# pin, so only paths into the tiles get the margin; paths out of the tiles
+# keep the SDC's.
+proc level_eco_constraints { } {
+  global block_views
+  set pins {}
+  foreach {name lef libs} $block_views {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { [[$inst getMaster] getName] eq $name } {
+        lappend pins [$inst getName]/clk
+      }
+    }
+  }
+  if { [llength $pins] == 0 } {
+    error "no block clock pins for the ECO's hold margin"
+  }
+  set_clock_uncertainty -hold 18 [get_pins $pins]
+  puts "ECO constraints: hold uncertainty 18 ps at [llength $pins] block clock pins"
+}
+
 # In the fourth pass the only slew miss at sign-off (329 ps against 320 ps
 # at SS) was on a net from the strip to a tile's scan input, which is no
 # bus, so the ECO stage repairs every net into a tile as well.
@@ -106,8 +131,9 @@ proc level_clock_trim { } {
   }
   set target [tile_register_arrival $tiles]
 
-  # taps and the clock pins below them
+  # taps and the clock pins below them, and the clock gates below a tap
   set taps {}
+  set gate_taps [dict create]
   foreach inst [$block getInsts] {
     if { ![regexp {^clk_tap_[0-9]+$} [$inst getName]] } {
       continue
@@ -126,6 +152,7 @@ proc level_clock_trim { } {
         }
         if { [string match ICG* [$master getName]] } {
           set gated 1
+          dict lappend gate_taps [$inst getName] [[$iterm getInst] getName]
         } elseif { [$master isBlock] } {
           set lead $memory_clock_lead
         }
@@ -171,6 +198,88 @@ proc level_clock_trim { } {
   set removed 0
   set late 0
   set up 0
+
+  # A clock gate's tap moves its registers' taps together. In the fourth
+  # pass two gates of the mouth stations left all five of their lower taps
+  # 32 to 67 ps late (summed) with no stage to shed, so each gate's tap now
+  # takes the median of its lower taps first: it gains stages, sheds them,
+  # or in the first round, late by more than a stage with none to shed,
+  # hangs one strip level higher. The lower taps' offsets count the move.
+  set lower_of [dict create]
+  foreach tap $taps {
+    set buffer [lindex $tap 0]
+    set driver [clock_net_driver [[$buffer findITerm A] getNet]]
+    while { $driver ne "" } {
+      set inst [$driver getInst]
+      if { [string match ICG* [[$inst getMaster] getName]] } {
+        dict lappend lower_of [$inst getName] [$buffer getName]
+        break
+      }
+      set input [$inst findITerm A]
+      if { $input eq "NULL" } {
+        break
+      }
+      set driver [clock_net_driver [$input getNet]]
+    }
+  }
+  set moves [dict create]
+  foreach name [lsort -dictionary [dict keys $gate_taps]] {
+    set gates [lsort -unique [dict get $gate_taps $name]]
+    set lower_offsets {}
+    foreach gate $gates {
+      if { ![dict exists $lower_of $gate] } {
+        continue
+      }
+      foreach lower [dict get $lower_of $gate] {
+        foreach tap $taps offset $offsets {
+          if { [[lindex $tap 0] getName] eq $lower } {
+            lappend lower_offsets $offset
+          }
+        }
+      }
+    }
+    if { [llength $lower_offsets] == 0 } {
+      continue
+    }
+    set lower_offsets [lsort -real $lower_offsets]
+    set median [lindex $lower_offsets [expr [llength $lower_offsets] / 2]]
+    set pin [[$block findInst $name] findITerm A]
+    set chain [delay_chain $pin $name]
+    set count [expr int(round($median / $step))]
+    set move 0.0
+    set text ""
+    if { $count > 0 } {
+      add_delay $pin $count $chain $name
+      set move [expr $count * $step]
+      incr added $count
+    } elseif { $count < 0 } {
+      set shed [expr min(-$count, [llength $chain])]
+      remove_delay $shed $chain
+      incr removed $shed
+      set move [expr -$shed * $step]
+      set parent [strip_parent [$pin getNet]]
+      if { $shed < -$count && $::rounds == 1 && $parent ne "" } {
+        $pin disconnect
+        $pin connect $parent
+        set move [expr $move - $step]
+        set text ", one strip level up"
+        incr up
+      }
+    }
+    foreach gate $gates {
+      if { [dict exists $lower_of $gate] } {
+        foreach lower [dict get $lower_of $gate] {
+          dict set moves $lower $move
+        }
+      }
+    }
+    puts [format "Clock trim %s (clock gate): lower taps' median %+.1f ps early (summed), %d delay stages, %+.1f ps%s" \
+      $name $median [llength $chain] $move $text]
+  }
+  set offsets [lmap tap $taps offset $offsets {
+    set name [[lindex $tap 0] getName]
+    expr { [dict exists $moves $name] ? $offset - [dict get $moves $name] : $offset }
+  }]
   foreach tap $taps offset $offsets {
     set buffer [lindex $tap 0]
     set name [$buffer getName]
@@ -196,7 +305,7 @@ proc level_clock_trim { } {
         # fourth pass ten such taps stayed 17 to 67 ps late (summed), the
         # mouth stations' among them.
         set parent [strip_parent [$pin getNet]]
-        if { $shed + 1 < -$count && $parent ne "" } {
+        if { $shed + 1 < -$count && $::rounds == 1 && $parent ne "" } {
           $pin disconnect
           $pin connect $parent
           set moved ", one strip level up"
