@@ -8,11 +8,6 @@ read_constraints
 if { [file exists $flow_dir/$level/route_rules.tcl] } {
   source $flow_dir/$level/route_rules.tcl
 }
-# A level may tighten its constraints for the ECO's repairs
-# (level_eco_constraints in its route_rules.tcl). Sign-off reads only the SDC.
-if { [info procs level_eco_constraints] ne "" } {
-  level_eco_constraints
-}
 apply_platform_dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer \
   -clock $min_clock_layer-$max_signal_layer

@@ -129,9 +129,9 @@ proc mouth_hop_nets { } {
 # estimate, because the bus wires run side by side and their coupling
 # counts as load. The bus nets are therefore repaired to a tighter slew
 # than the rest, while every other net is held by dont_touch.
-proc repair_bus_slew { slew_margin {more {}} } {
+proc repair_bus_slew { slew_margin } {
   array set on_bus {}
-  foreach net [concat [long_bus_nets] [mouth_hop_nets] $more] {
+  foreach net [concat [long_bus_nets] [mouth_hop_nets]] {
     set on_bus([$net getId]) 1
   }
   set held {}
