@@ -16,7 +16,8 @@ from its routed databases (``build/npu_tile/final.odb`` and
 ``build/npu_cluster/final.odb``), the views and sign-off runs of both levels
 and the hand-off built from them, and change when the levels are built
 again. A figure that is still from the third pass (commit ``951ca44``) is
-marked as such. Every other figure is a rule from the constraints or the
+marked as such. The hand-off was built from the fourth pass's databases at
+commit ``b2265d9``, whose flow equals ``737293c``'s. Every other figure is a rule from the constraints or the
 sign-off configuration and names its file.
 
 Hand-off set
@@ -25,8 +26,9 @@ Hand-off set
 ``make handoff`` builds the set into ``build/handoff/`` from the routed
 databases of both levels. The scripts are in ``flow/handoff/`` and the
 rules in ``flow/handoff.mk``. ``MANIFEST`` lists every file with its size,
-its SHA-256 and the commit that built it. Sizes below are still from the
-third pass's hand-off.
+its SHA-256 and the commit that built it. Sizes below are from the hand-off
+built from the fourth pass's databases (``MANIFEST`` of commit
+``b2265d9``, whose flow equals that of ``737293c``).
 
 .. list-table::
    :header-rows: 1
@@ -39,11 +41,11 @@ third pass's hand-off.
      - Layout of the cluster with the four tiles and the cells of all 36
        memories
      - ``gds.py``
-     - 181.5 MB
+     - 180.4 MB
    * - ``npu_cluster.lef``
      - Abstract of the cluster, pins and obstructions
      - ``views.tcl``, ``abstract_obs.py``
-     - 124 kB
+     - 136 kB
    * - ``npu_cluster_{slow,typical,fast}.lib``
      - Timing view of the cluster at SS, TT and FF
      - ``views.tcl``
@@ -55,19 +57,19 @@ third pass's hand-off.
    * - ``npu_cluster.odb``
      - Routed database of the top, tiles as macros
      - copy of ``build/npu_cluster/final.odb``
-     - 244.4 MB
+     - 241.6 MB
    * - ``npu_cluster.v``
      - Routed, scan-stitched netlist of the top
      - copy of ``build/npu_cluster/final.v``
-     - 36.2 MB
+     - 35.6 MB
    * - ``npu_cluster.spef``
      - Parasitics of the top
      - copy of ``build/npu_cluster/final.spef``
-     - 57.3 MB
+     - 58.1 MB
    * - ``npu_cluster.{func,shift}.sdc``
      - Constraints of the top in each mode
      - ``sdc.tcl``
-     - 292 kB, 283 kB
+     - 300 kB, 291 kB
    * - ``npu_tile.lef``
      - Abstract of the tile, as the top was routed against
      - ``views.tcl``, ``flow/common/abstract_edges.py``
@@ -83,11 +85,11 @@ third pass's hand-off.
    * - ``npu_tile.v``, ``npu_tile.spef``
      - Routed netlist and parasitics of the tile
      - copies of ``build/npu_tile/final.v`` and ``final.spef``
-     - 22.5 MB, 71.8 MB
+     - 21.9 MB, 71.7 MB
    * - ``npu_tile.{func,shift}.sdc``
      - Port budgets of the tile in each mode
      - ``sdc.tcl``
-     - 283 kB, 331 kB
+     - 281 kB, 334 kB
    * - ``npu_{tile,cluster}.clock.rpt``
      - Clock arrival at the registers and the tile pins, with the SDC's
        driver
@@ -100,8 +102,8 @@ the fast view gets the slow clock-to-output. Those sessions read the
 ``view`` use of each level's SDC, which has no ``set_driving_cell``, since
 ``write_timing_model`` would count the driver into every arc. The cluster's
 views time the tiles by the tile's hand-off views, and those equal the
-views in ``build/npu_tile/`` that the top was built against (checked on the
-third pass's hand-off).
+views in ``build/npu_tile/`` that the top was built against (all seven files
+byte for byte, checked on the fourth pass's hand-off).
 ``write_timing_model`` lists ``VDD`` and ``VSS`` in the Liberty views as
 inputs without arcs, and no view has ``pg_pin`` groups.
 
@@ -123,17 +125,17 @@ written file in a second session and fails unless the worst and total
 negative slack at SS and FF, setup and hold, equal the project's. Sign-off
 loads one corner a session and picks the register nearest the mean at that
 corner, while the written SDC names one register for SS and FF together,
-so port paths can differ from sign-off's by a few ps. In the third pass's
-hand-off the tile read the same with the written SDC as in sign-off, setup
-+11.6 ps at SS and hold +8.1 ps at FF. The top read setup +47.5 ps at SS
-with both, and hold at FF -0.1 ps with the written SDC against -1.5 ps in
-sign-off, on the output port ``s_axi_bvalid``
-(``build/handoff/logs/*_sdc_func.log``, ``build/signoff/*/report.json``).
+so port paths can differ from sign-off's by a few ps. In the fourth pass's
+hand-off the written SDC in func read, at the tile, setup +20.4 ps at SS and
+hold +9.2 ps at FF, and at the top setup +9.7 ps at SS and hold +9.4 ps at
+SS and +6.9 ps at FF, each with no negative total, the same as the whole
+sign-off runs of that pass (``build/handoff/logs/*_sdc_func_check.log``,
+``build/signoff/*/report.json``).
 
 The kit's extraction rules hold one model, so one SPEF serves every corner.
 Each level's SPEF equals the parasitics that sign-off extracts for SS, TT
-and FF alike, but for the ``*DIVIDER`` line of the header (third pass,
-compared with ``build/signoff/*/parasitics/*.spef``).
+and FF alike, but for the ``*DATE`` and ``*DIVIDER`` lines of the header
+(fourth pass, compared with ``build/signoff/*/parasitics/*.spef``).
 
 The kit has no layout for its memories (``fakeram_256x128`` in the top,
 ``fakeram_256x64`` and ``fakeregfile_64x64`` in the tiles), so their cells
@@ -150,10 +152,10 @@ memories' is empty. The hierarchy is kept, as sign-off requires. A stream
 that added the tile's cells to the kit's, as the top's stream did in the
 second pass, draws each standard cell twice and fails. Shapes that are
 repeated in the tile's own GDS as well pass, since the kit's cells and the
-tile's wiring hold a few. In the third pass the tile in the top had 212
+tile's wiring hold a few. In the fourth pass the tile in the top had 171
 repeated shapes, exactly those of its own ``final.gds``, against 12,362 in
-the second pass (``gds.py`` output). The top's sign-off run of the third
-pass judged that very file (SHA-256 ``0481d80f...``), and its DRC and LVS
+the second pass (``gds.py`` output). The top's sign-off run of the fourth
+pass judged that very file (SHA-256 ``c9ec5344...``), and its DRC and LVS
 passed.
 
 Pin map
@@ -164,8 +166,8 @@ edge, each 0.384 um deep from the edge. The abstract obstructs M1 to M9
 over the whole die, less 0.2 um around each pin, so the chip routes
 nothing over the cluster. ``VDD`` and ``VSS`` are pins on the M9 straps.
 The table is generated from ``build/handoff/npu_cluster.lef`` by
-``make handoff-pin-map`` (``scripts/handoff/pin_map.py``), and it is still
-the third pass's, for a die of 607.662 um.
+``make handoff-pin-map`` (``scripts/handoff/pin_map.py``), from the fourth
+pass's hand-off, for a die of 595.566 um.
 ``flow/handoff/check_abstract.py`` fails the hand-off if a pin is off the
 edge that the interface specification names or off its layers, if a layer
 is left open, or if a Liberty view has other signal pins or directions.
@@ -227,152 +229,152 @@ is left open, or if a Liberty view has other signal pins or directions.
      - M5
      - ``scan_in[15:0]``
      - 16
-     - 299.964
-     - 302.844
+     - 293.916
+     - 296.796
    * - north
      - M5
      - ``scan_en``
      - 1
-     - 303.036
-     - 303.036
+     - 296.988
+     - 296.988
    * - north
      - M5
      - ``test_mode``
      - 1
-     - 303.228
-     - 303.228
+     - 297.180
+     - 297.180
    * - north
      - M5
      - ``rst_n``
      - 1
-     - 303.420
-     - 303.420
+     - 297.372
+     - 297.372
    * - north
      - M5
      - ``axi_rst_n``
      - 1
-     - 303.612
-     - 303.612
+     - 297.564
+     - 297.564
    * - north
      - M5
      - ``clk``
      - 1
-     - 303.804
-     - 303.804
+     - 297.756
+     - 297.756
    * - north
      - M5
      - ``s_axi_awvalid``
      - 1
-     - 303.996
-     - 303.996
+     - 297.948
+     - 297.948
    * - north
      - M5
      - ``s_axi_awready``
      - 1
-     - 304.188
-     - 304.188
+     - 298.140
+     - 298.140
    * - north
      - M5
      - ``s_axi_awaddr[11:0]``
      - 12
-     - 304.380
-     - 306.492
+     - 298.332
+     - 300.444
    * - north
      - M5
      - ``s_axi_wvalid``
      - 1
-     - 306.684
-     - 306.684
+     - 300.636
+     - 300.636
    * - north
      - M5
      - ``s_axi_wready``
      - 1
-     - 306.876
-     - 306.876
+     - 300.828
+     - 300.828
    * - north
      - M5
      - ``s_axi_wdata[31:0]``
      - 32
-     - 307.068
-     - 313.020
+     - 301.020
+     - 306.972
    * - north
      - M5
      - ``s_axi_wstrb[3:0]``
      - 4
-     - 313.212
-     - 313.788
+     - 307.164
+     - 307.740
    * - north
      - M5
      - ``s_axi_bvalid``
      - 1
-     - 313.980
-     - 313.980
+     - 307.932
+     - 307.932
    * - north
      - M5
      - ``s_axi_bready``
      - 1
-     - 314.172
-     - 314.172
+     - 308.124
+     - 308.124
    * - north
      - M5
      - ``s_axi_bresp[1:0]``
      - 2
-     - 314.364
-     - 314.556
+     - 308.316
+     - 308.508
    * - north
      - M5
      - ``s_axi_arvalid``
      - 1
-     - 314.748
-     - 314.748
+     - 308.700
+     - 308.700
    * - north
      - M5
      - ``s_axi_arready``
      - 1
-     - 314.940
-     - 314.940
+     - 308.892
+     - 308.892
    * - north
      - M5
      - ``s_axi_araddr[11:0]``
      - 12
-     - 315.132
-     - 317.244
+     - 309.084
+     - 311.196
    * - north
      - M5
      - ``s_axi_rvalid``
      - 1
-     - 317.436
-     - 317.436
+     - 311.388
+     - 311.388
    * - north
      - M5
      - ``s_axi_rready``
      - 1
-     - 317.628
-     - 317.628
+     - 311.580
+     - 311.580
    * - north
      - M5
      - ``s_axi_rdata[31:0]``
      - 32
-     - 317.820
-     - 323.772
+     - 311.772
+     - 317.724
    * - north
      - M5
      - ``s_axi_rresp[1:0]``
      - 2
-     - 323.964
-     - 324.156
+     - 317.916
+     - 318.108
    * - north
      - M5
      - ``axi_clk_en``
      - 1
-     - 324.348
-     - 324.348
+     - 318.300
+     - 318.300
    * - north
      - M5
      - ``scan_out[15:0]``
      - 16
-     - 324.540
-     - 327.420
+     - 318.492
+     - 321.372
    * - east
      - M4
      - ``res_valid[3:0]``
@@ -388,17 +390,17 @@ is left open, or if a Liberty view has other signal pins or directions.
    * - straps over the die
      - M9
      - ``VDD``
-     - 28
-     - 8.280
-     - 591.480
+     - 82
+     - 8.680
+     - 591.880
    * - straps over the die
      - M9
      - ``VSS``
-     - 28
+     - 82
      - 5.080
      - 588.280
 
-The abstract is 607.662 x 204.390 um. Positions are pin centres along the edge, from the
+The abstract is 595.566 x 204.390 um. Positions are pin centres along the edge, from the
 south-west corner (y on the west and east edges, x on the north edge, x of the strap centre for the
 supplies).
 
@@ -495,7 +497,7 @@ AXI clock, so that it reaches the pin within its single-cycle budget.
 
 The Liberty views give the insertion at the ``clk`` pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, from the earliest to
-the latest sink, tiles and memories included (third pass,
+the latest sink, tiles and memories included (present pass,
 from ``build/handoff/npu_cluster_{slow,typical,fast}.lib``, rise and fall):
 
 .. list-table::
@@ -505,22 +507,24 @@ from ``build/handoff/npu_cluster_{slow,typical,fast}.lib``, rise and fall):
      - Min, rise / fall
      - Max, rise / fall
    * - SS
-     - 433.3 / 469.6 ps
-     - 666.4 / 723.0 ps
+     - 403.6 / 442.6 ps
+     - 600.9 / 660.6 ps
    * - TT
-     - 340.9 / 367.0 ps
-     - 528.8 / 568.8 ps
+     - 337.7 / 372.3 ps
+     - 490.8 / 530.7 ps
    * - FF
-     - 287.9 / 308.7 ps
-     - 447.8 / 478.7 ps
+     - 300.8 / 323.0 ps
+     - 431.5 / 460.7 ps
 
 The budgets count from the mean arrival at the top's own registers. With an
-ideal clock at the pin, as in the Liberty views, that mean was 560.6 ps at
-SS, 435.9 ps at TT and 362.9 ps at FF in the third pass
+ideal clock at the pin, as in the Liberty views, that mean is 533.2 ps at
+SS, 427.5 ps at TT and 370.0 ps at FF in the present pass
 (``build/handoff/npu_cluster_{slow,typical,fast}.clock``). With the
 ``BUFx2`` driver of the SDC, sign-off reads it at 539.7 ps at SS, 432.2 ps
-at TT and 373.3 ps at FF in the present pass
-(``build/signoff/npu_cluster/report.json``).
+at TT and 373.3 ps at FF (``build/signoff/npu_cluster/report.json``), as
+does the hand-off's clock report (``npu_cluster.clock.rpt``, 539.7 ps and
+373.3 ps). Both take each register's arrival midway between its early and
+late arrival.
 
 In the present pass, with that driver, the top's trunk reaches the tiles'
 clock pins 372.4 to 413.5 ps at SS (256.9 to 293.6 ps at FF) behind the
@@ -531,16 +535,19 @@ cluster's pin at SS (382.9 to 419.6 ps at FF), 574.3 ps (399.6 ps) on
 average. The taps of the top's registers lie from 33.6 ps ahead of that
 average to 35.9 ps behind it at SS (24.2 ps ahead to 31.2 ps behind at FF).
 These figures were read by ``scripts/clock_taps.tcl`` on the ECO stage's
-database and its extraction. They place the top's registers around the
-tiles' mean of 574.3 ps at SS, while sign-off reads their mean 34.6 ps
-earlier on the final database, and the difference has not been traced.
+database and its extraction, as the late arrival with the SDC's 5% late
+derate, which is how the flow's clock trim reads them. Sign-off and the
+hand-off's clock report take the arrival midway between early and late:
+the same registers read 0.941 times the late figures (539.7 ps against
+573.2 ps at SS for the reference register), the same ratio for every
+register read, so the balance holds in both measures.
 
 The four clusters are balanced when their ``clk`` pins see the same arrival
 from the chip's clock root, within the chip's own skew budget. The budgets
 assume that a chip register exchanging data with a cluster is clocked at
 that cluster's mean arrival, so the chip's tree taps each ``clk`` pin
-earlier than its own interface registers by that mean (about 561 ps at SS
-and 363 ps at FF in the third pass), or a few ps more behind a weaker
+earlier than its own interface registers by that mean (about 533 ps at SS
+and 370 ps at FF in the present pass), or a few ps more behind a weaker
 driver. That is more than half a
 cycle, so the tap belongs near the root of the chip's tree, and the chip's
 interface registers sit at the end of a branch of matching length. A clock
