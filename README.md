@@ -22,11 +22,23 @@ register skew and clock pin slew at mouth station 3 stay open in
 `signoff/pending`. The design is therefore not
 signed off. The RTL is frozen.
 
+A fifth pass, which changed the top's ECO stage, stopped when the detailed
+router crashed in its second round (`runs/cluster_fifth_pass.rst`); the
+flow is back to the fourth pass's. A last-fix script for the routed top,
+`flow/npu_cluster/patch.tcl`, was then tried on the fourth pass's routed
+top outside the Makefile: on its result, sign-off's clock, electrical and
+slack groups pass every item that is open at the top
+(`runs/cluster_patch_trial.rst`). It is not yet a stage of the flow, so
+no figure below comes from it.
+
 ## Targets and measured results
 
 Figures come from the fourth full pass of both levels, at 8 threads, built
-from an empty `build/` at commit `737293c` (the later commits change only
-the CI script, records and notes), in the runs that the table names. Sign-off figures are
+from an empty `build/` at commit `737293c`, in the runs that the table
+names. The later commits change the CI script, records and notes, add the
+trial script `flow/npu_cluster/patch.tcl` (not in the Makefile), and
+change the top's ECO stage and change it back (`b2265d9`), so that the flow
+equals `737293c`'s. Sign-off figures are
 from whole runs (`runs/signoff.csv`). RTL figures come from the frozen RTL
 (commit `6dc4c17`). Timing is extracted, with 5% derates and 28 ps setup and
 8 ps hold uncertainty; memory paths, power and IR drop rest on the kit's
@@ -80,6 +92,11 @@ Closed:
   reads the tile's insertion from the tile's routed views, the clock trim on
   extracted parasitics in the ECO stage, the long-bus rules at global route,
   the GDS with the tile merged into its cell, and `make handoff`.
+- The hand-off set, built by `make handoff` from the fourth pass's routed
+  databases: abstracts, Liberty at SS, TT and FF, netlists, SPEF, SDC by
+  mode and the merged GDS, with the figures of `doc/integration.rst` (its
+  written SDC reads the same slack as the whole sign-off runs, and its GDS
+  is the file that the top's DRC and LVS passed).
 - The top's IR drop, 1.76% (VDD) and 1.63% (VSS) against its 2.4% with
   each tile's own power counted, on a grid of M7 straps at a 5.4 um pitch
   and M8 and M9 straps in pairs at 7.2 um, each bump feeding the two M9
@@ -109,10 +126,15 @@ Open (each miss is listed in `signoff/pending` with its figure):
   mouth stations launch as early as 9.2 ps before the tiles' registers'
   mean against the 20 ps after it that the tile's SDC takes. Setup meets
   (+9.7 ps), and hold meets at SS (+9.4 ps) and in shift.
-- The hand-off set was not built from this pass: `make handoff` was started
-  with another thread count than the build, which changes every stage's
-  inputs, and it was stopped. The integration notes keep figures of the
-  third pass where they say so.
+- The flow does not yet take the last fixes that the patch trial made on
+  the fourth pass's routed top (`runs/cluster_patch_trial.rst`). That
+  trial leaves flat hold at -0.1 ps on one endpoint at FF (from -1.3 ps on
+  20), and the launch check still fails (as early as -8.6 ps against
+  20 ps).
+- The fifth pass's ECO changes (a trim of each tile's clock pin, the
+  clock gates' taps following their lower taps, a stage delay measured on
+  the routed chain) crashed the detailed router in the second round and
+  were taken out; the crash was not traced (`runs/cluster_fifth_pass.rst`).
 - Six mutants survive at the two levels (tile 5, 13 and 22; top 16, 19 and
   20). Each changes no port of the design, for the reasons given in
   `doc/testbench.rst`, so no test can catch it.
@@ -138,7 +160,8 @@ at both levels, takes the tile through global placement with the CI and
 floorplan checks, runs `signoff run --early` at both levels (the tile on its
 placed database, the top on its netlist), and measures the latencies. The
 tile's source and bench runs, the cluster's, and the flow steps run side by
-side; at 4 threads on a loaded machine the whole took 13.7 minutes. It ends
+side; at 4 threads, beside an 8-thread ECO run, the whole took 16.3
+minutes. It ends
 with a line `N passed, N failed`. `.ci/run` installs what these use and calls
 it. `make signoff` (`scripts/signoff.sh`) builds both levels, runs
 `signoff run` on each with `--record`, and then the own checks; a step
