@@ -1,0 +1,205 @@
+# Last fixes on the top's routed database, judged on its extraction: a
+# trial stage, not yet in the Makefile. It reads PATCH_DB (a routed and
+# filled database), PATCH_SPEF (its extraction) and writes PATCH_OUT.odb,
+# .def, .v and .spef.
+#
+# What it fixes, each from the fourth pass's sign-off (runs/cluster_fourth_pass.rst):
+# - data pins over 90% of the 320 ps slew limit at SS: their nets are
+#   repaired, every other net held (one pin, 329 ps, a tile's scan input);
+# - clock leaves over 55 ps of slew at SS are split in two (two pins of
+#   mouth station 3 at 94.5 ps at TT against 60 ps);
+# - a local clock leaf whose earliest register is more than 42 ps ahead of
+#   the mean of the top's registers at SS, and whose latest stays 42 ps
+#   short of it once delayed, gets one BUFx4 stage ahead of its buffer
+#   (three port registers 53.4 ps from the mean against 47.2 ps);
+# - hold into the tiles is repaired with 2 ps more clock uncertainty at the
+#   tiles' clock pins (flat timing read those paths 8.2 ps worse than the
+#   tile views, and the ECO left them at 6.9 ps), with the ECO's 8 ps
+#   margin everywhere.
+source [file join [file dirname [info script]] .. common setup.tcl]
+source $flow_dir/common/reports.tcl
+source $flow_dir/npu_cluster/route_rules.tcl
+
+foreach name {PATCH_DB PATCH_SPEF PATCH_OUT} {
+  if { ![info exists ::env($name)] } {
+    puts "FAIL patch: $name not set"
+    exit 1
+  }
+}
+read_db $::env(PATCH_DB)
+read_liberty_corners {slow fast}
+set ::clock_tree_built 1
+read_constraints
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(PATCH_SPEF)
+}
+apply_platform_dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer \
+  -clock $min_clock_layer-$max_signal_layer
+set block [ord::get_db_block]
+sta::worst_slack_cmd max
+puts [format "Patch, before: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+proc net_signatures { } {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+remove_fillers
+set masters [dict create]
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
+}
+set before [net_signatures]
+global_route -start_incremental
+release_other_vt
+
+# 1. clock leaves over 55 ps at SS; the leaf buffer stays where it was routed
+puts "Patch: clock leaves split [split_slow_leaves 55]"
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $places $name] && [dict get $places $name] ne [$inst getLocation] } {
+    $inst setLocation {*}[dict get $places $name]
+  }
+}
+
+# 2. early clock leaves: arrivals at SS of the top's register clock pins
+sta::worst_slack_cmd max
+set arrivals [dict create]
+set total 0.0
+set count 0
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if { [[[$iterm getInst] getMaster] isBlock] } {
+    continue
+  }
+  set slow [dict get [clock_arrivals $iterm] slow]
+  dict lappend arrivals [[$iterm getNet] getName] $slow
+  set total [expr $total + $slow]
+  incr count
+}
+set mean [expr $total / $count]
+set stage [dict get $delay_step slow]
+set delayed 0
+dict for {name values} $arrivals {
+  set early [tcl::mathfunc::min {*}$values]
+  set late [tcl::mathfunc::max {*}$values]
+  if { $early < $mean - 42 && $late + 1.2 * $stage < $mean + 42 } {
+    set net [$block findNet $name]
+    set leaf [[clock_net_driver $net] getInst]
+    add_delay [$leaf findITerm A] 1 {} [$leaf getName]
+    puts [format "Patch: leaf %s, %d registers at %.1f to %.1f ps against a mean of %.1f ps, one stage" \
+      [$leaf getName] [llength $values] $early $late $mean]
+    incr delayed
+  }
+}
+puts "Patch: $delayed early leaves delayed by a stage"
+
+# 3. data slew over 90% of the limit at SS
+set nets {}
+foreach pin [get_pins -hierarchical *] {
+  set rise [get_property $pin slew_max_rise]
+  set fall [get_property $pin slew_max_fall]
+  if { ![string is double -strict $rise] || ![string is double -strict $fall] || max($rise, $fall) <= 288 } {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL" } {
+    continue
+  }
+  if { [[$iterm getNet] getName] ni [lmap net $nets { $net getName }] } {
+    lappend nets [$iterm getNet]
+    puts [format "Patch: slew %.1f ps at %s" [expr max($rise, $fall)] [get_full_name $pin]]
+  }
+}
+puts "Patch: [llength $nets] nets over 288 ps of slew"
+if { [llength $nets] > 0 } {
+  set held {}
+  foreach net [$block getNets] {
+    if { $net ni $nets && ![$net isDoNotTouch] && ![$net isSpecial] } {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
+# 4. setup, then hold with 2 ps more at the tiles' clock pins
+set tile_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "npu_tile" } {
+    lappend tile_pins [$inst getName]/clk
+  }
+}
+set_clock_uncertainty -hold 10 [get_pins $tile_pins]
+if { [sta::worst_slack -max] < 0 } {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5 -skip_buffer_removal
+}
+repair_timing -hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 60
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && \
+         [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set after [net_signatures]
+set touched 0
+dict for {name pins} $after {
+  if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
+    set net [$block findNet $name]
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+puts "Patch: $touched nets touched"
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/patch_drc.rpt -or_seed 1 -verbose 1
+
+set fill_cells {}
+foreach vt $vt_tags {
+  foreach name {FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+check_placement
+global_connect
+write_db $::env(PATCH_OUT).odb
+write_def $::env(PATCH_OUT).def
+write_verilog $::env(PATCH_OUT).v
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(PATCH_OUT).spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(PATCH_OUT).spef
+}
+set_clock_uncertainty -hold 8 [get_pins $tile_pins]
+puts [format "Patch, after: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+report_flavour_share

@@ -1,0 +1,70 @@
+Patch trial on the fourth pass's routed top
+===========================================
+
+``flow/npu_cluster/patch.tcl`` is a last-fix stage for the top's routed
+database, tried here on the fourth pass's ``final.odb`` and ``final.spef``
+(``runs/cluster_fourth_pass.rst``) in a separate checkout of commit
+``b2265d9`` with its own build folder. It is not yet a stage of the
+Makefile, so nothing that ``make`` builds and no figure of the README's
+table comes from it. It ran at 8 threads:
+
+    PATCH_DB=.../npu_cluster/final.odb PATCH_SPEF=.../npu_cluster/final.spef \
+      PATCH_OUT=build/npu_cluster/final openroad -threads 8 flow/npu_cluster/patch.tcl
+
+followed by ``flow/common/gds.sh npu_cluster`` in that checkout.
+
+What it did
+-----------
+
+Each fix answers one of the fourth pass's misses, judged on the extracted
+parasitics of the routed database::
+
+    Patch, before: setup 9.7 ps, hold 6.9 ps
+    Patch: clock leaves split 3
+    Patch: leaf clk_split_4, 3 registers at 517.0 to 517.2 ps against a mean of 573.0 ps, one stage
+    Patch: 1 early leaves delayed by a stage
+    Patch: slew 420.0 ps at u_tile3/scan_in[1]
+    Patch: slew 398.6 ps at u_tile3/scan_in[2]
+    Patch: slew 303.9 ps at u_tile3/scan_in[3]
+    Patch: 3 nets over 288 ps of slew
+    [INFO RSZ-0039] Resized 1 instances.
+    [INFO RSZ-0046] Found 124 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 127 hold buffers.
+    Patch: 263 nets touched
+    Patch, after: setup 9.3 ps, hold 7.2 ps
+
+- The three clock leaves over 55 ps of slew at SS were split in two, the
+  leaf buffer kept where it was routed. Two were the leaves of mouth
+  station 3 with the 94.5 ps clock pins of sign-off.
+- The three port registers that sign-off read 53.4 ps ahead of the mean
+  (``u_ingress/act_addr``) hang on one leaf of their own (``clk_split_4``),
+  56 ps ahead of the mean of the top's registers at SS in the flow's late
+  measure; that leaf got one BUFx4 stage.
+- The nets into tile 3's scan inputs read 304 to 420 ps of slew at the
+  tile pins in the flow (sign-off judges the driver pin, 329 ps); the
+  repair resized one driver.
+- Hold was repaired with 10 ps of clock uncertainty at the tiles' clock
+  pins (the SDC's 8 ps plus 2 ps) and the ECO's 8 ps margin: 127 buffers
+  on 124 endpoints.
+
+Only new and resized cells moved; the 263 touched nets were rerouted.
+The detailed route took four iterations (328, 198, 197, 0 violations) and
+about 45 minutes, the first iteration 16 minutes.
+
+Sign-off on the patched database
+--------------------------------
+
+``signoff run signoff/npu_cluster.toml --only clocks,electrical,slack -j 12``
+in that checkout, with the committed ``signoff/pending``::
+
+    FAIL  electrical   13 of 14 items passed, 298 s
+            fail pending/slew/*: nothing fails under the pending row npu_cluster:electrical:slew/*: remove the row
+    PASS  slack        45 of 45 items passed, 298 s
+    FAIL  clocks       10 of 12 items passed, 437 s
+            fail pending/port_skew/*: nothing fails under the pending row npu_cluster:clocks:port_skew/*: remove the row
+            fail pending/slew/*: nothing fails under the pending row npu_cluster:clocks:slew/*: remove the row
+    figures: period_ns=0.9434 setup_slack_ns=0.009306 hold_slack_ns=0.007156
+
+Every item under the three pending rows of the top passes on the patched
+database: data slew, port register skew and clock pin slew. Setup is
++9.3 ps at SS and hold +7.2 ps at FF.
