@@ -68,3 +68,47 @@ in that checkout, with the committed ``signoff/pending``::
 Every item under the three pending rows of the top passes on the patched
 database: data slew, port register skew and clock pin slew. Setup is
 +9.3 ps at SS and hold +7.2 ps at FF.
+
+Flat timing of the patched top (``scripts/flat_timing/run.sh`` with both
+routed netlists and the parasitics of that partial sign-off run and of the
+tile's whole run)::
+
+    FLAT TIMING FAIL: func fast hold -0.1 ps at 1 endpoints; ...
+      worst hold at FF  -0.1 ps  u_mouth2/tile_act_data[58]$_DFF_P_/QN -> u_tile2/act_data_q[58]$_DFF_P_/D
+    Earliest input change at each tile after its registers' mean (at least 20 ps), FF
+      u_tile0 -7.4 ps, u_tile1 6.0 ps, u_tile2 -8.6 ps, u_tile3 -8.0 ps
+
+Setup meets in every session (+9.3 ps at SS in func), and hold meets at SS
+and in shift. At FF one endpoint of tile 2 misses hold by 0.1 ps, against
+20 endpoints and -1.3 ps before the patch: the 2 ps of extra uncertainty
+at the tile pins was not quite enough for that path. The launch check still
+fails at FF in func (as early as -8.6 ps against 20 ps), and also in the
+func SS and shift FF sessions (as early as 9.1 ps and 4.2 ps), because the
+mouth stations' registers still launch ahead of the tiles' registers; the
+patch does not move the clock of the mouth stations.
+
+Whole sign-off run of the patched top, in the trial checkout with the
+three rows removed from its ``signoff/pending``
+(``signoff run signoff/npu_cluster.toml -j 12``, 33 minutes)::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  electrical   13 of 13 items passed, 519 s
+    PASS  slack        45 of 45 items passed, 522 s
+    PASS  clocks       10 of 10 items passed, 711 s
+    PASS  lvs          7 of 7 items passed, 866 s
+    PASS  routing      5 of 5 items passed, 1061 s
+    PASS  ir           2 of 2 items passed, 1212 s
+    PASS  drc          3 of 3 items passed, 1957 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail npu_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       21 of 22 items passed, 0 s
+            fail power_mw: 29.89, recorded as 282.85 (within 5.66)
+    SIGNOFF FAIL npu_cluster (not signed off): 27 passed; failed: levels, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every group that judges the patched layout passed (27 in all, among them
+DRC, LVS, routing, clocks, electrical and slack). The two failures come
+from the trial checkout, which had no folder of the tile's own sign-off
+run: without it the run could not see that the tile's GDS was judged, and
+it counted no power for the tiles (29.89 mW against 282.85 mW), so this
+run's power and IR figures leave the tiles out and do not count.
+The lock check had no locked limits to compare in that checkout.
