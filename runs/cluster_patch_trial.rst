@@ -112,3 +112,23 @@ run: without it the run could not see that the tile's GDS was judged, and
 it counted no power for the tiles (29.89 mW against 282.85 mW), so this
 run's power and IR figures leave the tiles out and do not count.
 The lock check had no locked limits to compare in that checkout.
+
+With the tile's own sign-off folder linked into the trial checkout, a
+partial run of the groups that need it
+(``--only levels,record,power,ir -j 12``)::
+
+    PASS  power        3 of 3 items passed, 277 s
+            note: each npu_tile counts with the 63.24 mW of its own run
+    PASS  ir           2 of 2 items passed, 995 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       2 of 2 items passed, 0 s
+    figures: power_mw=282.85
+
+IR drop reads 1.757% (VDD) and 1.635% (VSS), as in the fourth pass. Across
+the two runs every group that the top's configuration holds passed on the
+patched layout, but the lock comparison could not run in that checkout,
+and no single whole run in the project's own checkout has judged a
+patched top. The next step is to make the patch a stage of the flow, after
+the ECO stage and before the fill, with a little more uncertainty at the
+tile pins for the one flat hold endpoint, and to sign off what make
+builds.

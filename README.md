@@ -26,10 +26,12 @@ A fifth pass, which changed the top's ECO stage, stopped when the detailed
 router crashed in its second round (`runs/cluster_fifth_pass.rst`); the
 flow is back to the fourth pass's. A last-fix script for the routed top,
 `flow/npu_cluster/patch.tcl`, was then tried on the fourth pass's routed
-top outside the Makefile: on its result, sign-off's clock, electrical and
-slack groups pass every item that is open at the top
-(`runs/cluster_patch_trial.rst`). It is not yet a stage of the flow, so
-no figure below comes from it.
+top outside the Makefile, in a separate checkout: on its result, every
+sign-off group of the top passed across a whole run and a partial one
+(DRC, LVS, clocks, electrical, slack and IR among them), though the lock
+comparison could not run there and no single whole run in this checkout
+has judged it (`runs/cluster_patch_trial.rst`). It is not yet a stage of
+the flow, so no figure below comes from it.
 
 ## Targets and measured results
 
