@@ -137,9 +137,11 @@ Open (each miss is listed in `signoff/pending` with its figure):
   clock gates' taps following their lower taps, a stage delay measured on
   the routed chain) crashed the detailed router in the second round and
   were taken out; the crash was not traced (`runs/cluster_fifth_pass.rst`).
-- Six mutants survive at the two levels (tile 5, 13 and 22; top 16, 19 and
-  20). Each changes no port of the design, for the reasons given in
-  `doc/testbench.rst`, so no test can catch it.
+- Mutants survive in the fourth pass's whole runs: at the tile 5, 13, 22
+  and 29 of the general draw and 92 and 110 of the control draw, at the top
+  16, 19, 20 and 26 (both levels above their bars). `doc/testbench.rst`
+  gives, for each kind, why it changes no port of the design, so no test
+  can catch it.
 
 ## Tools
 
