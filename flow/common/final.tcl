@@ -2,7 +2,12 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/reports.tcl
 
-load_stage eco {slow fast}
+# A level with a last-fix stage (flow/LEVEL/patch.tcl) is filled after it.
+set source eco
+if { [file exists $flow_dir/$level/patch.tcl] } {
+  set source patch
+}
+load_stage $source {slow fast}
 set ::clock_tree_built 1
 read_constraints
 

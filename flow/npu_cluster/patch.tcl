@@ -1,9 +1,8 @@
-# Last fixes on the top's routed database, judged on its extraction: a
-# trial stage, not yet in the Makefile. It reads PATCH_DB (a routed and
-# filled database), PATCH_SPEF (its extraction) and writes PATCH_OUT.odb,
-# .def, .v and .spef.
+# Last fixes on the top's routed database after the ECO stage, judged on
+# the ECO stage's extraction (eco.spef). The final stage fills the result.
 #
-# What it fixes, each from the fourth pass's sign-off (runs/cluster_fourth_pass.rst):
+# What it fixes, each from the fourth pass's sign-off (runs/cluster_fourth_pass.rst),
+# and tried on that pass's routed top (runs/cluster_patch_trial.rst):
 # - data pins over 90% of the 320 ps slew limit at SS: their nets are
 #   repaired, every other net held (one pin, 329 ps, a tile's scan input);
 # - clock leaves over 55 ps of slew at SS are split in two (two pins of
@@ -12,26 +11,20 @@
 #   the mean of the top's registers at SS, and whose latest stays 42 ps
 #   short of it once delayed, gets one BUFx4 stage ahead of its buffer
 #   (three port registers 53.4 ps from the mean against 47.2 ps);
-# - hold into the tiles is repaired with 2 ps more clock uncertainty at the
+# - hold into the tiles is repaired with 4 ps more clock uncertainty at the
 #   tiles' clock pins (flat timing read those paths 8.2 ps worse than the
-#   tile views, and the ECO left them at 6.9 ps), with the ECO's 8 ps
-#   margin everywhere.
+#   tile views, and the ECO left them at 6.9 ps; with 2 ps the trial left
+#   one endpoint at -0.1 ps in flat timing), with the ECO's 8 ps margin
+#   everywhere.
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/common/reports.tcl
 source $flow_dir/npu_cluster/route_rules.tcl
 
-foreach name {PATCH_DB PATCH_SPEF PATCH_OUT} {
-  if { ![info exists ::env($name)] } {
-    puts "FAIL patch: $name not set"
-    exit 1
-  }
-}
-read_db $::env(PATCH_DB)
-read_liberty_corners {slow fast}
+load_stage eco {slow fast}
 set ::clock_tree_built 1
 read_constraints
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(PATCH_SPEF)
+  read_spef -corner $corner $build_dir/eco.spef
 }
 apply_platform_dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer \
@@ -147,7 +140,7 @@ foreach inst [$block getInsts] {
     lappend tile_pins [$inst getName]/clk
   }
 }
-set_clock_uncertainty -hold 10 [get_pins $tile_pins]
+set_clock_uncertainty -hold 12 [get_pins $tile_pins]
 if { [sta::worst_slack -max] < 0 } {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5 -skip_buffer_removal
 }
@@ -182,24 +175,17 @@ puts "Patch: $touched nets touched"
 global_connect
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/patch_drc.rpt -or_seed 1 -verbose 1
+save_stage patch
 
-set fill_cells {}
-foreach vt $vt_tags {
-  foreach name {FILLER FILLERxp5} {
-    lappend fill_cells ${name}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_cells
-check_placement
-global_connect
-write_db $::env(PATCH_OUT).odb
-write_def $::env(PATCH_OUT).def
-write_verilog $::env(PATCH_OUT).v
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(PATCH_OUT).spef
+# slack on the extraction of the saved database, in a session of its own,
+# since extraction drops the router's patches from the database it reads
+exec env EXTRACT_DB=$build_dir/patch.odb EXTRACT_SPEF=$build_dir/patch.spef \
+  openroad -no_init -exit -threads 4 $flow_dir/common/extract.tcl \
+  > $build_dir/logs/patch_extract.log 2>@1
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(PATCH_OUT).spef
+  read_spef -corner $corner $build_dir/patch.spef
 }
 set_clock_uncertainty -hold 8 [get_pins $tile_pins]
 puts [format "Patch, after: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+report_stage_timing patch
 report_flavour_share
