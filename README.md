@@ -33,6 +33,17 @@ comparison could not run there and no single whole run in this checkout
 has judged it (`runs/cluster_patch_trial.rst`). It is not yet a stage of
 the flow, so no figure below comes from it.
 
+The patch script is now a stage of the flow (commit `40e1c3a`), and make
+has built it (`runs/cluster_patch_stage.rst`): setup +9.3 ps and hold
++4.6 ps on the flow's extraction. A partial sign-off run (clocks,
+electrical and slack) found nothing failing under the three open rows of the
+top (port register skew, clock pin slew and data slew), so the rows are
+removed. No whole run has judged that top. That build also reran the
+tile's ECO, which gave a different database from the one that the tile's
+whole run judged. Until both levels pass again in whole runs, the tile's
+SIGNOFF PASS below stands only for the fourth pass's tile. The figures
+below are still the fourth pass's.
+
 ## Targets and measured results
 
 Figures come from the fourth full pass of both levels, at 8 threads, built
