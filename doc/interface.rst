@@ -532,12 +532,20 @@ must be settled 690 ps after it (400 ps for ``act_valid``, ``wgt_valid`` and
 ``cfg_start``). Outputs (``sts_*``, ``res_*``) are valid 690 ps after the mean
 at the latest and hold until the mean of the next edge.
 
-The 20 ps follow from the flop that drives each input. Every data and valid
-pin is driven by a mouth station flop of the top (SDFHx1) through the
-inverter on its ``QN`` and the wire. At FF its clock to ``QN`` is at least 34.5 ps into the
-2.88 fF of pin and wire, or 32.7 ps with the 5% early derate. The top's tree
-clocks the mouth station within 10 ps of the mean of its tile's registers,
-so the earliest change reaches the pin 22.7 ps after that mean, which is
-rounded down to 20 ps. The same flops and wires serve the scan shift mode,
-so the figure holds there too. Flat timing measures this launch at every
+The 20 ps follow from the flop that drives each input and from its clock.
+Every data and valid pin is driven by a mouth station flop of the top
+(SDFHx1) through the inverter on its ``QN`` and the wire. At FF its clock to
+``QN`` is at least 34.5 ps into the 2.88 fF of pin and wire, or 32.7 ps with
+the 5% early derate. Hold also takes the early derate on the top's clock
+path to that flop, about 19 ps at FF on about 390 ps of insertion, and the
+top's taps spread about their target. With these flops balanced to the mean
+of the tile's registers, flat timing read the earliest change at -8.6 ps
+after that mean at FF (``runs/cluster_patch_trial.rst``). The top's tree
+therefore clocks the flops that launch into a tile late on purpose: 60 ps
+after the mean of the tile's registers at SS, scaled with the tile's
+register arrival at the other corners (about 41 ps at FF), set as
+``tile_launch_lag`` in ``flow/npu_cluster/settings.tcl``. Their setup into
+the tile had 375 ps to spare at SS, and their hold from the strip buses is
+repaired at the top. The same flops and wires serve the scan shift mode, so
+the figure holds there too. Flat timing measures this launch at every
 input pin of every tile on the routed netlists and fails below 20 ps.

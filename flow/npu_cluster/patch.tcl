@@ -69,14 +69,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# 2. early clock leaves: arrivals at SS of the top's register clock pins
+# 2. early clock leaves: arrivals at SS of the top's register clock pins,
+# leaving out the registers that launch into the tiles, which the tree runs
+# late on purpose (tile_launch_lag in settings.tcl)
 sta::worst_slack_cmd max
+set block_masters {}
+foreach {name lef libs} $block_views {
+  lappend block_masters $name
+}
+set launch_registers [tile_launch_registers $block_masters]
 set arrivals [dict create]
 set total 0.0
 set count 0
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
   set iterm [sta::sta_to_db_pin $pin]
-  if { [[[$iterm getInst] getMaster] isBlock] } {
+  if { [[[$iterm getInst] getMaster] isBlock] || [dict exists $launch_registers [[$iterm getInst] getName]] } {
     continue
   }
   set slow [dict get [clock_arrivals $iterm] slow]

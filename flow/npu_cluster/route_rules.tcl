@@ -30,9 +30,14 @@ source [file join [file dirname [info script]] .. common clock.tcl]
 source [file join [file dirname [info script]] trunk_procs.tcl]
 
 proc level_clock_trim { } {
-  global block_views memory_clock_lead delay_step
+  global block_views memory_clock_lead delay_step tile_launch_lag
   set block [ord::get_db_block]
   sta::worst_slack_cmd max
+  set block_masters {}
+  foreach {name lef libs} $block_views {
+    lappend block_masters $name
+  }
+  set launch_registers [tile_launch_registers $block_masters]
 
   # tiles' registers
   set tiles {}
@@ -75,6 +80,8 @@ proc level_clock_trim { } {
           set gated 1
         } elseif { [$master isBlock] } {
           set lead $memory_clock_lead
+        } elseif { [dict exists $launch_registers [[$iterm getInst] getName]] } {
+          set lead [expr -$tile_launch_lag]
         }
         lappend pins $iterm
       }

@@ -20,4 +20,14 @@ set delay_step {slow 20 fast 12 typical 15}
 set cts_arguments {}
 set hold_margin 15
 set memory_clock_lead 100
+# The mouth stations' registers that launch into the tiles' data pins run
+# late by this much at SS (scaled with the tiles' register arrival at the
+# other corners, about 41 ps at FF). The tile's SDC takes their data to
+# change no earlier than 20 ps after its registers' mean clock, and with
+# these registers balanced to that mean, flat timing read the change as
+# early as -8.6 ps at FF (runs/cluster_patch_trial.rst): the top's early
+# derate on their clock path and the tap spread take more than the
+# flop's 32.7 ps. Their hold from the strip buses is repaired at the top,
+# and their setup into the tiles had 375 ps to spare at SS.
+set tile_launch_lag 60
 set route_adjustment 0.25

@@ -39,6 +39,15 @@ puts "Clock sinks: [llength $tile_pins] tiles, [llength $memory_pins] memories,\
 if { [llength $tile_pins] == 0 } {
   error "no block clock pins on $clock_port"
 }
+
+# The registers that launch into the tiles' data pins run late by
+# tile_launch_lag (ps at SS, scaled with the target at the other corners):
+# their taps, and the taps of clock gates that drive mostly such registers,
+# carry it as a negative lead (settings.tcl gives the reason).
+set launch_registers [tile_launch_registers $block_masters]
+set launch_lead [expr -$tile_launch_lag]
+puts [format "Clock trunk: %d registers launch into the tiles' data pins, %.0f ps late at SS" \
+  [dict size $launch_registers] $tile_launch_lag]
 foreach iterm [$root getITerms] {
   $iterm disconnect
 }
@@ -93,15 +102,29 @@ set upper_taps {}
 set lower_taps {}
 set tap_nets {}
 set index 0
-foreach pins [register_bins $register_pins $strip_bottom $bin_width $bin_height] {
-  lassign [centroid $pins] x y
-  set net [trunk_buffer clk_tap_$index 8 $x $y [leaf_at $leaves $x]]
-  foreach pin $pins {
-    $pin connect $net
+set launch_pins {}
+set other_pins {}
+foreach pin $register_pins {
+  if { [dict exists $launch_registers [[$pin getInst] getName]] } {
+    lappend launch_pins $pin
+  } else {
+    lappend other_pins $pin
   }
-  lappend upper_taps [list [$block findInst clk_tap_$index] [list $pins] 0]
-  lappend tap_nets [$net getName]
-  incr index
+}
+foreach {group lead} [list $other_pins 0 $launch_pins $launch_lead] {
+  if { [llength $group] == 0 } {
+    continue
+  }
+  foreach pins [register_bins $group $strip_bottom $bin_width $bin_height] {
+    lassign [centroid $pins] x y
+    set net [trunk_buffer clk_tap_$index 8 $x $y [leaf_at $leaves $x]]
+    foreach pin $pins {
+      $pin connect $net
+    }
+    lappend upper_taps [list [$block findInst clk_tap_$index] [list $pins] $lead]
+    lappend tap_nets [$net getName]
+    incr index
+  }
 }
 foreach pin $gate_pins {
   set gate [$pin getInst]
@@ -120,6 +143,13 @@ foreach pin $gate_pins {
       $iterm disconnect
     }
   }
+  set launching 0
+  foreach register $registers {
+    if { [dict exists $launch_registers [[$register getInst] getName]] } {
+      incr launching
+    }
+  }
+  set lead [expr { 2 * $launching > [llength $registers] ? $launch_lead : 0 }]
   set bins [register_bins $registers $strip_bottom $bin_width $bin_height]
   set left [$core xMax]
   set right [$core xMin]
@@ -146,12 +176,12 @@ foreach pin $gate_pins {
     foreach register $pins {
       $register connect $net
     }
-    lappend lower_taps [list [$block findInst clk_tap_$index] [list $pins] 0]
+    lappend lower_taps [list [$block findInst clk_tap_$index] [list $pins] $lead]
     lappend tap_nets [$net getName]
     lappend groups $pins
     incr index
   }
-  lappend upper_taps [list $upper $groups 0]
+  lappend upper_taps [list $upper $groups $lead]
 }
 foreach pin $memory_pins {
   lassign [pin_centre $pin] x y
@@ -312,8 +342,8 @@ foreach tap [concat $upper_taps $lower_taps] {
   dict for {scene range} $ranges {
     lappend text [format "%.1f to %.1f ps at %s" {*}$range $scene]
   }
-  puts [format "Clock tap %s at %.0f %.0f um, %d pins, %d delay buffers: %s, %+.1f ps early" \
-    $name [expr $x / $micron] [expr $y / $micron] [llength [concat {*}$groups]] \
+  puts [format "Clock tap %s at %.0f %.0f um, %d pins, lead %+.0f ps, %d delay buffers: %s, %+.1f ps early" \
+    $name [expr $x / $micron] [expr $y / $micron] [llength [concat {*}$groups]] $lead \
     [llength [lindex [dict get $::trunk_chains $name] 0]] [join $text ", "] [tap_offset $tap $target]]
 }
 global_connect

@@ -28,6 +28,47 @@ proc block_view_insertion { master corner } {
   return $insertion
 }
 
+# Registers whose output reaches a data pin of a block (act_*, wgt_*,
+# cfg_*), directly or through buffers and inverters: the mouth stations'
+# registers that launch into the tiles. Returns a dict keyed by instance
+# name. The tile's SDC takes their data to change no earlier than
+# 20 ps after its registers' mean clock, and the tree runs them late by
+# tile_launch_lag (settings.tcl) to give that.
+proc tile_launch_registers { block_masters } {
+  set registers [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] ni $block_masters } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] || ![regexp {^(act|wgt|cfg)_} [[$iterm getMTerm] getName]] } {
+        continue
+      }
+      set net [$iterm getNet]
+      for { set depth 0 } { $net ne "NULL" && $depth < 8 } { incr depth } {
+        set driver [clock_net_driver $net]
+        if { $driver eq "" } {
+          break
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if { [regexp {^(DFF|SDF)} $master] } {
+          dict set registers [$cell getName] 1
+          break
+        }
+        if { ![regexp {^(BUF|INV|HB)} $master] || [$cell findITerm A] eq "NULL" } {
+          break
+        }
+        set net [[$cell findITerm A] getNet]
+      }
+    }
+  }
+  if { [dict size $registers] == 0 } {
+    error "no register drives a data pin of $block_masters"
+  }
+  return $registers
+}
+
 # A buffer centred on x y (dbu) that drives a new clock net
 proc trunk_buffer { name size x y input } {
   global clock_vt
