@@ -1,6 +1,7 @@
 # Timing ECO on the routed database, judged on extracted parasitics
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/reports.tcl
+source $flow_dir/common/reroute.tcl
 
 load_stage droute {slow fast}
 set ::clock_tree_built 1
@@ -167,7 +168,7 @@ while { ($setup < 0 || $hold < 0 || $trim_pending) && $rounds < $max_rounds } {
   puts "ECO round $rounds: $touched nets touched"
   global_connect
   global_route -end_incremental
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
+  detailed_route_reroute $build_dir/logs/eco.log -output_drc $build_dir/reports/eco_drc.rpt \
     -or_seed 1 -verbose 1
   save_stage eco
 

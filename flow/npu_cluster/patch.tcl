@@ -18,6 +18,7 @@
 #   everywhere.
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/common/reports.tcl
+source $flow_dir/common/reroute.tcl
 source $flow_dir/npu_cluster/route_rules.tcl
 
 load_stage eco {slow fast}
@@ -181,7 +182,7 @@ dict for {name pins} $after {
 puts "Patch: $touched nets touched"
 global_connect
 global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/patch_drc.rpt -or_seed 1 -verbose 1
+detailed_route_reroute $build_dir/logs/patch.log -output_drc $build_dir/reports/patch_drc.rpt -or_seed 1 -verbose 1
 save_stage patch
 
 # slack on the extraction of the saved database, in a session of its own,

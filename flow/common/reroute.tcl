@@ -1,0 +1,65 @@
+# Detailed route of an ECO on a routed database, routed again where the
+# router stops on a pin without an access point (DRT-1231). In the top's
+# ECO stage of an empty-folder build the router stopped so in its first
+# round, at the D pin of a mouth station register whose net the round had
+# rebuilt, while the wires of the nets around it were kept. The router
+# names the pin in the line before the error, so the stage's own log is
+# read for it: the wires of every signal net on that pin's cell are
+# destroyed and the route runs again on the kept guides. At the third stop
+# every signal wire is destroyed and all nets are routed again on their
+# guides. Any other error, or a fourth stop, ends the stage.
+proc detailed_route_reroute { log args } {
+  set block [ord::get_db_block]
+  for { set attempt 1 } { $attempt <= 4 } { incr attempt } {
+    if { ![catch { detailed_route {*}$args } message] } {
+      if { $attempt > 1 } {
+        puts "Detailed route: routed at attempt $attempt"
+      }
+      return
+    }
+    if { ![string match *DRT-1231* $message] || $attempt == 4 } {
+      error "detailed route stopped: $message"
+    }
+    flush stdout
+    set pin ""
+    if { [file readable $log] } {
+      set channel [open $log]
+      foreach line [split [read $channel] "\n"] {
+        if { [regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> name] } {
+          set pin $name
+        }
+      }
+      close $channel
+    }
+    set nets {}
+    if { $attempt < 3 && $pin ne "" } {
+      set inst_name [string range $pin 0 [expr [string last / $pin] - 1]]
+      set inst [$block findInst $inst_name]
+      if { $inst eq "NULL" } {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if { $inst eq "NULL" } {
+        error "detailed route stopped at pin $pin, whose cell is not in the database"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+          lappend nets $net
+        }
+      }
+      puts "Detailed route: no access point at $pin, [llength $nets] nets of its cell routed again"
+    } else {
+      foreach net [$block getNets] {
+        if { [$net getSigType] ni {POWER GROUND} && ![$net isSpecial] } {
+          lappend nets $net
+        }
+      }
+      puts "Detailed route: stopped again (pin '$pin'), every signal net ([llength $nets]) routed again on its guides"
+    }
+    foreach net $nets {
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
