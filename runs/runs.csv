@@ -28,3 +28,5 @@ tile_fourth_pass,npu_tile,eco,118.80x159.84,41963,5372,48.0,+20.4,0,+9.2,0,0,"co
 cluster_fourth_pass,npu_cluster,eco,593.41x202.23,28516,3209,72.8,+9.7,0,+6.9,0,0,"denser M7 to M9 grid with each bump on two M9 straps, SLVT trunk, clock trim on extracted parasitics in the ECO stage; extracted, SS and FF; detailed route 52 min at 8 threads; three ECO rounds (+12.2/-37.9 before); whole sign-off run SIGNOFF FAIL (one data pin slew, two stale pending rows; clocks open)"
 cluster_fifth_pass,npu_cluster,eco,593.41x202.23,,,,+26.2,,-47.9,0,0,"fourth pass's detailed route; ECO with per-tile clock pin stages, measured stage delay, clock gates' taps following their lower taps, leaf split, slew repair into the tiles and 18 ps hold uncertainty at the tile clock pins; first round only (hold counts the 18 ps); the second round's detailed route stopped with a segmentation fault in pin access and the database was lost; flow reverted"
 cluster_patch_stage,npu_cluster,patch,593.41x202.23,,,,+9.3,0,+4.6,0,0,"patch stage in make after the ECO stage (+9.7/+6.9): 3 leaves split, one early leaf delayed, 3 slew nets, 306 hold buffers, 617 nets rerouted; partial sign-off (clocks, electrical, slack) clears the three pending rows of the top; the tile ECO reran to a different database, so no whole run this build"
+cluster_launch_lag,npu_cluster,patch,593.41x202.23,27801,3326,72.8,+27.6,0,+6.2,0,0,"empty-folder build; tile-launch registers 60 ps late at SS; ECO stopped at DRT-1231 (rerouted) and crashed in round 2 (pin access), patch/final/GDS by hand on round 1; whole sign-off run SIGNOFF FAIL on port register skew only (72.2 ps); flat timing clean in setup and hold, launch check 18.9 ps against 20 ps"
+tile_empty_folder,npu_tile,eco,118.80x159.84,41963,5372,48.0,+20.4,0,+9.2,0,0,"empty-folder build at 8 threads, 35 min; final.odb byte for byte the fourth pass's; whole sign-off run SIGNOFF PASS"

@@ -7,10 +7,11 @@
 #   repaired, every other net held (one pin, 329 ps, a tile's scan input);
 # - clock leaves over 55 ps of slew at SS are split in two (two pins of
 #   mouth station 3 at 94.5 ps at TT against 60 ps);
-# - a local clock leaf whose earliest register is more than 42 ps ahead of
-#   the mean of the top's registers at SS, and whose latest stays 42 ps
-#   short of it once delayed, gets one BUFx4 stage ahead of its buffer
-#   (three port registers 53.4 ps from the mean against 47.2 ps);
+# - a local clock leaf whose earliest register is more than 36 ps ahead of
+#   the mean of the top's registers at SS gets BUFx4 stages ahead of its
+#   buffer, as long as its latest stays 36 ps short of the mean (three
+#   port registers 53.4 ps from the mean against 47.2 ps in the fourth
+#   pass, 260 at up to 72.2 ps once the tile-launch registers ran late);
 # - hold into the tiles is repaired with 4 ps more clock uncertainty at the
 #   tiles' clock pins (flat timing read those paths 8.2 ps worse than the
 #   tile views, and the ECO left them at 6.9 ps; with 2 ps the trial left
@@ -70,9 +71,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# 2. early clock leaves: arrivals at SS of the top's register clock pins,
-# leaving out the registers that launch into the tiles, which the tree runs
-# late on purpose (tile_launch_lag in settings.tcl)
+# 2. early clock leaves: arrivals at SS of the top's register clock pins.
+# The mean counts every register of the top, as sign-off's port budgets
+# and its port register skew do, so it includes the registers that launch
+# into the tiles, which the tree runs late on purpose (tile_launch_lag in
+# settings.tcl, about 25 ps on the mean at SS); their own leaves are late
+# and are never delayed. A leaf whose earliest register is more than
+# 36 ps ahead of the mean gets as many BUFx4 stages as bring it within
+# 36 ps, while its latest register stays 36 ps short of the mean.
 sta::worst_slack_cmd max
 set block_masters {}
 foreach {name lef libs} $block_views {
@@ -84,13 +90,15 @@ set total 0.0
 set count 0
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
   set iterm [sta::sta_to_db_pin $pin]
-  if { [[[$iterm getInst] getMaster] isBlock] || [dict exists $launch_registers [[$iterm getInst] getName]] } {
+  if { [[[$iterm getInst] getMaster] isBlock] } {
     continue
   }
   set slow [dict get [clock_arrivals $iterm] slow]
-  dict lappend arrivals [[$iterm getNet] getName] $slow
   set total [expr $total + $slow]
   incr count
+  if { ![dict exists $launch_registers [[$iterm getInst] getName]] } {
+    dict lappend arrivals [[$iterm getNet] getName] $slow
+  }
 }
 set mean [expr $total / $count]
 set stage [dict get $delay_step slow]
@@ -98,16 +106,83 @@ set delayed 0
 dict for {name values} $arrivals {
   set early [tcl::mathfunc::min {*}$values]
   set late [tcl::mathfunc::max {*}$values]
-  if { $early < $mean - 42 && $late + 1.2 * $stage < $mean + 42 } {
+  set stages 0
+  while { $early + $stages * $stage < $mean - 36 && $late + ($stages + 1) * 1.2 * $stage < $mean + 36 } {
+    incr stages
+  }
+  if { $stages > 0 } {
     set net [$block findNet $name]
     set leaf [[clock_net_driver $net] getInst]
-    add_delay [$leaf findITerm A] 1 {} [$leaf getName]
-    puts [format "Patch: leaf %s, %d registers at %.1f to %.1f ps against a mean of %.1f ps, one stage" \
-      [$leaf getName] [llength $values] $early $late $mean]
+    add_delay [$leaf findITerm A] $stages {} [$leaf getName]
+    puts [format "Patch: leaf %s, %d registers at %.1f to %.1f ps against a mean of %.1f ps, %d stages" \
+      [$leaf getName] [llength $values] $early $late $mean $stages]
     incr delayed
   }
 }
-puts "Patch: $delayed early leaves delayed by a stage"
+puts "Patch: $delayed early leaves delayed"
+
+# 2b. late enough into the tiles: the tile's SDC takes its data inputs to
+# change no earlier than 20 ps after its registers' mean (flat timing holds
+# every pin to it). At FF, each register that launches into a tile is
+# timed from its output, which is earlier than the tile pin, against its
+# tile's clock pin plus the tile view's insertion. A leaf whose earliest
+# such register launches under 24 ps gets BUFx4 stages ahead of its buffer
+# (about 12 ps each at FF), since the first routed build of the lag left
+# tile 1 at 18.9 ps in flat timing (u_tile1/wgt_kind[1]).
+set tile_means [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] in $block_masters } {
+    dict set tile_means [$inst getName] [expr [dict get [clock_arrivals [$inst findITerm clk]] fast] + \
+      [block_view_insertion [[$inst getMaster] getName] fast]]
+  }
+}
+set launch_leaves [dict create]
+dict for {name flag} $launch_registers {
+  if { ![regexp {^u_mouth([0-9]+)/} $name -> index] || ![dict exists $tile_means u_tile$index] } {
+    error "launch register $name has no tile"
+  }
+  set inst [$block findInst $name]
+  set earliest ""
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    foreach vertex [[get_pins [driver_pin_name $iterm]] vertices] {
+      foreach edge {rise fall} {
+        set paths [$vertex path_iterator $edge min]
+        while { [$paths has_next] } {
+          set arrival [sta::time_sta_ui [[$paths next] arrival]]
+          if { $earliest eq "" || $arrival < $earliest } {
+            set earliest $arrival
+          }
+        }
+        $paths finish
+      }
+    }
+  }
+  if { $earliest eq "" } {
+    continue
+  }
+  set launch [expr $earliest - [dict get $tile_means u_tile$index]]
+  set net [[[$inst findITerm CLK] getNet] getName]
+  if { ![dict exists $launch_leaves $net] || $launch < [lindex [dict get $launch_leaves $net] 0] } {
+    dict set launch_leaves $net [list $launch $name]
+  }
+}
+set fast_stage [dict get $delay_step fast]
+set delayed 0
+dict for {name entry} $launch_leaves {
+  lassign $entry launch register
+  if { $launch < 24 } {
+    set stages [expr int(ceil((24 - $launch) / $fast_stage))]
+    set leaf [[clock_net_driver [$block findNet $name]] getInst]
+    add_delay [$leaf findITerm A] $stages {} [$leaf getName]
+    puts [format "Patch: launch leaf %s, %s at %.1f ps after its tile's mean at FF, %d stages" \
+      [$leaf getName] $register $launch $stages]
+    incr delayed
+  }
+}
+puts "Patch: $delayed launch leaves delayed"
 
 # 3. data slew over 90% of the limit at SS
 set nets {}
