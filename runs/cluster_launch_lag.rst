@@ -128,3 +128,33 @@ Earliest input change after each tile's registers' mean (at least 20 ps)::
 Flat hold is clean in all four sessions for the first time (the fourth
 pass: -1.3 ps on 20 endpoints at FF), and the launch check, which failed
 at three tiles by up to 29 ps, misses by 1.1 ps at one pin of tile 1 at FF.
+
+Second patch (not judged)
+-------------------------
+
+Commit ``4aec6f7`` changes the patch stage's early-leaf rule to take the
+mean over every register of the top, as sign-off does, and to give a leaf
+as many BUFx4 stages as bring its earliest register within 36 ps of that
+mean; and adds a rule that delays a leaf of tile-launch registers whose
+earliest launch, timed at the register's output at FF against its tile's
+clock pin plus the view's insertion, comes under 24 ps. The patch stage
+ran again by hand on round 1's database::
+
+    Patch: 118 early leaves delayed
+    Patch: 73 launch leaves delayed
+    [INFO RSZ-0032] Inserted 498 hold buffers.
+    Patch: 1264 nets touched
+    Patch, after: setup 27.1 ps, hold -8.7 ps
+
+0 router violations. Hold misses by 8.7 ps on the flow's extraction, so no
+final stage or sign-off run took this database; the judged top above is
+the first patch's (``build/npu_cluster/final.odb``). Both rules were
+read as too wide: the flow measures the leaves with the late derate (mean
+575.6 ps where sign-off's mean without derate is 541.8 ps), and the launch
+rule's measure reads tile 1's worst pin about 19 ps earlier than flat
+timing does (0.2 ps against 18.9 ps), so it delayed 73 leaves where flat
+timing saw one pin short. The hold repair that followed was timed on the
+ECO's extraction, in which the new delay stages' nets have no parasitics.
+The next step is to calibrate both measures against sign-off and flat
+timing, delay only the leaves of port registers and of the one short
+launch pin, and repair hold on a fresh extraction before routing.

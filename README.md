@@ -111,8 +111,10 @@ Open (each miss is listed in `signoff/pending` with its figure):
   613 registers; 51.2 ps at TT and 48.3 ps at FF on a few). The mean that
   sign-off holds them to counts every register, and the late-run
   tile-launch registers moved it later. The patch stage's early-leaf rule
-  now takes that mean; a second patch with it is in
-  `runs/cluster_launch_lag.rst`.
+  now takes that mean, with a rule for short launch leaves, but a second
+  patch with both delayed 191 leaves and left hold at -8.7 ps on the
+  flow's extraction, so it was not judged (`runs/cluster_launch_lag.rst`);
+  both measures still need calibrating against sign-off.
 - The launch check of flat timing: 18.9 ps against 20 ps at
   `u_tile1/wgt_kind[1]` at FF.
 - The top's ECO stage: its detailed router crashes in the second round
