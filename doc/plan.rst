@@ -468,6 +468,21 @@ SS and FF, summed. Taps of clock gates are left as built, since their own
 registers hang on lower taps. A tap that is late with no stage to shed
 stays late, and the trim reports it.
 
+Two groups of the top's registers are balanced late on purpose. The 2,240
+mouth station flops that launch into the tiles run 60 ps after the tiles'
+registers at SS (``tile_launch_lag``, derived under tile boundary timing in
+the interface specification). That moves the mean clock arrival of all the
+top's registers later by their share, and the port budgets and the port
+register skew count from that mean. So the 600 other port registers (those
+that a data input reaches, or that reach a data output, through logic) run
+late by the same share of their own lag. With L launch flops, P port
+registers and N registers in all, the lag is
+60 ps x L / (N - P) = 60 x 2,240 / (3,936 - 600) = 40.3 ps, which puts them
+on the mean. Before the lag the least setup slack on a path from or into a
+port register was 123 ps at SS. Their taps, and the taps of clock gates
+that drive mostly such registers, carry the lag as a negative lead in the
+tree stage and in the ECO's trim.
+
 Inside the tile the tree is our own as well (``build_clock_tree`` in
 ``flow/common/clock.tcl``). Every clock gate is split by location into
 copies that drive at most 24 registers each, with the same enable and

@@ -3,7 +3,11 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/reports.tcl
 source $flow_dir/common/reroute.tcl
 
-load_stage droute {slow fast}
+# A level may route each ECO round in an OpenROAD session of its own
+# (eco_round_sessions in its settings): such a session starts from the
+# saved eco.odb and the state that the round before it wrote.
+set resume [info exists ::env(ECO_RESUME)]
+load_stage [expr { $resume ? "eco" : "droute" }] {slow fast}
 set ::clock_tree_built 1
 read_constraints
 if { [file exists $flow_dir/$level/route_rules.tcl] } {
@@ -84,10 +88,12 @@ proc mend_hold_misses { misses earlier margin } {
   return $mended
 }
 
-save_stage eco
-lassign [routed_slack] setup hold
-puts [format "Routed before ECO: setup %.1f ps, hold %.1f ps" $setup $hold]
-report_stage_timing routed
+if { !$resume } {
+  save_stage eco
+  lassign [routed_slack] setup hold
+  puts [format "Routed before ECO: setup %.1f ps, hold %.1f ps" $setup $hold]
+  report_stage_timing routed
+}
 
 # A level can trim its clock on the extracted parasitics (level_clock_trim
 # in its route_rules.tcl). The trim runs ahead of the repairs in the first
@@ -103,6 +109,13 @@ if { $trim_pending } {
   set max_rounds 4
 }
 set rounds 0
+if { $resume } {
+  source $build_dir/eco_state.tcl
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/eco.spef
+  }
+  puts [format "ECO resumed after round %d: setup %.1f ps, hold %.1f ps" $rounds $setup $hold]
+}
 while { ($setup < 0 || $hold < 0 || $trim_pending) && $rounds < $max_rounds } {
   incr rounds
   set misses [hold_misses]
@@ -174,6 +187,22 @@ while { ($setup < 0 || $hold < 0 || $trim_pending) && $rounds < $max_rounds } {
 
   lassign [routed_slack] setup hold
   puts [format "Routed after ECO round %d: setup %.1f ps, hold %.1f ps" $rounds $setup $hold]
+
+  # The top's router crashed in pin access (Signal 11) in the second
+  # detailed route of one session, twice, so there the next round runs in
+  # a new session.
+  if { [info exists eco_round_sessions] && ($setup < 0 || $hold < 0 || $trim_pending) && \
+         $rounds < $max_rounds } {
+    set channel [open $build_dir/eco_state.tcl w]
+    foreach name {rounds trim_pending setup hold earlier_misses} {
+      puts $channel [list set $name [set $name]]
+    }
+    close $channel
+    flush stdout
+    exec env ECO_RESUME=1 openroad -no_init -exit -threads [thread_count] $flow_dir/common/eco.tcl \
+      >@ stdout 2>@ stderr
+    exit
+  }
 }
 
 report_stage_timing eco

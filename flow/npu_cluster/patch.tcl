@@ -7,11 +7,14 @@
 #   repaired, every other net held (one pin, 329 ps, a tile's scan input);
 # - clock leaves over 55 ps of slew at SS are split in two (two pins of
 #   mouth station 3 at 94.5 ps at TT against 60 ps);
-# - a local clock leaf whose earliest register is more than 36 ps ahead of
-#   the mean of the top's registers at SS gets BUFx4 stages ahead of its
-#   buffer, as long as its latest stays 36 ps short of the mean (three
-#   port registers 53.4 ps from the mean against 47.2 ps in the fourth
-#   pass, 260 at up to 72.2 ps once the tile-launch registers ran late);
+# - a local clock leaf whose earliest port register is more than 36 ps
+#   ahead of the mean of the top's registers at SS gets BUFx4 stages ahead
+#   of its buffer, as long as its latest stays 36 ps short of the mean
+#   (three port registers 53.4 ps from the mean against 47.2 ps in the
+#   fourth pass, 260 at up to 72.2 ps once the tile-launch registers ran
+#   late);
+# - a leaf of tile-launch registers whose earliest tile pin changes less
+#   than 24 ps after the tile's register mean at FF gets stages too;
 # - hold into the tiles is repaired with 4 ps more clock uncertainty at the
 #   tiles' clock pins (flat timing read those paths 8.2 ps worse than the
 #   tile views, and the ECO left them at 6.9 ps; with 2 ps the trial left
@@ -71,21 +74,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# 2. early clock leaves: arrivals at SS of the top's register clock pins.
-# The mean counts every register of the top, as sign-off's port budgets
-# and its port register skew do, so it includes the registers that launch
-# into the tiles, which the tree runs late on purpose (tile_launch_lag in
-# settings.tcl, about 25 ps on the mean at SS); their own leaves are late
-# and are never delayed. A leaf whose earliest register is more than
-# 36 ps ahead of the mean gets as many BUFx4 stages as bring it within
-# 36 ps, while its latest register stays 36 ps short of the mean.
+# 2. early port register leaves: arrivals at SS of the top's register
+# clock pins. The mean counts every register of the top, as sign-off's port
+# budgets and its port register skew do, so it includes the registers that
+# the tree runs late on purpose (tile_launch_lag and port_register_lag).
+# Only leaves that clock port registers are judged, since only those count
+# in the port skew, and the launch registers' leaves are never delayed. A
+# leaf whose earliest port register is more than 36 ps ahead of the mean
+# gets as many BUFx4 stages as bring it within 36 ps, while its latest
+# register stays 36 ps short of the mean.
 sta::worst_slack_cmd max
 set block_masters {}
 foreach {name lef libs} $block_views {
   lappend block_masters $name
 }
 set launch_registers [tile_launch_registers $block_masters]
+set port_registers [port_registers]
 set arrivals [dict create]
+set port_leaves [dict create]
 set total 0.0
 set count 0
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
@@ -96,15 +102,20 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_cl
   set slow [dict get [clock_arrivals $iterm] slow]
   set total [expr $total + $slow]
   incr count
-  if { ![dict exists $launch_registers [[$iterm getInst] getName]] } {
+  set name [[$iterm getInst] getName]
+  if { ![dict exists $launch_registers $name] } {
     dict lappend arrivals [[$iterm getNet] getName] $slow
+    if { [dict exists $port_registers $name] } {
+      dict lappend port_leaves [[$iterm getNet] getName] $slow
+    }
   }
 }
 set mean [expr $total / $count]
 set stage [dict get $delay_step slow]
 set delayed 0
-dict for {name values} $arrivals {
-  set early [tcl::mathfunc::min {*}$values]
+dict for {name ports} $port_leaves {
+  set values [dict get $arrivals $name]
+  set early [tcl::mathfunc::min {*}$ports]
   set late [tcl::mathfunc::max {*}$values]
   set stages 0
   while { $early + $stages * $stage < $mean - 36 && $late + ($stages + 1) * 1.2 * $stage < $mean + 36 } {
@@ -123,12 +134,16 @@ puts "Patch: $delayed early leaves delayed"
 
 # 2b. late enough into the tiles: the tile's SDC takes its data inputs to
 # change no earlier than 20 ps after its registers' mean (flat timing holds
-# every pin to it). At FF, each register that launches into a tile is
-# timed from its output, which is earlier than the tile pin, against its
-# tile's clock pin plus the tile view's insertion. A leaf whose earliest
-# such register launches under 24 ps gets BUFx4 stages ahead of its buffer
-# (about 12 ps each at FF), since the first routed build of the lag left
-# tile 1 at 18.9 ps in flat timing (u_tile1/wgt_kind[1]).
+# every pin to it). At FF, the earliest change at each tile data pin is
+# taken at the driver of the pin's net, as flat timing takes it, against
+# its tile's clock pin plus the tile view's insertion, and is charged to
+# the clock leaf of the register behind it (through buffers and
+# inverters). A leaf whose earliest pin changes under 24 ps gets BUFx4
+# stages ahead of its buffer (about 12 ps each at FF), since the first
+# routed build of the lag left tile 1 at 18.9 ps in flat timing
+# (u_tile1/wgt_kind[1]). Taken at the register's output instead, the
+# measure missed the hold buffers between register and pin and read 73
+# leaves short where flat timing found one.
 set tile_means [dict create]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] in $block_masters } {
@@ -137,17 +152,20 @@ foreach inst [$block getInsts] {
   }
 }
 set launch_leaves [dict create]
-dict for {name flag} $launch_registers {
-  if { ![regexp {^u_mouth([0-9]+)/} $name -> index] || ![dict exists $tile_means u_tile$index] } {
-    error "launch register $name has no tile"
+foreach inst [$block getInsts] {
+  if { ![dict exists $tile_means [$inst getName]] } {
+    continue
   }
-  set inst [$block findInst $name]
-  set earliest ""
   foreach iterm [$inst getITerms] {
-    if { ![$iterm isOutputSignal] } {
+    if { ![$iterm isInputSignal] || ![regexp {^(act|wgt|cfg)_} [[$iterm getMTerm] getName]] } {
       continue
     }
-    foreach vertex [[get_pins [driver_pin_name $iterm]] vertices] {
+    set driver [clock_net_driver [$iterm getNet]]
+    if { $driver eq "" } {
+      error "tile pin [$inst getName]/[[$iterm getMTerm] getName] has no driver"
+    }
+    set earliest ""
+    foreach vertex [[get_pins [driver_pin_name $driver]] vertices] {
       foreach edge {rise fall} {
         set paths [$vertex path_iterator $edge min]
         while { [$paths has_next] } {
@@ -159,26 +177,43 @@ dict for {name flag} $launch_registers {
         $paths finish
       }
     }
-  }
-  if { $earliest eq "" } {
-    continue
-  }
-  set launch [expr $earliest - [dict get $tile_means u_tile$index]]
-  set net [[[$inst findITerm CLK] getNet] getName]
-  if { ![dict exists $launch_leaves $net] || $launch < [lindex [dict get $launch_leaves $net] 0] } {
-    dict set launch_leaves $net [list $launch $name]
+    if { $earliest eq "" } {
+      continue
+    }
+    set register [$driver getInst]
+    for { set depth 0 } { $depth < 8 && ![dict exists $launch_registers [$register getName]] } { incr depth } {
+      set input [$register findITerm A]
+      if { ![regexp {^(BUF|INV|HB)} [[$register getMaster] getName]] || $input eq "NULL" || \
+             [$input getNet] eq "NULL" } {
+        break
+      }
+      set upstream [clock_net_driver [$input getNet]]
+      if { $upstream eq "" } {
+        break
+      }
+      set register [$upstream getInst]
+    }
+    if { ![dict exists $launch_registers [$register getName]] } {
+      continue
+    }
+    set launch [expr $earliest - [dict get $tile_means [$inst getName]]]
+    set net [[[$register findITerm CLK] getNet] getName]
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    if { ![dict exists $launch_leaves $net] || $launch < [lindex [dict get $launch_leaves $net] 0] } {
+      dict set launch_leaves $net [list $launch $pin]
+    }
   }
 }
 set fast_stage [dict get $delay_step fast]
 set delayed 0
 dict for {name entry} $launch_leaves {
-  lassign $entry launch register
+  lassign $entry launch pin
   if { $launch < 24 } {
     set stages [expr int(ceil((24 - $launch) / $fast_stage))]
     set leaf [[clock_net_driver [$block findNet $name]] getInst]
     add_delay [$leaf findITerm A] $stages {} [$leaf getName]
     puts [format "Patch: launch leaf %s, %s at %.1f ps after its tile's mean at FF, %d stages" \
-      [$leaf getName] $register $launch $stages]
+      [$leaf getName] $pin $launch $stages]
     incr delayed
   }
 }

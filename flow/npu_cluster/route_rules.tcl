@@ -38,6 +38,18 @@ proc level_clock_trim { } {
     lappend block_masters $name
   }
   set launch_registers [tile_launch_registers $block_masters]
+  set port_registers [port_registers]
+  foreach name [dict keys $launch_registers] {
+    dict unset port_registers $name
+  }
+  set register_count 0
+  foreach inst [$block getInsts] {
+    if { [regexp {^(DFF|SDF)} [[$inst getMaster] getName]] } {
+      incr register_count
+    }
+  }
+  set port_lead [expr -[port_register_lag [dict size $launch_registers] [dict size $port_registers] \
+                          $register_count]]
 
   # tiles' registers
   set tiles {}
@@ -82,6 +94,8 @@ proc level_clock_trim { } {
           set lead $memory_clock_lead
         } elseif { [dict exists $launch_registers [[$iterm getInst] getName]] } {
           set lead [expr -$tile_launch_lag]
+        } elseif { [dict exists $port_registers [[$iterm getInst] getName]] && $lead == 0 } {
+          set lead $port_lead
         }
         lappend pins $iterm
       }

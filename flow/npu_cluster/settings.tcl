@@ -30,4 +30,14 @@ set memory_clock_lead 100
 # flop's 32.7 ps. Their hold from the strip buses is repaired at the top,
 # and their setup into the tiles had 375 ps to spare at SS.
 set tile_launch_lag 60
+# That moves the mean clock arrival of the top's registers, from which
+# sign-off counts the port budgets and the port register skew, about 34 ps
+# later at SS, and left 260 of 613 port registers up to 72.2 ps ahead of it
+# against 47.2 ps (runs/cluster_launch_lag.rst). The other port registers
+# therefore run late by their share of the lag (port_register_lag in
+# trunk_procs.tcl, about 40 ps), which their paths into the top's logic
+# can take: the least setup slack from or into a port register was 123 ps.
 set route_adjustment 0.25
+
+# ECO
+set eco_round_sessions 1

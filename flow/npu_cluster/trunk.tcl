@@ -43,11 +43,28 @@ if { [llength $tile_pins] == 0 } {
 # The registers that launch into the tiles' data pins run late by
 # tile_launch_lag (ps at SS, scaled with the target at the other corners):
 # their taps, and the taps of clock gates that drive mostly such registers,
-# carry it as a negative lead (settings.tcl gives the reason).
+# carry it as a negative lead (settings.tcl gives the reason). Port
+# registers get a lead of their own in the same way.
 set launch_registers [tile_launch_registers $block_masters]
 set launch_lead [expr -$tile_launch_lag]
 puts [format "Clock trunk: %d registers launch into the tiles' data pins, %.0f ps late at SS" \
   [dict size $launch_registers] $tile_launch_lag]
+
+# The other port registers run late by their share of that (port_register_lag).
+set port_registers [port_registers]
+foreach name [dict keys $launch_registers] {
+  dict unset port_registers $name
+}
+set register_count 0
+foreach inst [$block getInsts] {
+  if { [regexp {^(DFF|SDF)} [[$inst getMaster] getName]] } {
+    incr register_count
+  }
+}
+set port_lead [expr -[port_register_lag [dict size $launch_registers] [dict size $port_registers] \
+                        $register_count]]
+puts [format "Clock trunk: %d of %d registers are port registers, %.1f ps late at SS" \
+  [dict size $port_registers] $register_count [expr -$port_lead]]
 foreach iterm [$root getITerms] {
   $iterm disconnect
 }
@@ -103,15 +120,19 @@ set lower_taps {}
 set tap_nets {}
 set index 0
 set launch_pins {}
+set port_pins {}
 set other_pins {}
 foreach pin $register_pins {
-  if { [dict exists $launch_registers [[$pin getInst] getName]] } {
+  set name [[$pin getInst] getName]
+  if { [dict exists $launch_registers $name] } {
     lappend launch_pins $pin
+  } elseif { [dict exists $port_registers $name] } {
+    lappend port_pins $pin
   } else {
     lappend other_pins $pin
   }
 }
-foreach {group lead} [list $other_pins 0 $launch_pins $launch_lead] {
+foreach {group lead} [list $other_pins 0 $launch_pins $launch_lead $port_pins $port_lead] {
   if { [llength $group] == 0 } {
     continue
   }
@@ -144,12 +165,21 @@ foreach pin $gate_pins {
     }
   }
   set launching 0
+  set porting 0
   foreach register $registers {
-    if { [dict exists $launch_registers [[$register getInst] getName]] } {
+    set name [[$register getInst] getName]
+    if { [dict exists $launch_registers $name] } {
       incr launching
+    } elseif { [dict exists $port_registers $name] } {
+      incr porting
     }
   }
-  set lead [expr { 2 * $launching > [llength $registers] ? $launch_lead : 0 }]
+  set lead 0
+  if { 2 * $launching > [llength $registers] } {
+    set lead $launch_lead
+  } elseif { 2 * $porting > [llength $registers] } {
+    set lead $port_lead
+  }
   set bins [register_bins $registers $strip_bottom $bin_width $bin_height]
   set left [$core xMax]
   set right [$core xMin]

@@ -69,6 +69,50 @@ proc tile_launch_registers { block_masters } {
   return $registers
 }
 
+# Port registers as sign-off's port budgets see them: registers reached
+# from a data input, or reaching a data output, through logic. The clock,
+# the resets and the test pins are left out. Returns a dict keyed by
+# instance name.
+proc port_registers { } {
+  set inputs {}
+  foreach port [get_ports -filter "direction == input" *] {
+    if { ![regexp {^(clk|rst_n|axi_rst_n|scan_en|test_mode|scan_in.*)$} [get_full_name $port]] } {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [get_ports -filter "direction == output" *] {
+    if { ![string match scan_out* [get_full_name $port]] } {
+      lappend outputs $port
+    }
+  }
+  set registers [dict create]
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -trace_arcs timing] \
+                  [get_fanin -to $outputs -startpoints_only -only_cells -trace_arcs timing]] {
+    if { [regexp {^(DFF|SDF)} [get_property $cell ref_name]] } {
+      dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+    }
+  }
+  if { [dict size $registers] == 0 } {
+    error "no register is reached from or reaches a data port"
+  }
+  return $registers
+}
+
+# The lag of the port registers that do not launch into the tiles, in ps
+# at SS. Sign-off holds them within the port skew limit of the mean clock
+# arrival at every register of the top, which the late tile-launch
+# registers move later by tile_launch_lag times their share. The lag puts
+# the port registers at that mean: with L launch registers, P port
+# registers and N in all, it is tile_launch_lag * L / (N - P).
+proc port_register_lag { launch_count port_count register_count } {
+  global tile_launch_lag
+  if { $register_count <= $port_count } {
+    error "port register lag: $port_count port registers of $register_count"
+  }
+  return [expr $tile_launch_lag * double($launch_count) / ($register_count - $port_count)]
+}
+
 # A buffer centred on x y (dbu) that drives a new clock net
 proc trunk_buffer { name size x y input } {
   global clock_vt
