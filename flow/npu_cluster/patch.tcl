@@ -15,6 +15,8 @@
 #   late);
 # - a leaf of tile-launch registers whose earliest tile pin changes less
 #   than 24 ps after the tile's register mean at FF gets stages too;
+# - a scan chain's last flop that is a tile-launch register and more than
+#   36 ps after the mean moves above its leaf buffer;
 # - hold into the tiles is repaired with 4 ps more clock uncertainty at the
 #   tiles' clock pins (flat timing read those paths 8.2 ps worse than the
 #   tile views, and the ECO left them at 6.9 ps; with 2 ps the trial left
@@ -90,6 +92,18 @@ foreach {name lef libs} $block_views {
 }
 set launch_registers [tile_launch_registers $block_masters]
 set port_registers [port_registers]
+
+# Sign-off's port registers also take the scan chains' last flops, since
+# scan_out carries an output delay in func too. The tree's first build with
+# the port register lag left four of them 52.1 to 75.2 ps ahead of the mean
+# at SS (u_store/pending_data[176], the earliest).
+set chain_ends [dict create]
+foreach cell [get_fanin -to [get_ports scan_out*] -startpoints_only -only_cells -trace_arcs timing] {
+  if { [regexp {^(DFF|SDF)} [get_property $cell ref_name]] } {
+    dict set port_registers [[sta::sta_to_db_inst $cell] getName] 1
+    dict set chain_ends [[sta::sta_to_db_inst $cell] getName] 1
+  }
+}
 set arrivals [dict create]
 set port_leaves [dict create]
 set total 0.0
@@ -218,6 +232,35 @@ dict for {name entry} $launch_leaves {
   }
 }
 puts "Patch: $delayed launch leaves delayed"
+
+# 2c. late scan chain ends. Where a chain's last flop is also a tile-launch
+# register, its lag can take it past the port skew limit: in the tree's
+# first build with the port register lag, two such flops of mouth station 3
+# were 51.5 and 53.4 ps after the mean at SS against 47.2 ps, while the
+# earliest tile input change at FF was 35.0 ps at tile 3 in flat timing. A
+# chain end more than 36 ps after the mean moves to the input net of its
+# leaf buffer, which takes that buffer's delay (about 20 ps at SS) off its
+# clock; flat timing then holds its launch into the tile.
+sta::worst_slack_cmd max
+set moved 0
+dict for {name flag} $chain_ends {
+  if { ![dict exists $launch_registers $name] } {
+    continue
+  }
+  set clock [[$block findInst $name] findITerm CLK]
+  set slow [dict get [clock_arrivals $clock] slow]
+  if { $slow <= $mean + 36 } {
+    continue
+  }
+  set leaf [[clock_net_driver [$clock getNet]] getInst]
+  set parent [[$leaf findITerm A] getNet]
+  $clock disconnect
+  $clock connect $parent
+  puts [format "Patch: chain end %s at %.1f ps against a mean of %.1f ps, moved above %s" \
+    $name $slow $mean [$leaf getName]]
+  incr moved
+}
+puts "Patch: $moved late chain ends moved"
 
 # 3. data slew over 90% of the limit at SS
 set nets {}
