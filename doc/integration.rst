@@ -9,16 +9,19 @@ taken from bumps directly above the block. The ports, beat formats and
 registers are specified in the interface specification
 (``doc/interface.rst``).
 
-Figures marked *present pass* were taken from the fourth pass, which built
-both levels from an empty build folder at commit ``737293c``
-(``runs/tile_fourth_pass.rst``, ``runs/cluster_fourth_pass.rst``). They come
-from its routed databases (``build/npu_tile/final.odb`` and
-``build/npu_cluster/final.odb``), the views and sign-off runs of both levels
-and the hand-off built from them, and change when the levels are built
-again. A figure that is still from the third pass (commit ``951ca44``) is
-marked as such. The hand-off was built from the fourth pass's databases at
-commit ``b2265d9``, whose flow equals ``737293c``'s. Every other figure is a rule from the constraints or the
-sign-off configuration and names its file.
+Figures marked *present pass* come from the present build of both levels.
+The tile was built from an empty build folder at 8 threads
+(``runs/cluster_launch_lag.rst``). Its routed database is byte for byte
+that of the fourth pass (commit ``737293c``, ``runs/tile_fourth_pass.rst``),
+so the tile's figures of the fourth pass hold unchanged. The top was built
+again from its floorplan at commit ``a470c1e``, whose flow is that of
+``f98bda6`` with one more rule in the patch stage
+(``runs/cluster_port_lag.rst``). The figures come from the routed databases
+(``build/npu_tile/final.odb`` and ``build/npu_cluster/final.odb``), the
+views and whole sign-off runs of both levels and the hand-off built from
+them, and change when the levels are built again. A figure from an earlier
+pass names that pass. Every other figure is a rule from the constraints or
+the sign-off configuration and names its file.
 
 Hand-off set
 ------------
@@ -27,8 +30,9 @@ Hand-off set
 databases of both levels. The scripts are in ``flow/handoff/`` and the
 rules in ``flow/handoff.mk``. ``MANIFEST`` lists every file with its size,
 its SHA-256 and the commit that built it. Sizes below are from the hand-off
-built from the fourth pass's databases (``MANIFEST`` of commit
-``b2265d9``, whose flow equals that of ``737293c``).
+of the present pass (``MANIFEST`` of commit ``a470c1e``). Its tile files
+were kept by make from an earlier hand-off of the same tile database, since
+none of their inputs had changed.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +45,7 @@ built from the fourth pass's databases (``MANIFEST`` of commit
      - Layout of the cluster with the four tiles and the cells of all 36
        memories
      - ``gds.py``
-     - 180.4 MB
+     - 181.2 MB
    * - ``npu_cluster.lef``
      - Abstract of the cluster, pins and obstructions
      - ``views.tcl``, ``abstract_obs.py``
@@ -57,27 +61,27 @@ built from the fourth pass's databases (``MANIFEST`` of commit
    * - ``npu_cluster.odb``
      - Routed database of the top, tiles as macros
      - copy of ``build/npu_cluster/final.odb``
-     - 241.6 MB
+     - 242.3 MB
    * - ``npu_cluster.v``
      - Routed, scan-stitched netlist of the top
      - copy of ``build/npu_cluster/final.v``
-     - 35.6 MB
+     - 35.5 MB
    * - ``npu_cluster.spef``
      - Parasitics of the top
      - copy of ``build/npu_cluster/final.spef``
-     - 58.1 MB
+     - 59.4 MB
    * - ``npu_cluster.{func,shift}.sdc``
      - Constraints of the top in each mode
      - ``sdc.tcl``
-     - 300 kB, 291 kB
+     - 292 kB, 291 kB
    * - ``npu_tile.lef``
      - Abstract of the tile, as the top was routed against
      - ``views.tcl``, ``flow/common/abstract_edges.py``
-     - 104 kB
+     - 103 kB
    * - ``npu_tile_{slow,typical,fast}.lib``
      - Timing view of the tile at SS, TT and FF
      - ``views.tcl``
-     - 401 to 402 kB each
+     - 402 to 403 kB each
    * - ``npu_tile_{slow,typical,fast}.clock``
      - Mean clock arrival at the tile's registers at SS, TT and FF
      - ``views.tcl``
@@ -103,14 +107,14 @@ the fast view gets the slow clock-to-output. Those sessions read the
 ``write_timing_model`` would count the driver into every arc. The cluster's
 views time the tiles by the tile's hand-off views, and those equal the
 views in ``build/npu_tile/`` that the top was built against (all seven files
-byte for byte, checked on the fourth pass's hand-off).
+byte for byte, checked on the present hand-off).
 ``write_timing_model`` lists ``VDD`` and ``VSS`` in the Liberty views as
 inputs without arcs, and no view has ``pg_pin`` groups.
 
 A Liberty view gives only the earliest and the latest clock sink, with
 memories and tiles counted as sinks, while the port budgets count from the
 mean arrival at the level's own registers. The same session therefore
-writes that mean beside each view, as one line (``clk 560.6``, in ps), and
+writes that mean beside each view, as one line (``clk 525.0``, in ps), and
 fails if the clock reaches no register. The top's trunk reads the same file for the tile
 (the tile's hand-off copies equal those in ``build/npu_tile/``), so a chip's
 tree can be balanced to the cluster in the same way. Like the Liberty view,
@@ -125,17 +129,17 @@ written file in a second session and fails unless the worst and total
 negative slack at SS and FF, setup and hold, equal the project's. Sign-off
 loads one corner a session and picks the register nearest the mean at that
 corner, while the written SDC names one register for SS and FF together,
-so port paths can differ from sign-off's by a few ps. In the fourth pass's
+so port paths can differ from sign-off's by a few ps. In the present
 hand-off the written SDC in func read, at the tile, setup +20.4 ps at SS and
-hold +9.2 ps at FF, and at the top setup +9.7 ps at SS and hold +9.4 ps at
-SS and +6.9 ps at FF, each with no negative total, the same as the whole
-sign-off runs of that pass (``build/handoff/logs/*_sdc_func_check.log``,
+hold +9.2 ps at FF, and at the top setup +41.8 ps at SS and hold +10.5 ps at
+SS and +3.3 ps at FF, each with no negative total, the same as the whole
+sign-off runs (``build/handoff/logs/*_sdc_func_check.log``,
 ``build/signoff/*/report.json``).
 
 The kit's extraction rules hold one model, so one SPEF serves every corner.
 Each level's SPEF equals the parasitics that sign-off extracts for SS, TT
 and FF alike, but for the ``*DATE`` and ``*DIVIDER`` lines of the header
-(fourth pass, compared with ``build/signoff/*/parasitics/*.spef``).
+(present pass, compared with ``build/signoff/*/parasitics/*.spef``).
 
 The kit has no layout for its memories (``fakeram_256x128`` in the top,
 ``fakeram_256x64`` and ``fakeregfile_64x64`` in the tiles), so their cells
@@ -152,10 +156,10 @@ memories' is empty. The hierarchy is kept, as sign-off requires. A stream
 that added the tile's cells to the kit's, as the top's stream did in the
 second pass, draws each standard cell twice and fails. Shapes that are
 repeated in the tile's own GDS as well pass, since the kit's cells and the
-tile's wiring hold a few. In the fourth pass the tile in the top had 171
+tile's wiring hold a few. In the present pass the tile in the top has 171
 repeated shapes, exactly those of its own ``final.gds``, against 12,362 in
-the second pass (``gds.py`` output). The top's sign-off run of the fourth
-pass judged that very file (SHA-256 ``c9ec5344...``), and its DRC and LVS
+the second pass (``gds.py`` output). The top's sign-off run of the present
+pass judged that very file (SHA-256 ``c05c6837...``), and its DRC and LVS
 passed.
 
 Pin map
@@ -166,7 +170,7 @@ edge, each 0.384 um deep from the edge. The abstract obstructs M1 to M9
 over the whole die, less 0.2 um around each pin, so the chip routes
 nothing over the cluster. ``VDD`` and ``VSS`` are pins on the M9 straps.
 The table is generated from ``build/handoff/npu_cluster.lef`` by
-``make handoff-pin-map`` (``scripts/handoff/pin_map.py``), from the fourth
+``make handoff-pin-map`` (``scripts/handoff/pin_map.py``), from the present
 pass's hand-off, for a die of 595.566 um.
 ``flow/handoff/check_abstract.py`` fails the hand-off if a pin is off the
 edge that the interface specification names or off its layers, if a layer
@@ -507,55 +511,101 @@ from ``build/handoff/npu_cluster_{slow,typical,fast}.lib``, rise and fall):
      - Min, rise / fall
      - Max, rise / fall
    * - SS
-     - 403.6 / 442.6 ps
-     - 600.9 / 660.6 ps
+     - 351.5 / 384.8 ps
+     - 603.2 / 663.5 ps
    * - TT
-     - 337.7 / 372.3 ps
-     - 490.8 / 530.7 ps
+     - 288.3 / 316.0 ps
+     - 482.4 / 521.0 ps
    * - FF
-     - 300.8 / 323.0 ps
-     - 431.5 / 460.7 ps
+     - 254.8 / 278.1 ps
+     - 417.9 / 447.1 ps
 
 The budgets count from the mean arrival at the top's own registers. With an
-ideal clock at the pin, as in the Liberty views, that mean is 533.2 ps at
-SS, 427.5 ps at TT and 370.0 ps at FF in the present pass
+ideal clock at the pin, as in the Liberty views, that mean is 525.0 ps at
+SS, 420.4 ps at TT and 363.5 ps at FF in the present pass
 (``build/handoff/npu_cluster_{slow,typical,fast}.clock``). With the
-``BUFx2`` driver of the SDC, sign-off reads it at 539.7 ps at SS, 432.2 ps
-at TT and 373.3 ps at FF (``build/signoff/npu_cluster/report.json``), as
-does the hand-off's clock report (``npu_cluster.clock.rpt``, 539.7 ps and
-373.3 ps). Both take each register's arrival midway between its early and
+``BUFx2`` driver of the SDC, sign-off reads it at 531.5 ps at SS, 425.1 ps
+at TT and 366.9 ps at FF (``build/signoff/npu_cluster/report.json``), as
+does the hand-off's clock report (``npu_cluster.clock.rpt``, 531.5 ps and
+366.9 ps). Both take each register's arrival midway between its early and
 late arrival.
 
-In the present pass, with that driver, the top's trunk reaches the tiles'
-clock pins 372.4 to 413.5 ps at SS (256.9 to 293.6 ps at FF) behind the
+The top's tree runs two groups of its registers late on purpose
+(``doc/plan.rst``, section Clocking). The 2,240 registers of the mouth stations
+that launch into the tiles run 60 ps after the tiles' registers at SS
+(``tile_launch_lag``), and this moves the mean of all the top's registers,
+from which the port budgets count, later by their share. The 600 other port
+registers therefore run 40.3 ps late at SS, their share of that lag, so
+that they sit on the all-register mean.
+
+In the present pass, with the SDC's driver, the top's trunk reaches the tiles'
+clock pins 304.2 to 322.6 ps at SS (212.9 to 229.4 ps at FF) behind the
 ``clk`` pin. The tile's registers follow their pin by a mean of 183.0 ps at
 SS and 126.0 ps at FF (``build/npu_tile/npu_tile_{slow,fast}.clock``, the
-views that the top was built on), so they sit 555.4 to 596.5 ps behind the
-cluster's pin at SS (382.9 to 419.6 ps at FF), 574.3 ps (399.6 ps) on
-average. The taps of the top's registers lie from 33.6 ps ahead of that
-average to 35.9 ps behind it at SS (24.2 ps ahead to 31.2 ps behind at FF).
-These figures were read by ``scripts/clock_taps.tcl`` on the ECO stage's
-database and its extraction, as the late arrival with the SDC's 5% late
-derate, which is how the flow's clock trim reads them. Sign-off and the
-hand-off's clock report take the arrival midway between early and late:
-the same registers read 0.941 times the late figures (539.7 ps against
-573.2 ps at SS for the reference register), the same ratio for every
-register read, so the balance holds in both measures.
+views that the top was built on), so they sit 487.2 to 505.6 ps behind the
+cluster's pin at SS (338.9 to 355.4 ps at FF), 496.3 ps (347.1 ps) on
+average. The top's registers arrive as follows against that average
+(positive is later):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - SS
+     - FF
+   * - Launching into the tiles
+     - 2,240
+     - +41.4 to +144.5 ps, mean +97.8 ps
+     - +22.1 to +95.5 ps, mean +59.4 ps
+   * - Other port registers
+     - 600
+     - +36.4 to +68.7 ps, mean +53.3 ps
+     - +2.7 to +46.4 ps, mean +35.1 ps
+   * - All others
+     - 1,096
+     - -12.7 to +75.6 ps, mean +16.2 ps
+     - -9.6 to +55.5 ps, mean +9.6 ps
+   * - Every register
+     - 3,936
+     - mean +68.3 ps
+     - mean +41.8 ps
+
+These figures were read by ``scripts/clock_taps.tcl`` on the final
+database with the sign-off run's extraction, as the late arrival with the
+SDC's 5% late derate, which is how the flow's clock trim reads them. The
+registers are grouped by the tree stage's own procedures
+(``tile_launch_registers`` and ``port_registers`` in
+``flow/npu_cluster/trunk_procs.tcl``). The registers that launch into the
+tiles arrive later than their 60 ps, because their taps along the strip
+came out later after routing than the tree stage estimated
+(``runs/cluster_port_lag.rst``). The port registers read 15.0 ps ahead of
+the all-register mean at SS on average, and sign-off holds all 613
+registers that it counts as port registers within 30.8 ps of that mean at
+SS, 31.6 ps at TT and 36.5 ps at FF, against 47.2 ps
+(``build/signoff/npu_cluster/report.json``, check ``clocks``). Sign-off
+and the hand-off's clock report take the arrival midway between early and
+late, which is 0.938 to 0.945 times the late figure at SS (0.940 to 0.946
+at FF) for every register of the top (532.0 ps against 564.5 ps at SS for
+the reference register), so the balance holds in both measures to within
+4 ps.
 
 The four clusters are balanced when their ``clk`` pins see the same arrival
 from the chip's clock root, within the chip's own skew budget. The budgets
 assume that a chip register exchanging data with a cluster is clocked at
 that cluster's mean arrival, so the chip's tree taps each ``clk`` pin
-earlier than its own interface registers by that mean (about 533 ps at SS
-and 370 ps at FF in the present pass), or a few ps more behind a weaker
-driver. That is more than half a
-cycle, so the tap belongs near the root of the chip's tree, and the chip's
-interface registers sit at the end of a branch of matching length. A clock
-tree tool that balances the cluster by the clock tree path of its Liberty
-view balances it to the span above, not to the mean that the budgets count
-from. The chip's tree should take the insertion from the ``.clock`` files,
-as the top's trunk does for the tiles, and the chip's interface paths must
-be checked against the written SDC and the ``-reference_pin`` it names.
+earlier than its own interface registers by that mean (about 525 ps at SS
+and 364 ps at FF in the present pass), or a few ps more behind a weaker
+driver. That is more than half a cycle, so the tap belongs near the root
+of the chip's tree, and the chip's interface registers sit at the end of a
+branch of matching length. A clock tree tool that balances the cluster by
+the clock tree path of its Liberty view balances it to the span above, not
+to the mean that the budgets count from. The chip's tree should take the
+insertion from the ``.clock`` files, as the top's trunk does for the tiles,
+and the chip's interface paths must be checked against the written SDC and
+the ``-reference_pin`` it names. The ``.clock`` files count the late-run
+registers of the top too, and its port registers sit on that mean, so the
+chip's tree needs no allowance for the late-run groups.
 
 Reset
 -----
@@ -626,13 +676,14 @@ that it lies near its tile, and leaves on ``scan_out[k]``. The stitching is
      - 246 + 1,243 = 1,489
      - inverted
 
-The lengths are from ``runs/scan_shift.rst``, where
-``scripts/scan_shift/run.sh`` shifted a random pattern through every chain
-on placed stand-in netlists. The present pass gives the same counts, in
-the top's stitching log (``build/npu_cluster/logs/global.log``) and in
-``scripts/check_floorplan.tcl`` on both final databases (16 chains of
-3,932 top flops, 4 chains of 4,972 tile flops). The scan flops (``SDFH``)
-have only ``QN``, so every stage inverts and a chain of odd length returns
+The lengths are from ``scripts/scan_shift/run.sh``, which shifted a random
+pattern through every chain of the present pass's routed netlists
+(``build/npu_cluster/final.v`` with ``build/npu_tile/final.v``) and found
+each chain at its length and inversion (SCAN SHIFT PASS, 23,820 flops). The
+top's stitching log (``build/npu_cluster/logs/global.log``) and
+``scripts/check_floorplan.tcl`` on both final databases give the same
+counts (16 chains of 3,932 top flops, 4 chains of 4,972 tile flops). The
+scan flops (``SDFH``) have only ``QN``, so every stage inverts and a chain of odd length returns
 its input inverted. The lockup latches add no cycle. The four reset-synchronizer flops are off
 the chains. A load takes 1,489 shift cycles, 14.9 us at 100 MHz.
 
@@ -674,7 +725,7 @@ present pass read the following (``build/signoff/npu_tile/report.json`` and
      - Sum (limit 3%)
    * - ``VDD``
      - 0.478%
-     - 1.757%
+     - 1.758%
      - 2.235%
    * - ``VSS``
      - 0.445%
@@ -682,20 +733,19 @@ present pass read the following (``build/signoff/npu_tile/report.json`` and
      - 2.080%
 
 Both levels are within their shares on both rails, and the sums are within
-the limit. The top's run counts each tile with the 63.24 mW of the tile's
+the limit (``scripts/ir_split/ir_split.py`` on both reports, IR SPLIT
+PASS). The top's run counts each tile with the 63.24 mW of the tile's
 own run, and its worst drop is in ``u_tile0`` on both rails. The third pass
 read 4.59% and 6.68% on the top, with a sparser grid above M6.
 
 Open items
 ----------
 
-The tile is signed off (SIGNOFF PASS). The top's run of the present pass
-ends in SIGNOFF FAIL (``build/signoff/npu_cluster/report.json``), with the
-checks ``electrical``, ``slack`` and ``ir`` failed and ``clocks`` open.
-Output hold and IR drop now pass, and ``slack`` and ``ir`` failed only
-because ``signoff/pending`` still held rows for them under which nothing
-fails. Those rows are removed, and each item below is a row of
-``signoff/pending``.
+Both levels are signed off. The whole runs of the present pass end in
+SIGNOFF PASS at the tile (``build/signoff/npu_tile/report.json``) and at
+the top (``build/signoff/npu_cluster/report.json``, 29 groups passed), and
+``signoff/pending`` holds no row. The items that were open after the fourth
+pass now stand as follows:
 
 .. list-table::
    :header-rows: 1
@@ -703,22 +753,21 @@ fails. Those rows are removed, and each item below is a row of
    * - Item
      - Status
    * - ``npu_cluster:electrical:slew/*``
-     - failed, slew 329 ps at SS against 320 ps on one pin
-       (``place10279/Y``, the buffer that drives ``u_tile3``'s scan input)
-       in ``func`` and ``shift``
-   * - ``npu_cluster:clocks:port_skew/func/SS/clk``
-     - open, port registers up to 53.4 ps from the mean at SS against
-       47.2 ps, on 3 of 613 (``u_ingress/act_addr[0]`` at 486.3 ps against
-       a mean of 539.7 ps). TT and FF pass with 39.6 ps and 31.4 ps
+     - passed, worst slew 312.3 ps at SS against 320 ps
+       (``place10280/Y``), in ``func`` and ``shift``
+   * - ``npu_cluster:clocks:port_skew/func/*``
+     - passed, port registers at most 30.8 ps from the mean at SS,
+       31.6 ps at TT and 36.5 ps at FF against 47.2 ps, none of 613 over
    * - ``npu_cluster:clocks:slew/*``
-     - open, clock pin slew 94.5 ps at TT against 60 ps on 2 of 3,952 pins
-       (``u_mouth3/tile_act_data[114]``), in ``func`` and ``shift``
+     - passed, clock pin slew 46.5 ps at TT against 60 ps, in ``func`` and
+       ``shift``
    * - ``flat_timing``
-     - failed on the routed netlists (``build/flat_timing/``). Setup is met,
-       +9.7 ps at SS, and hold is +9.4 ps at SS but -1.3 ps at FF on 20
-       endpoints of the paths from the mouth stations into tiles 0, 2 and
-       3. The tiles' inputs change as early as 9.2 ps ahead of the tile's
-       registers' mean at FF (``u_tile3``), under the 20 ps that the tile's
+     - passed on the routed netlists and the sign-off runs' extraction
+       (``scripts/flat_timing/run.sh``, FLAT TIMING PASS). Setup is
+       +20.4 ps at SS and hold +10.5 ps at SS and +3.1 ps at FF, with no
+       failing endpoint in ``func`` or ``shift``. The tiles' inputs change
+       at FF no earlier than 48.5, 38.6, 44.8 and 35.0 ps after each tile's
+       registers' mean (tiles 0 to 3), against the 20 ps that the tile's
        SDC takes
 
 The cluster's outline was first estimated at about 545 x 186 um and is

@@ -30,3 +30,4 @@ cluster_fifth_pass,npu_cluster,eco,593.41x202.23,,,,+26.2,,-47.9,0,0,"fourth pas
 cluster_patch_stage,npu_cluster,patch,593.41x202.23,,,,+9.3,0,+4.6,0,0,"patch stage in make after the ECO stage (+9.7/+6.9): 3 leaves split, one early leaf delayed, 3 slew nets, 306 hold buffers, 617 nets rerouted; partial sign-off (clocks, electrical, slack) clears the three pending rows of the top; the tile ECO reran to a different database, so no whole run this build"
 cluster_launch_lag,npu_cluster,patch,593.41x202.23,27801,3326,72.8,+27.6,0,+6.2,0,0,"empty-folder build; tile-launch registers 60 ps late at SS; ECO stopped at DRT-1231 (rerouted) and crashed in round 2 (pin access), patch/final/GDS by hand on round 1; whole sign-off run SIGNOFF FAIL on port register skew only (72.2 ps); flat timing clean in setup and hold, launch check 18.9 ps against 20 ps"
 tile_empty_folder,npu_tile,eco,118.80x159.84,41963,5372,48.0,+20.4,0,+9.2,0,0,"empty-folder build at 8 threads, 35 min; final.odb byte for byte the fourth pass's; whole sign-off run SIGNOFF PASS"
+cluster_port_lag,npu_cluster,patch,593.41x202.23,29522,3455,72.9,+41.8,0,+3.3,0,0,"top rebuilt from floorplan by make at a470c1e on the same tile; port registers 40.3 ps late at SS, ECO rounds in sessions of their own (no crash), patch counts scan chain ends as port registers; whole sign-off SIGNOFF PASS (port skew 30.8 ps), flat timing PASS (launch 35.0 ps)"

@@ -4,21 +4,21 @@ npu_cluster,bench_lanes,12
 npu_cluster,bench_layer_end_ns,7847.7
 npu_cluster,bench_layer_start_ns,569.3
 npu_cluster,bench_tile_pairs_per_kcycle,23293
-npu_cluster,cell_area_um2,3160.73
+npu_cluster,cell_area_um2,3289.5
 npu_cluster,core_area_um2,120004
 npu_cluster,die_area_um2,121728
 npu_cluster,excepted_endpoints,190
 npu_cluster,exceptions,9
-npu_cluster,hold_slack_ns,0.006248
+npu_cluster,hold_slack_ns,0.003291
 npu_cluster,max_delays_ns,0.9434
 npu_cluster,multicycles,3
 npu_cluster,pairs_per_lane_per_kcycle,1941.08
 npu_cluster,period_ns,0.9434
-npu_cluster,power_mw,283.017
-npu_cluster,setup_slack_ns,0.027576
+npu_cluster,power_mw,283.557
+npu_cluster,setup_slack_ns,0.041791
 npu_cluster,synth_cells,10035
 npu_cluster,timed_endpoints,22006
-npu_cluster,wire_length_um,645243
+npu_cluster,wire_length_um,641944
 npu_tile,bench_cycles,7715
 npu_tile,bench_lanes,12
 npu_tile,bench_layer_end_ns,7847.7

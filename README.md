@@ -12,36 +12,29 @@ with a zero operand and steal work from idle neighbours.
 
 ![Routed cluster: weight store in the west bay, four tiles, bus strip along the north edge](runs/cluster_final.png)
 
-Both levels were last built from an empty `build/` at 8 threads, from
-commit `b43e957` with the ECO reroute of `da28240`, and `signoff run` ran
-whole on each (`runs/cluster_launch_lag.rst`). The tile (`npu_tile`) is
-signed off: SIGNOFF PASS, on a database byte for byte the fourth pass's.
-The top (`npu_cluster`) is not: its whole run ends in SIGNOFF FAIL on one
-group, port register skew (72.2 ps at SS against 47.2 ps). Setup, hold,
-DRC, LVS, IR drop, slew and every other group pass there. The design is
-therefore not signed off. The RTL is frozen.
+The tile (`npu_tile`) was last built from an empty `build/` at 8 threads
+(`runs/cluster_launch_lag.rst`), and the top (`npu_cluster`) was built
+again on it from its floorplan by make at commit `a470c1e`
+(`runs/cluster_port_lag.rst`). The whole `signoff run` of each level gives
+SIGNOFF PASS, and flat timing across both levels, the IR split, scan shift,
+the four-state reset simulation, the latencies and the floorplan checks pass
+on the same routed databases. `signoff/pending` holds no open item. The RTL
+is frozen.
 
-That build's top was not made by make alone. Its ECO stage stopped twice:
-once on a pin without an access point, which the flow now routes round
-(`flow/common/reroute.tcl`), and then with a crash of the detailed router
-in its second round, as in the fifth pass. The patch, final and GDS stages
-then ran by hand on the ECO's first round. Until the crash is fixed, make
-reruns the top's ECO stage and is expected to stop there.
-
-Flat timing across both levels is clean in setup and hold in every mode
-and corner. Its launch check misses by 1.1 ps at one pin of tile 1 at FF
-(18.9 ps against 20 ps), where it missed by up to 29 ps at three tiles
-before the top's tree ran the tile-launch registers late.
+The design is not yet released: these results come from level-by-level
+runs of one build, and release 1.0 needs one `make signoff` from a clean
+checkout of the release commit, which has not run.
 
 ## Targets and measured results
 
-Figures come from the empty-folder build of `runs/cluster_launch_lag.rst`
-(commits `b43e957` and `da28240`, 8 threads), in the runs that the table
-names; the tile's database is byte for byte the fourth pass's. Sign-off
-figures are from whole runs (`runs/signoff.csv`). RTL figures come from the
-frozen RTL (commit `6dc4c17`). Timing is extracted, with 5% derates and
-28 ps setup and 8 ps hold uncertainty; memory paths, power and IR drop rest
-on the kit's typical-only SRAM views and are estimates.
+Figures come from the build of `runs/cluster_port_lag.rst` (top at commit
+`a470c1e`, 8 threads) on the tile of `runs/cluster_launch_lag.rst`, whose
+database is byte for byte the fourth pass's, in the runs that the table
+names. Sign-off figures are from whole runs (`runs/signoff.csv`). RTL
+figures come from the frozen RTL (commit `6dc4c17`). Timing is extracted,
+with 5% derates and 28 ps setup and 8 ps hold uncertainty; memory paths,
+power and IR drop rest on the kit's typical-only SRAM views and are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -52,18 +45,18 @@ on the kit's typical-only SRAM views and are estimates.
 | Tile setup / hold, extracted | 0 ps | +20.4 ps (SS) / +9.2 ps (FF) | same |
 | Tile clock insertion at SS, latest register | at most 260 ps | 213.0 ps (mean 194.1 ps in sign-off, 183.0 ps in the slow view) | same, and the tile's slow view |
 | Tile clock pin slew at TT | at most 60 ps | 50.7 ps | same |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (clocks: port register skew; whole run) | `signoff run signoff/npu_cluster.toml` |
-| Top setup / hold, extracted | 0 ps | +27.6 ps (SS) / +6.2 ps (FF), outputs included | same |
-| Top registers and tiles' registers at SS | meet within 20 ps, at most 550 ps | tiles' registers at 477.4 ps at the tree stage, taps -17.1 to +17.5 ps about them; the 2,240 tile-launch registers 60 ps late by design; after routing the ECO's trim left 31 taps late; sign-off's mean clock arrival 541.8 ps; port register skew 72.2 ps against 47.2 ps (260 of 613) | tree and ECO stages, `signoff run` |
-| Top hold buffers | at most 2,500 | 6,380 (4,580 at the tree stage) | tree, ECO and patch stages |
-| Flat timing across both levels, extracted | 0 ps | setup +20.4 ps, hold +9.0 ps (SS) and +6.2 ps (FF), no failing endpoint; input launch check 18.9 ps against 20 ps at one pin of tile 1 (FF) | `scripts/flat_timing/run.sh` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (whole run) | `signoff run signoff/npu_cluster.toml` |
+| Top setup / hold, extracted | 0 ps | +41.8 ps (SS) / +3.3 ps (FF), outputs included | same |
+| Top registers and tiles' registers at SS | meet within 20 ps, at most 550 ps | tiles' registers at 477.4 ps at the tree stage, taps -17.4 to +17.3 ps about them; by design the 2,240 tile-launch registers run 60 ps late and the 600 other port registers 40.3 ps late; after routing the tile-launch taps came out later still (mean +97.8 ps at SS against the tiles' registers, with the late derate); sign-off's mean clock arrival 531.5 ps; port register skew 30.8 ps against 47.2 ps | tree and ECO stages, `signoff run`, `scripts/clock_taps.tcl` |
+| Top hold buffers | at most 2,500 | 7,521 (5,739 at the tree stage) | tree, ECO and patch stages |
+| Flat timing across both levels, extracted | 0 ps | FLAT TIMING PASS: setup +20.4 ps, hold +10.5 ps (SS) and +3.1 ps (FF), no failing endpoint; earliest tile input change 35.0 ps against 20 ps (tile 3, FF) | `scripts/flat_timing/run.sh` |
 | Routing, DRC, LVS | clean | no router violations; DRC and LVS pass at both levels | `signoff run` of each level |
-| Power, tile / top with its four tiles | none | 63.2 mW / 283.0 mW (tiles counted) | same |
+| Power, tile / top with its four tiles | none | 63.2 mW / 283.6 mW (tiles counted) | same |
 | Static IR drop, tile / top | 0.6% / 2.4%, 3% in all | tile 0.478% / 0.445% (VDD / VSS), top 1.76% (worst net); 2.24% in all | same, and `scripts/ir_split/ir_split.py` (IR SPLIT PASS) |
 | Tile utilization | 48%, within one point | 48.0% (cells, taps and memories over the core) | `scripts/check_floorplan.tcl` |
 | Outline, tile / cluster | at most 20,100 / 124,300 um2, near 3:1 | 120.96 x 162.00 um (19,596 um2) / 595.57 x 204.39 um (121,729 um2, 2.91:1) | `signoff run` (goals), `make check-final` |
 | Channels between tiles | at most 12 um | 10.08 um | `make check-final` |
-| SLVT share | at most 25% | 1.2% tile (of 41,963 cells), 3.0% top (of 27,801 cells) | `make check-final` |
+| SLVT share | at most 25% | 1.2% tile (of 41,963 cells), 2.9% top (of 29,522 cells) | `make check-final` |
 | Scan shift through every chain | all | tile 4 chains, 4,972 flops; top 16 chains, 23,820 flops through both levels | `scripts/scan_shift/run.sh` |
 | Control outputs known after reset | all | 42 signals, RTL and routed netlists | `scripts/reset_x/run.sh` |
 | Mutants caught | 26 of 30 and 14 of 20 | tile 26 and 18, top 26 and 20 | `signoff run --only mutants` |
@@ -90,47 +83,47 @@ Closed:
 - The flow from synthesis to GDS at both levels (`flow/`, `Makefile`),
   including the top's own clock trunk (`flow/npu_cluster/trunk.tcl`), which
   reads the tile's insertion from the tile's routed views and runs the
-  registers that launch into the tiles 60 ps late at SS, the clock trim on
+  registers that launch into the tiles 60 ps late at SS and the other port
+  registers 40.3 ps late, the clock trim on
   extracted parasitics in the ECO stage, the long-bus rules at global
   route, the patch stage, and the GDS with the tile merged into its cell.
-- In the top's last whole run every group but clocks passes: setup
-  +27.6 ps (SS) and hold +6.2 ps (FF), DRC, LVS, routing, electrical,
-  clock pin slew (48.0 ps), IR drop (1.76% against 2.4%), mutants, levels.
-- Flat timing in setup and hold: no failing endpoint in func or shift at SS
-  or FF (worst hold +6.2 ps).
+- The top, signed off in a whole run (`runs/cluster_port_lag.rst`):
+  setup +41.8 ps (SS) and hold +3.3 ps (FF), port register skew 30.8 ps
+  against 47.2 ps, clock pin slew 46.5 ps, IR drop 1.76% against 2.4%,
+  DRC, LVS, mutants, levels. Its ECO rounds after the first route in a
+  session of their own, so make builds it through.
+- Flat timing across both levels: no failing endpoint in func or shift at
+  SS or FF, and every tile input changes at least 35.0 ps after its tile's
+  registers' mean at FF.
 - The project's own checks on the routed netlists and databases of this
   build: final floorplan checks of both levels, scan shift through all 16
   chains of the top and the tile's 4, the four-state reset simulation, the
   latencies (4 and 2 cycles, equal for all four tiles) and the IR split.
   Each check was seen to fail on a bad input.
-- The hand-off set and `make handoff` (last built from the fourth pass's
+- The hand-off set, built by `make handoff` from this build's databases,
+  and the integration notes from it (`doc/integration.rst`).
   databases; not rebuilt from this build).
 
-Open (each miss is listed in `signoff/pending` with its figure):
-- Port register skew at the top, 72.2 ps at SS against 47.2 ps (260 of
-  613 registers; 51.2 ps at TT and 48.3 ps at FF on a few). The mean that
-  sign-off holds them to counts every register, and the late-run
-  tile-launch registers moved it later. The patch stage's early-leaf rule
-  now takes that mean, with a rule for short launch leaves, but a second
-  patch with both delayed 191 leaves and left hold at -8.7 ps on the
-  flow's extraction, so it was not judged (`runs/cluster_launch_lag.rst`);
-  both measures still need calibrating against sign-off.
-- The launch check of flat timing: 18.9 ps against 20 ps at
-  `u_tile1/wgt_kind[1]` at FF.
-- The top's ECO stage: its detailed router crashes in the second round
-  (pin access), so make does not yet build the top through.
-- The top carries 6,380 hold buffers against 2,500; the classes of hold
-  paths that set that floor are in `runs/cluster_clock_tree.rst`.
+Open:
+- Release 1.0: no `make signoff` from a clean checkout has run on this
+  commit, so the design is not signed off as one run, and
+  `signoff run --release` has not been made.
+- The top carries 7,521 hold buffers against 2,500. The port registers now
+  sit on the mean from which the input budgets count (minimum input delay
+  0 ps), which added about 1,160 at the tree stage; the classes of hold
+  paths that set the rest are in `runs/cluster_clock_tree.rst`.
 - The tiles' registers against the top's: the routed taps came out later
-  than the tree stage estimated, and the ECO's trim left 31 taps late with
-  no stage to shed.
+  than the tree stage estimated, most of all the tile-launch taps, and the
+  ECO's trim left 36 taps late with no stage to shed. Sign-off passes, but
+  the 20 ps target between the groups is not met as a whole.
+- The tree's port register procedure leaves out the scan chains' last
+  flops, which sign-off counts as port registers (`scan_out` is timed in
+  func too); only the patch stage handles them.
 - Mutants survive in the whole runs: at the tile 5, 13, 22 and 29 of the
   general draw and 92 and 110 of the control draw, at the top 16, 19, 20
   and 26 (both levels above their bars). `doc/testbench.rst` gives, for
   each kind, why it changes no port of the design, so no test can catch
   it.
-- Release 1.0 has not been made: no `make signoff` from a clean checkout
-  has run, since it takes longer than one working session.
 
 ## Tools
 
