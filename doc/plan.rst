@@ -575,19 +575,17 @@ Bus plan
 Every long bus runs in the strip north of the tiles, from station to
 station, and none feeds through a tile: the tile has no pins but its own
 ports. The table below is written by ``scripts/bus_plan/run.sh`` from the
-fourth routed top (``build/npu_cluster/final.odb``, built with the flow of
-commit ``737293c``), and its slacks are the worst of the four flat
+routed top of ``runs/cluster_port_lag.rst`` (``build/npu_cluster/final.odb``,
+built at commit ``a470c1e``), and its slacks are the worst of the four flat
 sessions (func and shift at SS and FF) of ``scripts/flat_timing/run.sh``
-on both routed netlists with the parasitics that sign-off extracted
-(``runs/cluster_fourth_pass.rst``). Every stage meets setup in all four.
-Three hops from a mouth station into its tile miss hold at FF by up to
-1.3 ps (tiles 0, 2 and 3), and every other stage meets hold. Repeaters count every buffer and inverter between
+on both routed netlists with the parasitics that sign-off extracted. Every
+stage meets setup and hold in all four. Repeaters count every buffer and inverter between
 the two stations, including the inverter after each flop's QN and the hold
 buffers, and wire lengths count whole nets, so a trunk shared by the hops
 to several mouth stations counts in each. No stage has wire below M7 over a
 tile, since the tile's abstract now blocks M1 to M6 up to its edges.
 
-.. list-table:: Long-bus stages of npu_cluster (final.odb of 2026-12-22 00:28 UTC, flat timing with parasitics spef, propagated clocks)
+.. list-table:: Long-bus stages of npu_cluster (final.odb of 2026-12-23 01:10 UTC, flat timing with parasitics spef, propagated clocks)
    :header-rows: 1
 
    * - Bus
@@ -607,253 +605,253 @@ tile, since the tile's abstract now blocks M1 to M6 up to its edges.
      - lnk_* ports
      - u_ingress u_store
      - 272
-     - 2-10
-     - 2151
-     - M2 1,284, M3 5,605, M4 247, M5 1,519, M6 947, M7 247
+     - 2-12
+     - 2817
+     - M2 1,505, M3 5,865, M4 437, M5 1,628, M6 812, M7 64
      - 0 (0, 0.0%)
      - 0
-     - 27.3
-     - 23.5
+     - 124.1
+     - 8.1
    * - activation
      - ``bus_to_mouth0``
      - u_ingress
      - u_mouth0
      - 263
      - 1-7
-     - 1075
-     - M2 9,836, M3 13,067, M4 17,718, M5 8,034, M6 22,220, M7 1,069
+     - 804
+     - M2 8,894, M3 14,013, M4 17,998, M5 8,316, M6 21,695, M7 846
      - 0 (0, 0.0%)
      - 0
-     - 381.5
+     - 457.7
      - 8.5
    * - activation
      - ``bus_to_mouth1``
      - u_ingress
      - u_mouth1
      - 263
-     - 2-10
-     - 1470
-     - M2 13,011, M3 19,012, M4 35,345, M5 10,135, M6 30,609, M7 1,121
+     - 2-8
+     - 1233
+     - M2 13,366, M3 20,040, M4 34,986, M5 10,504, M6 30,746, M7 890
      - 0 (0, 0.0%)
      - 0
-     - 279.4
-     - 27.5
+     - 351.5
+     - 5.3
    * - activation
      - ``bus_to_mouth2``
      - u_ingress
      - u_mouth2
      - 263
-     - 3-13
-     - 1963
-     - M2 17,291, M3 26,432, M4 52,796, M5 12,712, M6 42,191, M7 1,235
+     - 3-11
+     - 1720
+     - M2 17,690, M3 27,559, M4 52,628, M5 13,006, M6 41,339, M7 974
      - 0 (0, 0.0%)
      - 0
-     - 135.4
-     - 38.2
+     - 163.3
+     - 13.7
    * - activation
      - ``bus_to_mouth3``
      - u_ingress
      - u_mouth3
      - 263
-     - 4-14
-     - 2100
-     - M2 18,924, M3 28,405, M4 58,662, M5 13,550, M6 46,212, M7 1,215
+     - 3-12
+     - 1860
+     - M2 19,997, M3 29,899, M4 59,305, M5 13,636, M6 44,464, M7 961
      - 0 (0, 0.0%)
      - 0
-     - 98.6
-     - 100.0
+     - 133.0
+     - 81.3
    * - activation
      - ``mouth0_to_tile0``
      - u_mouth0
      - u_tile0 pins
      - 263
-     - 1-2
-     - 264
-     - M2 695, M3 1,142, M4 1,462, M5 864, M6 139
+     - 1-1
+     - 263
+     - M2 755, M3 1,203, M4 1,332, M5 832, M6 220, M7 1
      - 0 (0, 0.0%)
      - 0
-     - 488.5
-     - -1.3
+     - 459.0
+     - 56.6
    * - activation
      - ``mouth1_to_tile1``
      - u_mouth1
      - u_tile1 pins
      - 263
+     - 1-1
+     - 263
+     - M2 697, M3 1,487, M4 699, M5 1,167, M6 6, M7 6
+     - 0 (0, 0.0%)
+     - 0
+     - 470.9
+     - 44.5
+   * - activation
+     - ``mouth2_to_tile2``
+     - u_mouth2
+     - u_tile2 pins
+     - 263
+     - 1-3
+     - 271
+     - M2 1,856, M3 3,042, M4 2,764, M5 1,929, M6 44, M7 0
+     - 0 (0, 0.0%)
+     - 0
+     - 408.5
+     - 51.9
+   * - activation
+     - ``mouth3_to_tile3``
+     - u_mouth3
+     - u_tile3 pins
+     - 263
+     - 1-5
+     - 380
+     - M2 2,558, M3 3,341, M4 7,713, M5 1,681, M6 3,708, M7 19
+     - 0 (0, 0.0%)
+     - 0
+     - 312.5
+     - 38.6
+   * - weight
+     - ``bus_to_mouth0``
+     - u_store
+     - u_mouth0
+     - 265
+     - 1-10
+     - 831
+     - M2 7,063, M3 14,291, M4 13,816, M5 7,508, M6 8,559, M7 2,503
+     - 0 (0, 0.0%)
+     - 0
+     - 457.7
+     - 8.5
+   * - weight
+     - ``bus_to_mouth1``
+     - u_store
+     - u_mouth1
+     - 265
+     - 2-10
+     - 1242
+     - M2 11,211, M3 21,594, M4 30,927, M5 10,516, M6 18,607, M7 2,650
+     - 0 (0, 0.0%)
+     - 0
+     - 351.5
+     - 5.3
+   * - weight
+     - ``bus_to_mouth2``
+     - u_store
+     - u_mouth2
+     - 265
+     - 3-14
+     - 1814
+     - M2 17,444, M3 29,816, M4 49,644, M5 13,717, M6 31,594, M7 2,724
+     - 0 (0, 0.0%)
+     - 0
+     - 163.3
+     - 13.7
+   * - weight
+     - ``bus_to_mouth3``
+     - u_store
+     - u_mouth3
+     - 265
+     - 4-15
+     - 2048
+     - M2 19,684, M3 32,934, M4 60,119, M5 15,372, M6 39,568, M7 2,738
+     - 0 (0, 0.0%)
+     - 0
+     - 133.0
+     - 81.3
+   * - weight
+     - ``mouth0_to_tile0``
+     - u_mouth0
+     - u_tile0 pins
+     - 265
+     - 1-1
+     - 265
+     - M2 518, M3 1,132, M4 815, M5 895, M6 55, M7 1
+     - 0 (0, 0.0%)
+     - 0
+     - 459.0
+     - 56.6
+   * - weight
+     - ``mouth1_to_tile1``
+     - u_mouth1
+     - u_tile1 pins
+     - 265
+     - 1-1
+     - 265
+     - M2 550, M3 1,570, M4 374, M5 1,045, M6 0
+     - 0 (0, 0.0%)
+     - 0
+     - 470.9
+     - 44.5
+   * - weight
+     - ``mouth2_to_tile2``
+     - u_mouth2
+     - u_tile2 pins
+     - 265
      - 1-3
      - 269
-     - M2 653, M3 1,446, M4 733, M5 1,209, M6 18
+     - M2 1,558, M3 3,006, M4 1,700, M5 2,052, M6 33
      - 0 (0, 0.0%)
      - 0
-     - 472.3
-     - 13.6
-   * - activation
-     - ``mouth2_to_tile2``
-     - u_mouth2
-     - u_tile2 pins
-     - 263
+     - 408.5
+     - 51.9
+   * - weight
+     - ``mouth3_to_tile3``
+     - u_mouth3
+     - u_tile3 pins
+     - 265
      - 1-4
-     - 484
-     - M2 2,130, M3 2,924, M4 2,488, M5 1,969, M6 55, M7 0
+     - 290
+     - M2 1,060, M3 2,091, M4 1,757, M5 704, M6 62
      - 0 (0, 0.0%)
      - 0
-     - 502.6
-     - -0.7
-   * - activation
-     - ``mouth3_to_tile3``
-     - u_mouth3
-     - u_tile3 pins
-     - 263
-     - 1-5
-     - 394
-     - M2 2,364, M3 3,372, M4 7,718, M5 1,714, M6 3,909, M7 0
-     - 0 (0, 0.0%)
-     - 0
-     - 375.3
-     - -1.2
-   * - weight
-     - ``bus_to_mouth0``
-     - u_store
-     - u_mouth0
-     - 265
-     - 1-6
-     - 621
-     - M2 6,021, M3 13,525, M4 13,241, M5 7,486, M6 9,731, M7 2,480
-     - 0 (0, 0.0%)
-     - 0
-     - 381.5
-     - 8.5
-   * - weight
-     - ``bus_to_mouth1``
-     - u_store
-     - u_mouth1
-     - 265
-     - 2-7
-     - 1065
-     - M2 11,879, M3 21,769, M4 29,983, M5 10,475, M6 19,442, M7 2,582
-     - 0 (0, 0.0%)
-     - 0
-     - 279.4
-     - 27.5
-   * - weight
-     - ``bus_to_mouth2``
-     - u_store
-     - u_mouth2
-     - 265
-     - 3-11
-     - 1637
-     - M2 18,025, M3 30,858, M4 49,178, M5 13,218, M6 31,218, M7 2,620
-     - 0 (0, 0.0%)
-     - 0
-     - 135.4
-     - 38.2
-   * - weight
-     - ``bus_to_mouth3``
-     - u_store
-     - u_mouth3
-     - 265
-     - 4-12
-     - 1870
-     - M2 21,237, M3 34,325, M4 60,029, M5 14,445, M6 38,142, M7 2,647
-     - 0 (0, 0.0%)
-     - 0
-     - 98.6
-     - 100.0
-   * - weight
-     - ``mouth0_to_tile0``
-     - u_mouth0
-     - u_tile0 pins
-     - 265
-     - 1-7
-     - 328
-     - M2 504, M3 1,185, M4 895, M5 862, M6 1
-     - 0 (0, 0.0%)
-     - 0
-     - 488.5
-     - -1.3
-   * - weight
-     - ``mouth1_to_tile1``
-     - u_mouth1
-     - u_tile1 pins
-     - 265
-     - 1-8
-     - 526
-     - M2 594, M3 1,559, M4 383, M5 1,058, M6 2, M7 0
-     - 0 (0, 0.0%)
-     - 0
-     - 472.3
-     - 13.6
-   * - weight
-     - ``mouth2_to_tile2``
-     - u_mouth2
-     - u_tile2 pins
-     - 265
-     - 1-5
-     - 369
-     - M2 1,584, M3 3,224, M4 1,718, M5 1,967, M6 2, M7 4
-     - 0 (0, 0.0%)
-     - 0
-     - 502.6
-     - -0.7
-   * - weight
-     - ``mouth3_to_tile3``
-     - u_mouth3
-     - u_tile3 pins
-     - 265
-     - 1-5
-     - 433
-     - M2 1,207, M3 2,156, M4 1,636, M5 635, M6 47
-     - 0 (0, 0.0%)
-     - 0
-     - 375.3
-     - -1.2
+     - 312.5
+     - 38.6
    * - control
      - ``bus_to_mouth0``
      - u_control
      - u_mouth0
      - 32
-     - 1-4
-     - 81
-     - M2 1,001, M3 1,655, M4 1,664, M5 162, M6 281
+     - 3-9
+     - 152
+     - M2 1,007, M3 1,828, M4 2,029, M5 256, M6 345, M7 33
      - 0 (0, 0.0%)
      - 0
-     - 381.5
+     - 457.7
      - 8.5
    * - control
      - ``bus_to_mouth1``
      - u_control
      - u_mouth1
      - 32
-     - 1-3
-     - 46
-     - M2 381, M3 1,044, M4 1,365, M5 71, M6 80
+     - 3-8
+     - 131
+     - M2 640, M3 1,218, M4 1,739, M5 184, M6 134, M7 33
      - 0 (0, 0.0%)
      - 0
-     - 279.4
-     - 27.5
+     - 351.5
+     - 5.3
    * - control
      - ``bus_to_mouth2``
      - u_control
      - u_mouth2
      - 32
-     - 2-5
-     - 117
-     - M2 1,045, M3 1,906, M4 4,030, M5 300, M6 1,653, M7 20
+     - 3-10
+     - 179
+     - M2 826, M3 1,609, M4 3,848, M5 346, M6 1,886, M7 19
      - 0 (0, 0.0%)
      - 0
-     - 135.4
-     - 38.2
+     - 163.3
+     - 13.7
    * - control
      - ``bus_to_mouth3``
      - u_control
      - u_mouth3
      - 32
-     - 3-6
-     - 140
-     - M2 1,249, M3 2,174, M4 4,874, M5 539, M6 2,837, M7 20
+     - 4-11
+     - 201
+     - M2 985, M3 1,901, M4 4,806, M5 541, M6 2,887, M7 29
      - 0 (0, 0.0%)
      - 0
-     - 98.6
-     - 100.0
+     - 133.0
+     - 81.3
    * - control
      - ``mouth0_to_tile0``
      - u_mouth0
@@ -861,95 +859,95 @@ tile, since the tile's abstract now blocks M1 to M6 up to its edges.
      - 32
      - 1-1
      - 32
-     - M2 447, M3 291, M4 988, M5 357, M6 486
+     - M2 143, M3 293, M4 1,170, M5 341, M6 608
      - 0 (0, 0.0%)
      - 0
-     - 488.5
-     - -1.3
+     - 459.0
+     - 56.6
    * - control
      - ``mouth1_to_tile1``
      - u_mouth1
      - u_tile1 pins
      - 32
-     - 1-3
-     - 47
-     - M2 55, M3 164, M4 34, M5 118
+     - 1-1
+     - 32
+     - M2 46, M3 165, M4 39, M5 116
      - 0 (0, 0.0%)
      - 0
-     - 472.3
-     - 13.6
+     - 470.9
+     - 44.5
    * - control
      - ``mouth2_to_tile2``
      - u_mouth2
      - u_tile2 pins
      - 32
-     - 1-5
-     - 43
-     - M2 139, M3 267, M4 185, M5 201
+     - 1-1
+     - 32
+     - M2 113, M3 211, M4 202, M5 243
      - 0 (0, 0.0%)
      - 0
-     - 502.6
-     - -0.7
+     - 408.5
+     - 51.9
    * - control
      - ``mouth3_to_tile3``
      - u_mouth3
      - u_tile3 pins
      - 32
-     - 1-6
-     - 69
-     - M2 66, M3 257, M4 187, M5 99, M6 1
+     - 1-1
+     - 32
+     - M2 65, M3 257, M4 123, M5 94, M6 54
      - 0 (0, 0.0%)
      - 0
-     - 375.3
-     - -1.2
+     - 312.5
+     - 38.6
    * - status
      - ``tile0_to_mouth0``
      - u_tile0 pins
      - u_mouth0
      - 3
-     - 0-2
-     - 2
-     - M2 4, M3 26, M4 75, M5 44
+     - 0-1
+     - 1
+     - M2 3, M3 29, M4 76, M5 42
      - 0 (0, 0.0%)
      - 0
-     - 634.3
-     - 7.4
+     - 635.7
+     - 3.5
    * - status
      - ``tile1_to_mouth1``
      - u_tile1 pins
      - u_mouth1
      - 3
-     - 0-1
-     - 2
-     - M2 2, M3 17, M4 0, M5 20
+     - 0-0
+     - 0
+     - M2 1, M3 17, M4 1, M5 20, M7 0
      - 0 (0, 0.0%)
      - 0
-     - 451.2
-     - 8.7
+     - 493.2
+     - 3.1
    * - status
      - ``tile2_to_mouth2``
      - u_tile2 pins
      - u_mouth2
      - 3
-     - 0-0
-     - 0
-     - M2 5, M3 44, M4 80, M5 24
+     - 0-3
+     - 4
+     - M2 7, M3 44, M4 79, M5 24
      - 0 (0, 0.0%)
      - 0
-     - 435.2
-     - 42.8
+     - 501.3
+     - 10.8
    * - status
      - ``tile3_to_mouth3``
      - u_tile3 pins
      - u_mouth3
      - 3
-     - 0-0
-     - 0
-     - M2 2, M3 37, M4 1, M5 7
+     - 0-1
+     - 2
+     - M2 3, M3 36, M4 1, M5 10
      - 0 (0, 0.0%)
      - 0
-     - 579.4
-     - 13.4
+     - 651.8
+     - 5.2
    * - status
      - ``mouth0_to_strip``
      - u_mouth0
@@ -957,11 +955,11 @@ tile, since the tile's abstract now blocks M1 to M6 up to its edges.
      - 3
      - 1-2
      - 4
-     - M2 9, M3 39, M4 86
+     - M2 7, M3 41, M4 86
      - 0 (0, 0.0%)
      - 0
-     - 336.3
-     - 20.7
+     - 394.5
+     - 20.6
    * - status
      - ``mouth1_to_strip``
      - u_mouth1
@@ -969,11 +967,11 @@ tile, since the tile's abstract now blocks M1 to M6 up to its edges.
      - 3
      - 1-1
      - 3
-     - M2 8, M3 5, M4 15
+     - M2 7, M3 4, M4 16, M5 0
      - 0 (0, 0.0%)
      - 0
-     - 408.0
-     - 23.3
+     - 460.2
+     - 18.3
    * - status
      - ``mouth2_to_strip``
      - u_mouth2
@@ -981,11 +979,11 @@ tile, since the tile's abstract now blocks M1 to M6 up to its edges.
      - 3
      - 1-3
      - 7
-     - M2 53, M3 62, M4 104, M5 0
+     - M2 23, M3 56, M4 133, M5 0
      - 0 (0, 0.0%)
      - 0
-     - 637.0
-     - 14.4
+     - 567.9
+     - 18.7
    * - status
      - ``mouth3_to_strip``
      - u_mouth3
@@ -993,107 +991,107 @@ tile, since the tile's abstract now blocks M1 to M6 up to its edges.
      - 3
      - 1-5
      - 9
-     - M2 59, M3 98, M4 225, M5 16, M6 89
+     - M2 71, M3 106, M4 195, M5 20, M6 106
      - 0 (0, 0.0%)
      - 0
-     - 540.8
-     - 17.6
+     - 485.7
+     - 27.3
    * - result
      - ``tile0_to_mouth0``
      - u_tile0 pins
      - u_mouth0
      - 65
-     - 0-2
-     - 46
-     - M2 146, M3 278, M4 1,616, M5 164, M6 132
+     - 0-1
+     - 25
+     - M2 154, M3 249, M4 1,517, M5 184, M6 222
      - 0 (0, 0.0%)
      - 0
-     - 634.3
-     - 7.4
+     - 635.7
+     - 3.5
    * - result
      - ``tile1_to_mouth1``
      - u_tile1 pins
      - u_mouth1
      - 65
      - 0-3
-     - 40
-     - M2 382, M3 700, M4 1,543, M5 825, M6 96, M7 0
+     - 130
+     - M2 1,558, M3 781, M4 349, M5 274, M6 98
      - 0 (0, 0.0%)
      - 0
-     - 451.2
-     - 8.7
+     - 493.2
+     - 3.1
    * - result
      - ``tile2_to_mouth2``
      - u_tile2 pins
      - u_mouth2
      - 65
-     - 0-1
-     - 64
-     - M2 1,481, M3 1,842, M4 7,035, M5 1,404, M6 2,360, M7 3
+     - 0-2
+     - 65
+     - M2 1,691, M3 1,630, M4 5,939, M5 1,647, M6 3,247
      - 0 (0, 0.0%)
      - 0
-     - 435.2
-     - 42.8
+     - 501.3
+     - 10.8
    * - result
      - ``tile3_to_mouth3``
      - u_tile3 pins
      - u_mouth3
      - 65
-     - 0-0
-     - 0
-     - M2 49, M3 156, M4 1,523, M5 1,538, M6 142, M7 26
+     - 0-1
+     - 5
+     - M2 12, M3 189, M4 1,512, M5 1,502, M6 190, M7 29
      - 0 (0, 0.0%)
      - 0
-     - 579.4
-     - 13.4
+     - 651.8
+     - 5.2
    * - result
      - ``mouth0_to_strip``
      - u_mouth0
      - u_egress
      - 65
      - 4-6
-     - 278
-     - M2 1,566, M3 1,103, M4 8,460, M5 1,242, M6 15,902, M7 12
+     - 273
+     - M2 1,165, M3 1,099, M4 9,107, M5 1,186, M6 15,644, M7 20
      - 0 (0, 0.0%)
      - 0
-     - 336.3
-     - 20.7
+     - 394.5
+     - 20.6
    * - result
      - ``mouth1_to_strip``
      - u_mouth1
      - u_egress
      - 65
      - 1-7
-     - 292
-     - M2 2,313, M3 2,522, M4 7,701, M5 1,269, M6 7,047, M7 1
+     - 286
+     - M2 1,883, M3 2,334, M4 8,068, M5 1,443, M6 7,108, M7 1
      - 0 (0, 0.0%)
      - 0
-     - 408.0
-     - 23.3
+     - 460.2
+     - 18.3
    * - result
      - ``mouth2_to_strip``
      - u_mouth2
      - u_egress
      - 65
-     - 1-1
-     - 65
-     - M2 206, M3 465, M4 206, M5 0
+     - 3-8
+     - 323
+     - M2 262, M3 510, M4 184, M5 1
      - 0 (0, 0.0%)
      - 0
-     - 637.0
-     - 14.4
+     - 567.9
+     - 18.7
    * - result
      - ``mouth3_to_strip``
      - u_mouth3
      - u_egress
      - 65
-     - 1-1
-     - 65
-     - M2 153, M3 174, M4 36
+     - 4-6
+     - 294
+     - M2 160, M3 194, M4 34
      - 0 (0, 0.0%)
      - 0
-     - 540.8
-     - 17.6
+     - 485.7
+     - 27.3
    * - result
      - ``egress_to_port``
      - u_egress
@@ -1101,11 +1099,11 @@ tile, since the tile's abstract now blocks M1 to M6 up to its edges.
      - 260
      - 2-2
      - 520
-     - M2 1,043, M3 787, M4 1,524, M5 1
+     - M2 1,042, M3 788, M4 1,528, M5 1
      - 0 (0, 0.0%)
      - 0
-     - 351.1
-     - 34.2
+     - 300.7
+     - 67.7
 
 Power
 -----
