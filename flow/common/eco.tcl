@@ -30,23 +30,6 @@ proc routed_slack { } {
   return [list [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
-# Pins and places of every net's cells, to find the nets that an edit touched
-proc net_signatures { } {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if { [$net getSigType] in {POWER GROUND} } {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
 # Hold misses on routed parasitics, instance pins only: pin -> slack (ps)
 proc hold_misses { } {
   set misses [dict create]
@@ -121,10 +104,7 @@ while { ($setup < 0 || $hold < 0 || $trim_pending) && $rounds < $max_rounds } {
   set misses [hold_misses]
   set before [net_signatures]
 
-  set masters [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
+  set masters [cell_masters]
 
   global_route -start_incremental
   release_other_vt
@@ -150,39 +130,7 @@ while { ($setup < 0 || $hold < 0 || $trim_pending) && $rounds < $max_rounds } {
   repair_timing -hold -hold_margin 8 -allow_setup_violations \
     -max_buffer_percent $hold_buffer_percent
 
-  # Only new and resized cells may move.
-  set block [ord::get_db_block]
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && \
-           [dict get $masters $name] eq [[$inst getMaster] getName] } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # the wires of every touched net are rebuilt
-  set after [net_signatures]
-  set touched 0
-  dict for {name pins} $after {
-    if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
-      set net [$block findNet $name]
-      if { [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr touched
-    }
-  }
-  puts "ECO round $rounds: $touched nets touched"
-  global_connect
-  global_route -end_incremental
-  detailed_route_reroute $build_dir/logs/eco.log -output_drc $build_dir/reports/eco_drc.rpt \
-    -or_seed 1 -verbose 1
+  puts "ECO round $rounds: [reroute_edits $masters $before eco] nets touched"
   save_stage eco
 
   lassign [routed_slack] setup hold

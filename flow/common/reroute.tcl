@@ -63,3 +63,68 @@ proc detailed_route_reroute { log args } {
     }
   }
 }
+
+# Pins and places of every net's cells, to find the nets that an edit touched
+proc net_signatures { } {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Each cell's master, to find the cells that an edit added or resized
+proc cell_masters { } {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# After an edit on a routed database (masters from cell_masters, before from
+# net_signatures, both taken ahead of it): only new and resized cells move
+# in a detailed placement, the wires of every touched net are rebuilt, and
+# the stage's detailed route runs incrementally. Returns the touched nets.
+proc reroute_edits { masters before stage } {
+  global build_dir
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && \
+           [dict get $masters $name] eq [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set after [net_signatures]
+  set touched 0
+  dict for {name pins} $after {
+    if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
+      set net [$block findNet $name]
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr touched
+    }
+  }
+  global_connect
+  global_route -end_incremental
+  detailed_route_reroute $build_dir/logs/$stage.log -output_drc $build_dir/reports/${stage}_drc.rpt \
+    -or_seed 1 -verbose 1
+  return $touched
+}

@@ -40,27 +40,10 @@ set block [ord::get_db_block]
 sta::worst_slack_cmd max
 puts [format "Patch, before: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
-proc net_signatures { } {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if { [$net getSigType] in {POWER GROUND} } {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
 remove_fillers
-set masters [dict create]
+set masters [cell_masters]
 set places [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
   dict set places [$inst getName] [$inst getLocation]
 }
 set before [net_signatures]
@@ -307,35 +290,7 @@ if { [sta::worst_slack -max] < 0 } {
 }
 repair_timing -hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 60
 
-# only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && \
-         [dict get $masters $name] eq [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set after [net_signatures]
-set touched 0
-dict for {name pins} $after {
-  if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
-    set net [$block findNet $name]
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
-  }
-}
-puts "Patch: $touched nets touched"
-global_connect
-global_route -end_incremental
-detailed_route_reroute $build_dir/logs/patch.log -output_drc $build_dir/reports/patch_drc.rpt -or_seed 1 -verbose 1
+puts "Patch: [reroute_edits $masters $before patch] nets touched"
 save_stage patch
 
 # slack on the extraction of the saved database, in a session of its own,

@@ -38,18 +38,7 @@ proc level_clock_trim { } {
     lappend block_masters $name
   }
   set launch_registers [tile_launch_registers $block_masters]
-  set port_registers [port_registers]
-  foreach name [dict keys $launch_registers] {
-    dict unset port_registers $name
-  }
-  set register_count 0
-  foreach inst [$block getInsts] {
-    if { [regexp {^(DFF|SDF)} [[$inst getMaster] getName]] } {
-      incr register_count
-    }
-  }
-  set port_lead [expr -[port_register_lag [dict size $launch_registers] [dict size $port_registers] \
-                          $register_count]]
+  lassign [other_port_registers $launch_registers] port_registers register_count port_lead
 
   # tiles' registers
   set tiles {}

@@ -51,18 +51,7 @@ puts [format "Clock trunk: %d registers launch into the tiles' data pins, %.0f p
   [dict size $launch_registers] $tile_launch_lag]
 
 # The other port registers run late by their share of that (port_register_lag).
-set port_registers [port_registers]
-foreach name [dict keys $launch_registers] {
-  dict unset port_registers $name
-}
-set register_count 0
-foreach inst [$block getInsts] {
-  if { [regexp {^(DFF|SDF)} [[$inst getMaster] getName]] } {
-    incr register_count
-  }
-}
-set port_lead [expr -[port_register_lag [dict size $launch_registers] [dict size $port_registers] \
-                        $register_count]]
+lassign [other_port_registers $launch_registers] port_registers register_count port_lead
 puts [format "Clock trunk: %d of %d registers are port registers, %.1f ps late at SS" \
   [dict size $port_registers] $register_count [expr -$port_lead]]
 foreach iterm [$root getITerms] {

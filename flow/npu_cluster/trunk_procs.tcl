@@ -113,6 +113,25 @@ proc port_register_lag { launch_count port_count register_count } {
   return [expr $tile_launch_lag * double($launch_count) / ($register_count - $port_count)]
 }
 
+# The port registers that do not launch into the tiles, the design's
+# register count and their lead (negative: late) from port_register_lag.
+# Returns {port_registers register_count port_lead}.
+proc other_port_registers { launch_registers } {
+  set port_registers [port_registers]
+  foreach name [dict keys $launch_registers] {
+    dict unset port_registers $name
+  }
+  set register_count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp {^(DFF|SDF)} [[$inst getMaster] getName]] } {
+      incr register_count
+    }
+  }
+  set port_lead [expr -[port_register_lag [dict size $launch_registers] \
+                          [dict size $port_registers] $register_count]]
+  return [list $port_registers $register_count $port_lead]
+}
+
 # A buffer centred on x y (dbu) that drives a new clock net
 proc trunk_buffer { name size x y input } {
   global clock_vt
