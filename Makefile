@@ -82,7 +82,7 @@ $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),pdn,b
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),global,build/$(level)/pdn.odb,flow/common/global_place.tcl,flow/common/netlist.tcl flow/common/scan.tcl)))
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),placed,build/$(level)/global.odb,flow/common/place.tcl,flow/common/reports.tcl)))
 $(eval $(call openroad_stage,npu_tile,cts,build/npu_tile/placed.odb,flow/common/cts.tcl,flow/common/cts_repair.tcl flow/common/clock.tcl flow/common/reports.tcl))
-$(eval $(call openroad_stage,npu_cluster,cts,build/npu_cluster/placed.odb,flow/npu_cluster/cts.tcl,flow/npu_cluster/trunk.tcl flow/npu_cluster/trunk_procs.tcl flow/common/cts_repair.tcl flow/common/clock.tcl flow/common/reports.tcl))
+$(eval $(call openroad_stage,npu_cluster,cts,build/npu_cluster/placed.odb,flow/npu_cluster/cts.tcl,flow/npu_cluster/trunk.tcl flow/npu_cluster/trunk_procs.tcl flow/npu_cluster/restitch.tcl flow/common/scan.tcl flow/common/cts_repair.tcl flow/common/clock.tcl flow/common/reports.tcl))
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),groute,build/$(level)/cts.odb,flow/common/groute.tcl,flow/common/reports.tcl $(call route_rule_files,$(level)))))
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),droute,build/$(level)/groute.odb,flow/common/droute.tcl)))
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),eco,build/$(level)/droute.odb,flow/common/eco.tcl,flow/common/reports.tcl flow/common/reroute.tcl flow/common/extract.tcl $(call route_rule_files,$(level)))))

@@ -37,7 +37,19 @@ if { [info procs level_net_repair] ne "" } {
 }
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 detailed_placement
-global_route -end_incremental -congestion_report_file [report_path groute].congestion_repair.rpt
+# The incremental route keeps the routes of the nets that repair left
+# alone. Where it ends congested (GRT-0116, as in the top's build with the
+# scan order by clock arrival), every net is routed again from scratch, and
+# that route must end with no overflow.
+if { [catch { global_route -end_incremental \
+                -congestion_report_file [report_path groute].congestion_repair.rpt } message] } {
+  if { ![string match *GRT-0116* $message] } {
+    error $message
+  }
+  puts "Global route: the incremental route ended congested, every net routed again"
+  global_route -congestion_report_file [report_path groute].congestion_repair.rpt \
+    -congestion_iterations 100 -verbose
+}
 estimate_parasitics -global_routing
 
 # antenna diodes where the rules ask for them
