@@ -742,11 +742,11 @@ read 4.59% and 6.68% on the top, with a sparser grid above M6.
 Open items
 ----------
 
-Both levels are signed off. The whole runs of the present pass end in
-SIGNOFF PASS at the tile (``build/signoff/npu_tile/report.json``) and at
-the top (``build/signoff/npu_cluster/report.json``, 29 groups passed), and
-``signoff/pending`` holds no row. The items that were open after the fourth
-pass now stand as follows:
+Both levels are signed off in release 1.0 (commit ``623e528``,
+``runs/release_1.0.rst``): ``make signoff`` from a fresh clone ends in
+SIGNOFF PASS at the tile (28 groups passed) and at the top (29 groups
+passed), every own check passes, and ``signoff/pending`` holds no row. The
+items that were open after the fourth pass stand as follows:
 
 .. list-table::
    :header-rows: 1
@@ -770,6 +770,14 @@ pass now stand as follows:
        at FF no earlier than 48.5, 38.6, 44.8 and 35.0 ps after each tile's
        registers' mean (tiles 0 to 3), against the 20 ps that the tile's
        SDC takes
+   * - Top hold buffers
+     - 7,521 against the specification's 2,500; no effect on the
+       interface. ``runs/cluster_hold_census.rst`` names the paths: scan
+       shift steps between leaves, input ports, and a few functional paths
+   * - Tiles' registers against the top's
+     - the routed tile-launch taps come out later than the tree stage
+       plans, so the two groups do not meet within 20 ps as a whole;
+       sign-off and flat timing pass
 
 The cluster's outline is 595.566 x 204.390 um (first estimated at about
 545 x 186 um).

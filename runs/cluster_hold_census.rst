@@ -3,8 +3,8 @@ Hold census of the top: which paths set the 7,521 hold buffers
 
 The top carries 7,521 hold buffers against a target of 2,500. This record
 classes them by the paths they pad, on the databases of
-``runs/cluster_port_lag.rst`` (top at ``a470c1e``; the flow scripts folded
-at ``623e528`` rebuild its tree, ECO and patch databases byte for byte).
+``runs/cluster_port_lag.rst`` (top at ``a470c1e``; the release build of
+``623e528`` gave the same tree database and the same final netlist).
 Nothing was rebuilt for it: it is a study for the next build.
 
 ``scripts/hold_census/run.sh`` runs ``hold_census.tcl`` twice:

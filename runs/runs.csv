@@ -31,3 +31,6 @@ cluster_patch_stage,npu_cluster,patch,593.41x202.23,,,,+9.3,0,+4.6,0,0,"patch st
 cluster_launch_lag,npu_cluster,patch,593.41x202.23,27801,3326,72.8,+27.6,0,+6.2,0,0,"empty-folder build; tile-launch registers 60 ps late at SS; ECO stopped at DRT-1231 (rerouted) and crashed in round 2 (pin access), patch/final/GDS by hand on round 1; whole sign-off run SIGNOFF FAIL on port register skew only (72.2 ps); flat timing clean in setup and hold, launch check 18.9 ps against 20 ps"
 tile_empty_folder,npu_tile,eco,118.80x159.84,41963,5372,48.0,+20.4,0,+9.2,0,0,"empty-folder build at 8 threads, 35 min; final.odb byte for byte the fourth pass's; whole sign-off run SIGNOFF PASS"
 cluster_port_lag,npu_cluster,patch,593.41x202.23,29522,3455,72.9,+41.8,0,+3.3,0,0,"top rebuilt from floorplan by make at a470c1e on the same tile; port registers 40.3 ps late at SS, ECO rounds in sessions of their own (no crash), patch counts scan chain ends as port registers; whole sign-off SIGNOFF PASS (port skew 30.8 ps), flat timing PASS (launch 35.0 ps)"
+release_1.0_tile,npu_tile,eco,118.80x159.84,41963,5372,48.0,+20.4,0,+9.2,0,0,"release 1.0 (623e528): make signoff from a fresh clone at 8 threads; final.odb byte for byte the empty-folder build's; SIGNOFF PASS in make signoff and with --release"
+release_1.0_top,npu_cluster,patch,593.41x202.23,29522,3455,72.9,+41.8,0,+3.3,0,0,"release 1.0 (623e528): same netlist as cluster_port_lag; make signoff 14 of 14 steps passed (SIGNOFF PASS, flat timing, own checks); --release run in runs/release_1.0.rst"
+cluster_scan_order,npu_cluster,eco,593.41x202.23,25903,,,+34.1,0,+3.0,0,0,"trial on the placed top: scan segments ordered by clock arrival after the tree, input hold left to the ECO stage; hold buffers 420 at the tree stage and 3,508 at ECO (5,485 and 7,461 in the release); patch, sign-off and flat timing not run"

@@ -12,29 +12,39 @@ with a zero operand and steal work from idle neighbours.
 
 ![Routed cluster: weight store in the west bay, four tiles, bus strip along the north edge](runs/cluster_final.png)
 
-The tile (`npu_tile`) was last built from an empty `build/` at 8 threads
-(`runs/cluster_launch_lag.rst`), and the top (`npu_cluster`) was built
-again on it from its floorplan by make at commit `a470c1e`
-(`runs/cluster_port_lag.rst`). The whole `signoff run` of each level gives
-SIGNOFF PASS, and flat timing across both levels, the IR split, scan shift,
-the four-state reset simulation, the latencies and the floorplan checks pass
-on the same routed databases. `signoff/pending` holds no open item. The RTL
-is frozen.
+Release 1.0 is commit `623e528`. `make signoff` built it from a fresh
+clone with an empty `build/` at 8 threads in 4 h 04 min, and all 14 steps
+passed: SIGNOFF PASS from the whole `signoff run` of `npu_tile` and of
+`npu_cluster`, and the project's own checks of what sign-off does not
+measure (final floorplan checks, IR split, scan shift at both levels, the
+four-state reset simulation on RTL and netlists, flat timing across both
+levels, the bus plan, the hand-off build, and the latencies on RTL and
+netlists). `signoff/pending` holds no open item. `signoff run --release`
+then gave SIGNOFF PASS at `npu_tile` (29 groups) and at `npu_cluster`
+(30 groups). The release run is recorded in `runs/release_1.0.rst`. The RTL is frozen.
 
-The design is not yet released: these results come from level-by-level
-runs of one build, and release 1.0 needs one `make signoff` from a clean
-checkout of the release commit, which has not run.
+The flow at HEAD differs from release 1.0 in the top's tree stage (scan
+order by clock arrival, input hold left to the ECO stage) and in global
+route (every net routed again where the incremental route ends
+congested). That flow has been built through the ECO stage only
+(`runs/cluster_scan_order.rst`) and is not signed off; every figure here
+is release 1.0's.
+
+The design is signed off, but it does not meet every target of the
+specification: the top carries 7,521 hold buffers against 2,500, and the
+tiles' registers and the top's do not meet within 20 ps as a whole (see
+Open below).
 
 ## Targets and measured results
 
-Figures come from the build of `runs/cluster_port_lag.rst` (top at commit
-`a470c1e`, 8 threads) on the tile of `runs/cluster_launch_lag.rst`, whose
-database is byte for byte the fourth pass's, in the runs that the table
-names. Sign-off figures are from whole runs (`runs/signoff.csv`). RTL
-figures come from the frozen RTL (commit `6dc4c17`). Timing is extracted,
-with 5% derates and 28 ps setup and 8 ps hold uncertainty; memory paths,
-power and IR drop rest on the kit's typical-only SRAM views and are
-estimates.
+Figures come from the release build of commit `623e528`
+(`runs/release_1.0.rst`, 8 threads). It reproduced the tile's databases
+of `runs/cluster_launch_lag.rst` and the top's netlist of
+`runs/cluster_port_lag.rst`, whose records give the stage figures. Sign-off figures are from
+whole runs (`runs/signoff.csv`). RTL figures come from the frozen RTL
+(commit `6dc4c17`). Timing is extracted, with 5% derates and 28 ps setup
+and 8 ps hold uncertainty; memory paths, power and IR drop rest on the
+kit's typical-only SRAM views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,7 +58,7 @@ estimates.
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS (whole run) | `signoff run signoff/npu_cluster.toml` |
 | Top setup / hold, extracted | 0 ps | +41.8 ps (SS) / +3.3 ps (FF), outputs included | same |
 | Top registers and tiles' registers at SS | meet within 20 ps, at most 550 ps | tiles' registers at 477.4 ps at the tree stage, taps -17.4 to +17.3 ps about them; by design the 2,240 tile-launch registers run 60 ps late and the 600 other port registers 40.3 ps late; after routing the tile-launch taps came out later still (mean +97.8 ps at SS against the tiles' registers, with the late derate); sign-off's mean clock arrival 531.5 ps; port register skew 30.8 ps against 47.2 ps | tree and ECO stages, `signoff run`, `scripts/clock_taps.tcl` |
-| Top hold buffers | at most 2,500 | 7,521 (5,739 at the tree stage) | tree, ECO and patch stages |
+| Top hold buffers | at most 2,500 | 7,521 (5,739 at the tree stage): 4,556 on scan shift steps, 2,592 on input ports, 363 on functional and tile paths | tree, ECO and patch stages; `scripts/hold_census/run.sh` |
 | Flat timing across both levels, extracted | 0 ps | FLAT TIMING PASS: setup +20.4 ps, hold +10.5 ps (SS) and +3.1 ps (FF), no failing endpoint; earliest tile input change 35.0 ps against 20 ps (tile 3, FF) | `scripts/flat_timing/run.sh` |
 | Routing, DRC, LVS | clean | no router violations; DRC and LVS pass at both levels | `signoff run` of each level |
 | Power, tile / top with its four tiles | none | 63.2 mW / 283.6 mW (tiles counted) | same |
@@ -74,8 +84,8 @@ Closed:
   the synthesized and routed netlists of both levels, with coverage and
   mutants in CI. It checks the edge on which `lnk_up` rises after every
   core reset.
-- The tile, signed off in a whole run of the empty-folder build
-  (`runs/cluster_launch_lag.rst`; the same database as
+- The tile, signed off in the release run (`runs/release_1.0.rst`; the
+  same database as `runs/cluster_launch_lag.rst` and
   `runs/tile_fourth_pass.rst`): its own clock tree with the clock gates
   split to 24 registers (latest register 213.0 ps at SS), a 20 ps earliest
   input change, M5 straps over every memory (IR 0.48%), setup +20.4 ps and
@@ -87,7 +97,8 @@ Closed:
   registers 40.3 ps late, the clock trim on
   extracted parasitics in the ECO stage, the long-bus rules at global
   route, the patch stage, and the GDS with the tile merged into its cell.
-- The top, signed off in a whole run (`runs/cluster_port_lag.rst`):
+- The top, signed off in the release run (the same netlist as
+  `runs/cluster_port_lag.rst`):
   setup +41.8 ps (SS) and hold +3.3 ps (FF), port register skew 30.8 ps
   against 47.2 ps, clock pin slew 46.5 ps, IR drop 1.76% against 2.4%,
   DRC, LVS, mutants, levels. Its ECO rounds after the first route in a
@@ -95,23 +106,35 @@ Closed:
 - Flat timing across both levels: no failing endpoint in func or shift at
   SS or FF, and every tile input changes at least 35.0 ps after its tile's
   registers' mean at FF.
-- The project's own checks on the routed netlists and databases of this
-  build: final floorplan checks of both levels, scan shift through all 16
+- The project's own checks on the routed netlists and databases of the
+  release build: final floorplan checks of both levels, scan shift through all 16
   chains of the top and the tile's 4, the four-state reset simulation, the
   latencies (4 and 2 cycles, equal for all four tiles) and the IR split.
   Each check was seen to fail on a bad input.
-- The hand-off set, built by `make handoff` from this build's databases,
-  and the integration notes from it (`doc/integration.rst`).
-  databases; not rebuilt from this build).
+- The hand-off set, built by `make handoff` in the release run, and the
+  integration notes from it (`doc/integration.rst`).
+- Release 1.0 (`runs/release_1.0.rst`): `make signoff` from a fresh clone
+  of `623e528`, 14 of 14 steps passed, then `signoff run --release` with
+  SIGNOFF PASS at both levels.
 
 Open:
-- Release 1.0: no `make signoff` from a clean checkout has run on this
-  commit, so the design is not signed off as one run, and
-  `signoff run --release` has not been made.
-- The top carries 7,521 hold buffers against 2,500. The port registers now
-  sit on the mean from which the input budgets count (minimum input delay
-  0 ps), which added about 1,160 at the tree stage; the classes of hold
-  paths that set the rest are in `runs/cluster_clock_tree.rst`.
+- The top carries 7,521 hold buffers against 2,500. The hold census
+  (`runs/cluster_hold_census.rst`, `scripts/hold_census/`) names the
+  paths: 4,556 pad scan shift steps from a register on an early leaf to
+  one on a later leaf (the top's chains are cut at global placement,
+  before the tree), 2,592 pad input ports, which the tree stage padded
+  against a reference register 46 ps under the mean clock arrival (49.7 ps
+  of routed hold slack left on average), and 363 pad functional and tile
+  paths. The flow at HEAD takes on both causes (`runs/cluster_scan_order.rst`):
+  each scan segment runs through its leaves from the latest clock to the
+  earliest once the tree is built, and the input ports' hold is repaired
+  at the ECO stage only. Built by hand on the release's placed top, it
+  leaves 3,508 hold buffers after the ECO stage against 7,461, with setup
+  +34.1 ps and hold +3.0 ps. The input ports still carry 2,754: their
+  0 ps minimum delay is referenced to a register's clock pin, and the
+  hold check gets no reconvergence credit between that pin and the
+  capture clock (about 42 ps at FF), which is a floor above 2,500 on its
+  own. The trial's patch stage, sign-off and flat timing have not run.
 - The tiles' registers against the top's: the routed taps came out later
   than the tree stage estimated, most of all the tile-launch taps, and the
   ECO's trim left 36 taps late with no stage to shed. Sign-off passes, but
@@ -146,8 +169,8 @@ at both levels, takes the tile through global placement with the CI and
 floorplan checks, runs `signoff run --early` at both levels (the tile on its
 placed database, the top on its netlist), and measures the latencies. The
 tile's source and bench runs, the cluster's, and the flow steps run side by
-side; at 4 threads, beside an 8-thread ECO run, the whole took 16.3
-minutes. It ends
+side; at 4 threads with an empty `HOME`, from a fresh clone of `623e528`
+and beside the 8-thread release build, the whole took 9 min 17 s. It ends
 with a line `N passed, N failed`. `.ci/run` installs what these use and calls
 it. `make signoff` (`scripts/signoff.sh`) builds both levels, runs
 `signoff run` on each with `--record`, and then the own checks; a step
@@ -168,6 +191,6 @@ when the content of its inputs changes.
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | Synthesis script, OpenROAD stages of each level, GDS step, bump sources |
 | `signoff/` | Sign-off configurations, locked limits, the generated bump sources and open items |
-| `scripts/` | Own checks (scan shift, reset X, flat timing, latency, bus plan, IR split, floorplan), CI and sign-off drivers |
+| `scripts/` | Own checks (scan shift, reset X, flat timing, latency, bus plan, IR split, floorplan), the hold census, CI and sign-off drivers |
 | `doc/` | Specification and notes (reStructuredText) |
 | `runs/` | Run table (`runs.csv`), run records and layout pictures |
