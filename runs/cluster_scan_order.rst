@@ -148,11 +148,52 @@ reconvergence credit, and at FF that is about 42 ps of the shared trunk
 The 115 buffers from the memories into the top's registers, at 113.1 ps
 of mean slack, were not read further.
 
+Patch stage
+-----------
+
+``build/npu_cluster/logs/patch.log`` (7 threads)::
+
+    Patch, before: setup 34.1 ps, hold 3.0 ps
+    Patch: clock leaves split 1
+    Patch: 11 early leaves delayed
+    Patch: launch leaf clkbuf_4_8_0_clk_tap_56_net, u_tile1/wgt_data[124] at 14.5 ps after its tile's mean at FF, 1 stages
+    Patch: 29 launch leaves delayed
+    Patch: 0 late chain ends moved
+    Patch: 5 nets over 288 ps of slew
+    [INFO RSZ-0032] Inserted 79 hold buffers.
+    Patch: 224 nets touched
+    Patch, after: setup 16.3 ps, hold 1.1 ps
+
+The 29 launch leaves are all at tile 1 (taps 13, 56, 57 and 58), whose
+data inputs changed 14.5 to 23.6 ps after the tile's registers' mean at
+FF on the ECO database, some under the tile's 20 ps. The release's patch
+delayed 2. Why the trial's ECO left tile 1's launch taps earlier was not
+read. The stages cost setup: +16.3 ps after the patch against +34.1 ps
+before it. The patched database holds 3,570 cells named ``hold*``
+(7,521 in the release's final database).
+
 What is left
 ------------
 
-The trial's patch stage was started at the end of the session and stopped
-unfinished; its final database, sign-off and flat timing have not run.
-The scan order change has been judged by the scan shift simulation at the
-tree stage only. The next release builds this flow from an empty folder
-and judges it in full.
+The final stage ran (2 minutes) and then ``signoff run
+signoff/npu_cluster.toml --only slack,clocks,electrical -j 12 --out
+build/signoff_trial``::
+
+    FAIL  slack        44 of 45 items passed, 124 s
+            fail setup/func/SS: -0.001322 ns (at least 0), lnk_kind[1] to u_store/pending_address[5]$_DFFE_PP_/D;
+            1 of 10693 endpoints miss, by 0.001322 ns in all
+    PASS  electrical   13 of 13 items passed, 124 s
+    PASS  clocks       10 of 10 items passed, 188 s
+    figures: period_ns=0.9434 setup_slack_ns=-0.001322 hold_slack_ns=0.001106
+
+The one setup miss is an input path with the 380 ps link budget that now
+runs through five hold buffers (about 105 ps at SS), four of them on the
+input's own net, which the ECO stage put there for the hold of another
+register that the input reaches. The hold repair of the input ports at
+the ECO stage must place its buffers at the capture registers, or setup
+repair must follow it, before this flow can be released. Port register
+skew, clock slew and the electrical checks pass. The other groups,
+flat timing and the own checks have not run on this database, and the
+scan order has been judged by the scan shift simulation at the tree stage
+only. The next release builds this flow from an empty folder and judges
+it in full.

@@ -33,4 +33,4 @@ tile_empty_folder,npu_tile,eco,118.80x159.84,41963,5372,48.0,+20.4,0,+9.2,0,0,"e
 cluster_port_lag,npu_cluster,patch,593.41x202.23,29522,3455,72.9,+41.8,0,+3.3,0,0,"top rebuilt from floorplan by make at a470c1e on the same tile; port registers 40.3 ps late at SS, ECO rounds in sessions of their own (no crash), patch counts scan chain ends as port registers; whole sign-off SIGNOFF PASS (port skew 30.8 ps), flat timing PASS (launch 35.0 ps)"
 release_1.0_tile,npu_tile,eco,118.80x159.84,41963,5372,48.0,+20.4,0,+9.2,0,0,"release 1.0 (623e528): make signoff from a fresh clone at 8 threads; final.odb byte for byte the empty-folder build's; SIGNOFF PASS in make signoff and with --release"
 release_1.0_top,npu_cluster,patch,593.41x202.23,29522,3455,72.9,+41.8,0,+3.3,0,0,"release 1.0 (623e528): same netlist as cluster_port_lag; make signoff 14 of 14 steps passed (SIGNOFF PASS, flat timing, own checks); --release run in runs/release_1.0.rst"
-cluster_scan_order,npu_cluster,eco,593.41x202.23,25903,,,+34.1,0,+3.0,0,0,"trial on the placed top: scan segments ordered by clock arrival after the tree, input hold left to the ECO stage; hold buffers 420 at the tree stage and 3,508 at ECO (5,485 and 7,461 in the release); patch, sign-off and flat timing not run"
+cluster_scan_order,npu_cluster,eco,593.41x202.23,25903,,,+34.1,0,+3.0,0,0,"trial on the placed top: scan segments ordered by clock arrival after the tree, input hold left to the ECO stage; hold buffers 420 at the tree stage, 3,508 at ECO and 3,570 after patch (5,485, 7,461 and 7,521 in the release); after patch setup +16.3, hold +1.1; signoff --only slack,clocks,electrical: setup -1.3 ps on lnk_kind[1], rest pass"

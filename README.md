@@ -26,9 +26,10 @@ then gave SIGNOFF PASS at `npu_tile` (29 groups) and at `npu_cluster`
 The flow at HEAD differs from release 1.0 in the top's tree stage (scan
 order by clock arrival, input hold left to the ECO stage) and in global
 route (every net routed again where the incremental route ends
-congested). That flow has been built through the ECO stage only
-(`runs/cluster_scan_order.rst`) and is not signed off; every figure here
-is release 1.0's.
+congested). That flow has been built once, by hand, on the release's
+placed top (`runs/cluster_scan_order.rst`); its sign-off timing misses
+setup by 1.3 ps on one input path, and it is not signed off. Every figure
+here is release 1.0's.
 
 The design is signed off, but it does not meet every target of the
 specification: the top carries 7,521 hold buffers against 2,500, and the
@@ -134,7 +135,11 @@ Open:
   0 ps minimum delay is referenced to a register's clock pin, and the
   hold check gets no reconvergence credit between that pin and the
   capture clock (about 42 ps at FF), which is a floor above 2,500 on its
-  own. The trial's patch stage, sign-off and flat timing have not run.
+  own. After its patch the trial holds 3,570 hold buffers; sign-off's
+  timing, clock and electrical groups pass but for one input path's setup
+  (-1.3 ps at SS, `lnk_kind[1]`, through hold buffers that the ECO stage
+  put on the input's own net). Its other sign-off groups, flat timing and
+  the own checks have not run.
 - The tiles' registers against the top's: the routed taps came out later
   than the tree stage estimated, most of all the tile-launch taps, and the
   ECO's trim left 36 taps late with no stage to shed. Sign-off passes, but
