@@ -75,7 +75,7 @@ proc remove_unloaded_buffers { } {
 }
 
 # Clock arrival (ps, SS, midway between early and late) at every register of
-# the top, by instance name, as sign-off's SDC helper measures it
+# the top, by instance name, as sign-off's SDC procedures measure it
 proc register_arrivals { } {
   set arrivals [dict create]
   sta::worst_slack_cmd max
