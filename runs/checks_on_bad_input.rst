@@ -118,3 +118,11 @@ text.
      - ``check_floorplan`` on the top
      - ``FAIL lockup_latches`` (the first cluster placement with latches, when
        resized latches were not yet recognized)
+   * - Unknown level, unknown stage
+     - ``scripts/hold_census/run.sh``, ``hold_slacks.tcl``
+     - ``HOLD CENSUS FAIL: no level npu_bad``; ``STAGE must be cts or
+       droute, not placed`` (exit 1)
+   * - Slack file with a line of one field, empty slack file
+     - ``scripts/hold_census/hold_drift.py``
+     - ``HOLD DRIFT FAIL: /tmp/bad.txt:2: can't parse 'b'``; ``HOLD DRIFT
+       FAIL: /dev/null is empty``

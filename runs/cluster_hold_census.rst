@@ -110,6 +110,22 @@ late, SS), from the same databases::
     tree stage: launch 514.2 ps, port 493.8 ps, other 453.9 ps, all 494.2 ps
     routed:     launch 559.2 ps, port 517.4 ps, other 483.3 ps, all 531.5 ps
 
+What the margin adds
+--------------------
+
+The tree stage repairs hold to a 15 ps margin on top of the constraints'
+8 ps hold uncertainty. The census at the tree stage was run again with a
+column for the endpoints whose hold slack was 0 ps or more, which the
+margin alone sent to the repair. It ran on this machine on the release
+flow's own tree stage (commit ``623e528``, 4 threads, on the top placed
+again from the release tile's views): that stage inserted the same 5,739
+hold buffers, and the census gave the same endpoints and figures as
+above. Of the 1,948 endpoints, 646 lacked the margin only: 373 of the 894
+scan steps within the launch registers, 79 of the 162 within the other
+registers, and 14 of the 319 input endpoints. The tile's census
+(``runs/tile_hold_census.rst``) measures what routing takes from the tree
+stage's slack.
+
 What sets the floor
 -------------------
 

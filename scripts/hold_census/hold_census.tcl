@@ -1,12 +1,13 @@
-# Hold census of the top: which paths the hold buffers pad, by the class of
-# their start and end (input or output port, tile pin, memory, clock gate,
-# lockup latch, top register), with a register's scan input told apart and
-# the top's registers split into those that launch into the tiles, the
-# other port registers and the rest.
+# Hold census of either level: which paths the hold buffers pad, by the
+# class of their start and end (input or output port, tile pin, memory,
+# clock gate, lockup latch, register), with a register's scan input told
+# apart and the registers split into port registers and the rest, and at
+# the top also those that launch into the tiles.
 #
 # STAGE=cts_tree: the tree stage before hold repair (placement parasitics,
 #   as the repair saw them): every endpoint whose hold slack at SS or FF is
-#   under the flow's hold margin, with the delay it lacks.
+#   under the flow's hold margin, with the delay it lacks, and how many of
+#   them lack only the margin (hold slack 0 or more).
 # STAGE=final: the routed top (final.spef): every chain of hold buffers
 #   (cells named hold*), classed by the worst hold path through its last
 #   buffer.
@@ -47,7 +48,10 @@ set block_masters {}
 foreach {name lef libs} $block_views {
   lappend block_masters $name
 }
-set launch_registers [tile_launch_registers $block_masters]
+set launch_registers [dict create]
+if { [llength $block_masters] > 0 } {
+  set launch_registers [tile_launch_registers $block_masters]
+}
 set port_registers [port_registers]
 
 # class of a path's start or end pin
@@ -94,20 +98,22 @@ proc path_classes { path } {
 }
 
 set census [dict create]
-proc add { class count ps } {
+proc add { class count ps { margin_only 0 } } {
   global census
   if { ![dict exists $census $class] } {
-    dict set census $class {0 0 0.0}
+    dict set census $class {0 0 0.0 0}
   }
-  lassign [dict get $census $class] n total sum
-  dict set census $class [list [expr $n + 1] [expr $total + $count] [expr $sum + $ps]]
+  lassign [dict get $census $class] n total sum margin_count
+  dict set census $class [list [expr $n + 1] [expr $total + $count] [expr $sum + $ps] \
+                            [expr $margin_count + $margin_only]]
 }
 
 if { $stage eq "cts_tree" } {
   set paths [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
                -slack_max [expr $hold_margin - 1e-3]]
   foreach path $paths {
-    add [path_classes $path] 1 [expr $hold_margin - [get_property $path slack]]
+    set slack [get_property $path slack]
+    add [path_classes $path] 1 [expr $hold_margin - $slack] [expr { $slack >= 0 }]
   }
   set what "endpoints under the $hold_margin ps hold margin, lacking (ps)"
 } else {
@@ -161,18 +167,20 @@ if { [dict size $census] == 0 } {
 puts "Hold census at $stage: $what"
 set total_count 0
 set total_n 0
+set total_margin 0
 foreach class [lsort [dict keys $census]] {
-  lassign [dict get $census $class] n count sum
+  lassign [dict get $census $class] n count sum margin_count
   incr total_n $n
   incr total_count $count
+  incr total_margin $margin_count
   if { $stage eq "cts_tree" } {
-    puts [format "  %-40s %6d endpoints %10.0f ps lacking" $class $n $sum]
+    puts [format "  %-40s %6d endpoints %10.0f ps lacking %6d margin only" $class $n $sum $margin_count]
   } else {
     puts [format "  %-40s %6d chains %6d buffers %7.1f ps mean slack" $class $n $count [expr $sum / $n]]
   }
 }
 if { $stage eq "cts_tree" } {
-  puts [format "HOLD CENSUS cts_tree: %d endpoints" $total_n]
+  puts [format "HOLD CENSUS cts_tree: %d endpoints, %d lacking the margin only" $total_n $total_margin]
 } else {
   puts [format "HOLD CENSUS final: %d chains, %d buffers" $total_n $total_count]
 }
