@@ -36,4 +36,11 @@ repair_clock_nets
 detailed_placement
 read_constraints
 estimate_parasitics -placement
+
+# The chains run through their leaves from the latest clock to the earliest
+# (restitch.tcl gives the reason).
+source $flow_dir/common/scan.tcl
+source $flow_dir/common/restitch.tcl
+restitch_by_clock
+estimate_parasitics -placement
 source $flow_dir/common/cts_repair.tcl

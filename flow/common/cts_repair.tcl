@@ -10,8 +10,18 @@ report_stage_timing tree
 # setup, then hold at both corners with margin for flat timing
 release_other_vt
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations \
-  -max_buffer_percent 40
+
+# The input ports' hold is repaired at the ECO stage, on routed parasitics,
+# and not here. Their minimum delay is referenced to the register nearest
+# the mean clock arrival, and with the placement estimate that register sat
+# 46 ps under the mean at the top. The tree stage padded these paths for
+# it, and after routing they held 49.7 ps of hold slack on average at the
+# top and 37.9 ps at the tile, against an 8 ps margin, on 2,592 and 1,821
+# buffers (runs/cluster_hold_census.rst, runs/tile_hold_census.rst). This
+# exception is the flow's, for this stage's repair only. Every later stage
+# and sign-off read the SDC without it.
+set_false_path -hold -from [all_inputs -no_clocks]
+repair_hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

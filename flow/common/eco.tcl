@@ -127,8 +127,7 @@ while { ($setup < 0 || $hold < 0 || $trim_pending) && $rounds < $max_rounds } {
   if { ![info exists hold_buffer_percent] } {
     set hold_buffer_percent 40
   }
-  repair_timing -hold -hold_margin 8 -allow_setup_violations \
-    -max_buffer_percent $hold_buffer_percent
+  repair_hold -hold_margin 8 -max_buffer_percent $hold_buffer_percent
 
   puts "ECO round $rounds: [reroute_edits $masters $before eco] nets touched"
   save_stage eco

@@ -98,15 +98,29 @@ proc reroute_edits { masters before stage } {
   global build_dir
   set block [ord::get_db_block]
   set locked {}
+  set added {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && \
-           [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    if { ![dict exists $masters $name] } {
+      lappend added $name
+    } elseif { [$inst getPlacementStatus] eq "PLACED" && \
+                 [dict get $masters $name] eq [[$inst getMaster] getName] } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
+  # New cells are legalized a site clear of every other cell. The router
+  # picks access points for each run of abutting cells together, so a new
+  # cell that abuts a routed register can leave one of its pins without one
+  # (DRT-1231, which stopped ECO rounds of the top at mouth station
+  # registers and once made the stage route every net again).
+  if { [llength $added] > 0 } {
+    set_placement_padding -instances [get_cells $added] -left 1 -right 1
+  }
   detailed_placement
+  if { [llength $added] > 0 } {
+    set_placement_padding -instances [get_cells $added] -left 0 -right 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

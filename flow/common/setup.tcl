@@ -117,3 +117,22 @@ proc apply_platform_dont_use { } {
     }
   }
 }
+
+# Hold repair with the kit's delay cells, which the platform bars with the
+# other xp cells. HB4xp67 gives 32.9 ps at FF against 11.5 ps for a BUFx2
+# (light load), on 1.4 times the area and a quarter of the leakage, so one
+# replaces about three. They are freed for this repair only, so that no
+# other repair buffers a wire with them. The repair may not break setup:
+# an endpoint that it leaves short is mended at its pin in the next ECO
+# round.
+proc repair_hold { args } {
+  global primary_vt
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_$primary_vt]
+  set names [lsort -unique [lmap cell $delay_cells { get_name $cell }]]
+  if { [llength $names] != 4 } {
+    error "expected four delay cells HB1xp67 to HB4xp67 in flavour $primary_vt"
+  }
+  unset_dont_use $delay_cells
+  repair_timing -hold {*}$args
+  set_dont_use $delay_cells
+}

@@ -76,14 +76,10 @@ foreach {name lef libs} $block_views {
 set launch_registers [tile_launch_registers $block_masters]
 set port_registers [port_registers]
 
-# Sign-off's port registers also take the scan chains' last flops, since
-# scan_out carries an output delay in func too. The tree's first build with
-# the port register lag left four of them 52.1 to 75.2 ps ahead of the mean
-# at SS (u_store/pending_data[176], the earliest).
+# The scan chains' last flops, which port_registers counts as well
 set chain_ends [dict create]
 foreach cell [get_fanin -to [get_ports scan_out*] -startpoints_only -only_cells -trace_arcs timing] {
   if { [regexp {^(DFF|SDF)} [get_property $cell ref_name]] } {
-    dict set port_registers [[sta::sta_to_db_inst $cell] getName] 1
     dict set chain_ends [[sta::sta_to_db_inst $cell] getName] 1
   }
 }
@@ -288,7 +284,7 @@ set_clock_uncertainty -hold 12 [get_pins $tile_pins]
 if { [sta::worst_slack -max] < 0 } {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5 -skip_buffer_removal
 }
-repair_timing -hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 60
+repair_hold -hold_margin 8 -max_buffer_percent 60
 
 puts "Patch: [reroute_edits $masters $before patch] nets touched"
 save_stage patch

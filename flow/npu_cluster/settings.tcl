@@ -18,7 +18,13 @@ set place_density 0.60
 set clock_vt SL
 set delay_step {slow 20 fast 12 typical 15}
 set cts_arguments {}
-set hold_margin 15
+# The tree stage repairs hold to 12 ps: the ECO stage's 8 ps, which flat
+# timing takes inside the tile, and 4 ps that routing takes. From the tree
+# stage to detailed route the tile's endpoints near the margin lost 0.1 ps
+# of hold slack at the median and 4.4 ps at the 99th percentile; each
+# picosecond of margin cost the tile's tree stage 25 delay cells
+# (runs/tile_hold_census.rst).
+set hold_margin 12
 set memory_clock_lead 100
 # The mouth stations' registers that launch into the tiles' data pins run
 # late by this much at SS (scaled with the tiles' register arrival at the

@@ -70,22 +70,18 @@ proc tile_launch_registers { block_masters } {
 }
 
 # Port registers as sign-off's port budgets see them: registers reached
-# from a data input, or reaching a data output, through logic. The clock,
-# the resets and the test pins are left out. Returns a dict keyed by
-# instance name.
+# from a data or scan input, or reaching a data or scan output, through
+# logic. The scan chains' last registers count, since sign-off times the
+# scan_out ports in shift mode. The clock, the resets, scan_en and
+# test_mode are left out. Returns a dict keyed by instance name.
 proc port_registers { } {
   set inputs {}
   foreach port [get_ports -filter "direction == input" *] {
-    if { ![regexp {^(clk|rst_n|axi_rst_n|scan_en|test_mode|scan_in.*)$} [get_full_name $port]] } {
+    if { ![regexp {^(clk|rst_n|axi_rst_n|scan_en|test_mode)$} [get_full_name $port]] } {
       lappend inputs $port
     }
   }
-  set outputs {}
-  foreach port [get_ports -filter "direction == output" *] {
-    if { ![string match scan_out* [get_full_name $port]] } {
-      lappend outputs $port
-    }
-  }
+  set outputs [get_ports -filter "direction == output" *]
   set registers [dict create]
   foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -trace_arcs timing] \
                   [get_fanin -to $outputs -startpoints_only -only_cells -trace_arcs timing]] {

@@ -1,15 +1,16 @@
-# Scan order of the top by clock arrival, once the tree is built.
+# Scan order by clock arrival, once the tree is built, at both levels.
 #
-# The top's chain segments are cut at global placement from a west-to-east
-# walk, before the tree exists, and a step from a register on an early
-# leaf to one on a later leaf needs the skew as delay on its SI path. The
-# hold census of the routed top (runs/cluster_hold_census.rst) puts 4,556
-# of its 7,521 hold buffers on such steps. Here each segment keeps its
-# registers, its start (the lockup latch after the tile's chain) and its
-# end (the scan_out port's buffer), and runs through its leaves from the
-# latest clock arrival to the earliest, each leaf's registers in the walk's
-# order. Every step then goes from a leaf to one clocked no later, and the
-# jumps between leaves stay within the segment's own columns.
+# Chains are cut at global placement, before the tree exists, and a step
+# from a register on an early leaf to one on a later leaf needs the skew
+# as delay on its SI path. The hold census of the routed top
+# (runs/cluster_hold_census.rst) put 4,556 of its 7,521 hold buffers on
+# such steps. Here each chain (at the top, each segment after a tile's
+# chain) keeps its registers, its start (the scan_in port, or at the top
+# the lockup latch after the tile's chain) and its end (the scan_out
+# port's buffer), and runs through its leaves from the latest clock
+# arrival to the earliest, each leaf's registers in the walk's order.
+# Every step then goes from a leaf to one clocked no later, and the jumps
+# between leaves stay within the chain's own columns.
 #
 # The timer must see the tree (propagated clock, parasitics) when this runs.
 
@@ -74,8 +75,8 @@ proc remove_unloaded_buffers { } {
   return $removed
 }
 
-# Clock arrival (ps, SS, midway between early and late) at every register of
-# the top, by instance name, as sign-off's SDC procedures measure it
+# Clock arrival (ps, SS, midway between early and late) at every register,
+# by instance name, as sign-off's SDC procedures measure it
 proc register_arrivals { } {
   set arrivals [dict create]
   sta::worst_slack_cmd max
@@ -90,28 +91,42 @@ proc register_arrivals { } {
   return $arrivals
 }
 
+# The net that starts each chain: a lockup latch's output where the level
+# has them (the top), else the scan_in port's net
+proc scan_chain_starts { } {
+  set block [ord::get_db_block]
+  set starts {}
+  if { [$block findInst scan_lockup_0] ne "NULL" } {
+    while { [set latch [$block findInst scan_lockup_[llength $starts]]] ne "NULL" } {
+      lappend starts [[$latch findITerm Q] getNet]
+    }
+    return $starts
+  }
+  while { [set bterm [$block findBTerm "scan_in\[[llength $starts]\]"]] ne "NULL" } {
+    if { [$bterm getNet] eq "NULL" } {
+      error "scan restitch: scan_in\[[llength $starts]\] is not connected"
+    }
+    lappend starts [$bterm getNet]
+  }
+  if { [llength $starts] == 0 } {
+    error "scan restitch: no lockup latch scan_lockup_0 and no port scan_in\[0\]"
+  }
+  return $starts
+}
+
 proc restitch_by_clock { } {
   set block [ord::get_db_block]
-  set chain_count 0
-  while { [$block findInst scan_lockup_$chain_count] ne "NULL" } {
-    incr chain_count
-  }
-  if { $chain_count == 0 } {
-    error "scan restitch: no lockup latch scan_lockup_0"
-  }
+  set starts [scan_chain_starts]
+  set chain_count [llength $starts]
   set arrivals [register_arrivals]
   set steps_before 0
   set steps_after 0
   set flops_total 0
   for { set chain 0 } { $chain < $chain_count } { incr chain } {
-    set latch [$block findInst scan_lockup_$chain]
-    if { $latch eq "NULL" } {
-      error "scan restitch: no lockup latch scan_lockup_$chain"
-    }
-    # the segment as stitched; it starts on the net at its first SI, after
-    # the buffers of the wire from the latch
+    # the chain as stitched; it starts on the net at its first SI, after
+    # the buffers of the wire from its start
     set flops {}
-    set net [[$latch findITerm Q] getNet]
+    set net [lindex $starts $chain]
     while { [set flop [scan_next_flop $net $chain]] ne "" } {
       if { ![string match SDFH* [[$flop getMaster] getName]] } {
         error "scan restitch: chain $chain reaches [$flop getName], no scan flop"
@@ -123,7 +138,7 @@ proc restitch_by_clock { } {
       }
     }
     if { [llength $flops] == 0 } {
-      error "scan restitch: chain $chain has no flop after its latch"
+      error "scan restitch: chain $chain has no flop after its start"
     }
     set start [[[lindex $flops 0] findITerm SI] getNet]
 
@@ -155,9 +170,12 @@ proc restitch_by_clock { } {
       error "scan restitch: scan_out\[$chain\] does not lead to the chain's last flop"
     }
 
-    # leaves, by the mean arrival of the segment's registers on each
+    # leaves, by the mean arrival of the segment's registers on each. The
+    # last register stays last: it is a port register of the scan_out path,
+    # which the top's tree clocks with the other port registers.
+    set last [lindex $flops end]
     set leaf_flops [dict create]
-    foreach flop $flops {
+    foreach flop [lrange $flops 0 end-1] {
       set name [$flop getName]
       if { ![dict exists $arrivals $name] } {
         error "scan restitch: no clock arrival at $name"
@@ -176,6 +194,7 @@ proc restitch_by_clock { } {
     foreach leaf [lsort -real -decreasing -index 0 $leaves] {
       lappend order {*}[dict get $leaf_flops [lindex $leaf 1]]
     }
+    lappend order $last
 
     # steps to a later clock, before and after
     foreach list [list $flops $order] var {steps_before steps_after} {
