@@ -1,7 +1,8 @@
 Hold census of the top: which paths set the 7,521 hold buffers
 ==============================================================
 
-The top carries 7,521 hold buffers against a target of 2,500. This record
+The top carries 7,521 hold buffers named ``hold<N>`` (at least 7,775 with
+those inside modules, see below) against a target of 2,500. This record
 classes them by the paths they pad, on the databases of
 ``runs/cluster_port_lag.rst`` (top at ``a470c1e``; the release build of
 ``623e528`` gave the same tree database and the same final netlist).
@@ -109,6 +110,17 @@ late, SS), from the same databases::
 
     tree stage: launch 514.2 ps, port 493.8 ps, other 453.9 ps, all 494.2 ps
     routed:     launch 559.2 ps, port 517.4 ps, other 483.3 ps, all 531.5 ps
+
+Cells inside modules
+--------------------
+
+The census above counts cells whose names begin with ``hold``. The repair
+names a cell inside a module that the netlist keeps ``<module>/hold<N>``,
+and the census missed those: at the release's tree stage there were 254
+of them beside 5,485 named ``hold<N>`` (5,739 inserted). The release's
+routed top therefore has at least 7,775 hold buffers, not 7,521; its exact
+count was not taken again, since its routed database was not rebuilt
+here. ``hold_census.tcl`` now counts both kinds.
 
 What the margin adds
 --------------------

@@ -1,9 +1,10 @@
-Hold census of the tile: which paths set its 2,922 hold buffers
+Hold census of the tile: which paths set its 3,041 hold buffers
 ===============================================================
 
-Release 1.0's tile carries 2,922 hold buffers (cells named ``hold*``; the
-tree stage's repair reported 3,031 inserted, and the ECO stage added 9).
-Four copies make 11,688 of the cluster's cells. This record classes them
+Release 1.0's tile carries 3,041 hold buffers: the tree stage's repair
+inserted 3,031 and the ECO stage 10. The repair names a cell ``hold<N>``,
+or ``<module>/hold<N>`` inside a module that the netlist keeps (119 of
+them here). Four copies make 12,164 of the cluster's cells. This record classes them
 by the paths they pad, before any change to the flow, so that each change
 can be judged against it.
 
@@ -45,13 +46,14 @@ Census
     Hold census at final: chains of hold buffers, buffers, mean routed hold slack (ps)
       input port -> port register                1079 chains   1821 buffers    37.9 ps mean slack
       input port -> port register (scan in)         5 chains     11 buffers    49.7 ps mean slack
-      other register -> other register              5 chains      5 buffers    22.3 ps mean slack
-      other register -> other register (scan in)    670 chains    873 buffers    24.0 ps mean slack
+      other register -> memory                     33 chains     51 buffers    30.9 ps mean slack
+      other register -> other register             43 chains     43 buffers    25.5 ps mean slack
+      other register -> other register (scan in)    669 chains    871 buffers    24.0 ps mean slack
       other register -> port register (scan in)      1 chains      1 buffers    20.3 ps mean slack
-      port register -> memory                     113 chains    136 buffers    17.2 ps mean slack
+      port register -> memory                     145 chains    168 buffers    17.6 ps mean slack
       port register -> other register (scan in)      2 chains      3 buffers    25.6 ps mean slack
       port register -> port register (scan in)     58 chains     72 buffers    23.5 ps mean slack
-    HOLD CENSUS final: 1933 chains, 2922 buffers
+    HOLD CENSUS final: 2035 chains, 3041 buffers
 
 .. list-table:: By kind
    :header-rows: 1
@@ -62,20 +64,20 @@ Census
      - Mean routed hold slack
    * - Input ports into port registers
      - 475 (197)
-     - 1,832 (63%)
-     - 37.9 ps
+     - 1,832 (60%)
+     - 37.9 to 49.7 ps
    * - Scan shift, into ``SI``
      - 725 (651)
-     - 949 (32%)
-     - 24.0 ps
+     - 947 (31%)
+     - 20.3 to 25.6 ps
    * - Registers into the memories
      - 130 (107)
-     - 136
-     - 17.2 ps
+     - 219
+     - 17.6 to 30.9 ps
    * - Register to register, functional
      - 51 (50)
-     - 5
-     - 22.3 ps
+     - 43
+     - 25.5 ps
 
 Causes
 ------
@@ -91,7 +93,7 @@ routed tile needs. The top's census (``runs/cluster_hold_census.rst``)
 found the same on its inputs (49.7 ps), where the reference register sat
 46 ps under the mean in the placement estimate.
 
-**Scan shift, 949 buffers.** The chains are cut at global placement,
+**Scan shift, 947 buffers.** The chains are cut at global placement,
 grouped by clock gate, before the tree exists. The tree then splits each
 gate into copies of at most 24 registers and leaves of at most 20, so a
 chain steps between leaves whose clocks differ. 232 steps go to a clock
@@ -99,7 +101,7 @@ more than 5 ps later (``restitch_by_clock`` counts them). Of the 725 short
 scan endpoints, 651 had hold slack of 0 ps or more and were sent to the
 repair by the margin alone.
 
-**Memories, 136 buffers.** The memories are clocked 100 ps ahead of the
+**Memories, 219 buffers.** The memories are clocked 100 ps ahead of the
 registers (``memory_clock_lead``), so their 50 ps hold at every corner is
 mostly met by the lead. 107 of the 130 short endpoints lacked the margin
 only.
@@ -181,7 +183,9 @@ The tree stage was run again on the release's ``placed.odb``, at 3 or 4
 threads, from a copy of the flow with the chains ordered by clock arrival
 after the tree (``restitch_by_clock``, as at the top) and hold repair
 with or without the delay cells. Only the tree stage was run. Hold cells
-are counted by name in ``cts.odb``.
+are counted by name in ``cts.odb``, at the top level only, so the
+figures below leave out the cells named inside modules (88 with the
+delay cells at 15 ps, where the repair reported 851 inserted).
 
 .. list-table::
    :header-rows: 1

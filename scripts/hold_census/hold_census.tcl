@@ -8,9 +8,9 @@
 #   as the repair saw them): every endpoint whose hold slack at SS or FF is
 #   under the flow's hold margin, with the delay it lacks, and how many of
 #   them lack only the margin (hold slack 0 or more).
-# STAGE=final: the routed top (final.spef): every chain of hold buffers
-#   (cells named hold*), classed by the worst hold path through its last
-#   buffer.
+# STAGE=final: the routed level (final.spef): every chain of hold buffers
+#   (cells named hold*, also inside a module: u_store/hold12), classed by
+#   the worst hold path through its last buffer.
 #
 # Run from the project's root:
 #   LEVEL=npu_cluster BUILD_DIR=build/npu_cluster SDC_FILE=constraints/npu_cluster.sdc \
@@ -97,6 +97,12 @@ proc path_classes { path } {
   return "$start -> $end"
 }
 
+# The repairs name their cells hold<N>, or <module>/hold<N> where the
+# netlist keeps the module, and the ECO stage's own are hold_mend_<N>.
+proc is_hold_cell { inst } {
+  return [regexp {(^|/)hold[^/]*$} [$inst getName]]
+}
+
 set census [dict create]
 proc add { class count ps { margin_only 0 } } {
   global census
@@ -121,11 +127,11 @@ if { $stage eq "cts_tree" } {
   # one; its buffers are those reached through hold buffers from it
   set chains 0
   foreach inst [$block getInsts] {
-    if { ![string match hold* [$inst getName]] } {
+    if { ![is_hold_cell $inst] } {
       continue
     }
     set driver [clock_net_driver [[$inst findITerm A] getNet]]
-    if { $driver ne "" && [string match hold* [[$driver getInst] getName]] } {
+    if { $driver ne "" && [is_hold_cell [$driver getInst]] } {
       continue
     }
     set count 0
@@ -137,7 +143,7 @@ if { $stage eq "cts_tree" } {
         incr count
         set last $cell
         foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
-          if { [$iterm isInputSignal] && [string match hold* [[$iterm getInst] getName]] } {
+          if { [$iterm isInputSignal] && [is_hold_cell [$iterm getInst]] } {
             lappend next [$iterm getInst]
           }
         }
