@@ -1,23 +1,28 @@
 # Detailed route of an ECO on a routed database, routed again where the
-# router stops on a pin without an access point (DRT-1231). In the top's
-# ECO stage of an empty-folder build the router stopped so in its first
-# round, at the D pin of a mouth station register whose net the round had
-# rebuilt, while the wires of the nets around it were kept. The router
+# router stops on a pin without an access point (DRT-1231). The router
 # names the pin in the line before the error, so the stage's own log is
-# read for it: the wires of every signal net on that pin's cell are
-# destroyed and the route runs again on the kept guides. At the third stop
-# every signal wire is destroyed and all nets are routed again on their
-# guides. Any other error, or a fourth stop, ends the stage.
+# read for it. In the tile's first ECO round of the 1.1 flow it stopped so
+# in its second repair iteration, with 3 violations left, at the SI pin of
+# a port register whose nets the round had not touched and beside which it
+# had placed no cell (the nearest cells, 0.2 and 1.7 um away, were old);
+# its pin access stage had found an access point for every pin. After a
+# stop, the wires of every signal net on the named pin's cell, and on the
+# cells of earlier stops, are destroyed and the route runs again on the
+# kept guides, which routed that round at the second attempt. The top's
+# ECO stopped so three times in one round on another machine. Any other
+# error, or an eighth stop, ends the stage; no attempt routes every net
+# again.
 proc detailed_route_reroute { log args } {
   set block [ord::get_db_block]
-  for { set attempt 1 } { $attempt <= 4 } { incr attempt } {
+  set stopped {}
+  for { set attempt 1 } { $attempt <= 8 } { incr attempt } {
     if { ![catch { detailed_route {*}$args } message] } {
       if { $attempt > 1 } {
         puts "Detailed route: routed at attempt $attempt"
       }
       return
     }
-    if { ![string match *DRT-1231* $message] || $attempt == 4 } {
+    if { ![string match *DRT-1231* $message] || $attempt == 8 } {
       error "detailed route stopped: $message"
     }
     flush stdout
@@ -31,31 +36,28 @@ proc detailed_route_reroute { log args } {
       }
       close $channel
     }
+    if { $pin eq "" } {
+      error "detailed route stopped on DRT-1231, but $log names no pin"
+    }
+    set inst_name [string range $pin 0 [expr [string last / $pin] - 1]]
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if { $inst eq "NULL" } {
+      error "detailed route stopped at pin $pin, whose cell is not in the database"
+    }
+    lappend stopped $inst
     set nets {}
-    if { $attempt < 3 && $pin ne "" } {
-      set inst_name [string range $pin 0 [expr [string last / $pin] - 1]]
-      set inst [$block findInst $inst_name]
-      if { $inst eq "NULL" } {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      if { $inst eq "NULL" } {
-        error "detailed route stopped at pin $pin, whose cell is not in the database"
-      }
-      foreach iterm [$inst getITerms] {
+    foreach cell $stopped {
+      foreach iterm [$cell getITerms] {
         set net [$iterm getNet]
         if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
           lappend nets $net
         }
       }
-      puts "Detailed route: no access point at $pin, [llength $nets] nets of its cell routed again"
-    } else {
-      foreach net [$block getNets] {
-        if { [$net getSigType] ni {POWER GROUND} && ![$net isSpecial] } {
-          lappend nets $net
-        }
-      }
-      puts "Detailed route: stopped again (pin '$pin'), every signal net ([llength $nets]) routed again on its guides"
     }
+    puts "Detailed route: no access point at $pin, [llength $nets] nets of [llength $stopped] cells routed again"
     foreach net $nets {
       if { [$net getWire] ne "NULL" } {
         odb::dbWire_destroy [$net getWire]
@@ -98,29 +100,15 @@ proc reroute_edits { masters before stage } {
   global build_dir
   set block [ord::get_db_block]
   set locked {}
-  set added {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { ![dict exists $masters $name] } {
-      lappend added $name
-    } elseif { [$inst getPlacementStatus] eq "PLACED" && \
-                 [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && \
+           [dict get $masters $name] eq [[$inst getMaster] getName] } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  # New cells are legalized a site clear of every other cell. The router
-  # picks access points for each run of abutting cells together, so a new
-  # cell that abuts a routed register can leave one of its pins without one
-  # (DRT-1231, which stopped ECO rounds of the top at mouth station
-  # registers and once made the stage route every net again).
-  if { [llength $added] > 0 } {
-    set_placement_padding -instances [get_cells $added] -left 1 -right 1
-  }
   detailed_placement
-  if { [llength $added] > 0 } {
-    set_placement_padding -instances [get_cells $added] -left 0 -right 0
-  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
