@@ -771,7 +771,8 @@ items that were open after the fourth pass stand as follows:
        registers' mean (tiles 0 to 3), against the 20 ps that the tile's
        SDC takes
    * - Top hold buffers
-     - 7,521 against the specification's 2,500; no effect on the
+     - at least 7,775 in release 1.0 against the specification's 2,500
+       (7,521 named ``hold<N>`` and more inside modules); no effect on the
        interface. ``runs/cluster_hold_census.rst`` names the paths: scan
        shift steps between leaves, input ports, and a few functional paths
    * - Tiles' registers against the top's

@@ -19,22 +19,27 @@ passed: SIGNOFF PASS from the whole `signoff run` of `npu_tile` and of
 measure (final floorplan checks, IR split, scan shift at both levels, the
 four-state reset simulation on RTL and netlists, flat timing across both
 levels, the bus plan, the hand-off build, and the latencies on RTL and
-netlists). `signoff/pending` holds no open item. `signoff run --release`
+netlists). `signoff run --release`
 then gave SIGNOFF PASS at `npu_tile` (29 groups) and at `npu_cluster`
 (30 groups). The release run is recorded in `runs/release_1.0.rst`. The RTL is frozen.
 
-The flow at HEAD differs from release 1.0 in the top's tree stage (scan
-order by clock arrival, input hold left to the ECO stage) and in global
-route (every net routed again where the incremental route ends
-congested). That flow has been built once, by hand, on the release's
-placed top (`runs/cluster_scan_order.rst`); its sign-off timing misses
-setup by 1.3 ps on one input path, and it is not signed off. Every figure
-here is release 1.0's.
+The flow at HEAD is the one planned for release 1.1, and it is not
+signed off. At both levels it repairs hold with the kit's delay cells
+(`HB1xp67` to `HB4xp67`) and never at the cost of setup, orders the scan
+chains by clock arrival once the tree is built, leaves the input ports'
+hold to the ECO stage, and repairs the tree stage's hold to 12 ps in
+place of 15 ps. The top's tree counts the scan chains' last flops as port
+registers, global route routes every net again where the incremental
+route ends congested, and an ECO route that stops on a pin without an
+access point routes only the stopped cells' nets again. Its first build
+is recorded in `runs/hold_recovery_build.rst` (see Open below). Every
+figure in the table is release 1.0's.
 
 The design is signed off, but it does not meet every target of the
-specification: the top carries 7,521 hold buffers against 2,500, and the
-tiles' registers and the top's do not meet within 20 ps as a whole (see
-Open below).
+specification. Release 1.0's top carries at least 7,775 hold buffers
+against 2,500, and the tiles' registers and the top's do not meet within
+20 ps as a whole. `signoff/pending` lists both, and the tile's target for
+release 1.1 (at most half of release 1.0's 3,041 hold buffers).
 
 ## Targets and measured results
 
@@ -59,7 +64,8 @@ kit's typical-only SRAM views and are estimates.
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS (whole run) | `signoff run signoff/npu_cluster.toml` |
 | Top setup / hold, extracted | 0 ps | +41.8 ps (SS) / +3.3 ps (FF), outputs included | same |
 | Top registers and tiles' registers at SS | meet within 20 ps, at most 550 ps | tiles' registers at 477.4 ps at the tree stage, taps -17.4 to +17.3 ps about them; by design the 2,240 tile-launch registers run 60 ps late and the 600 other port registers 40.3 ps late; after routing the tile-launch taps came out later still (mean +97.8 ps at SS against the tiles' registers, with the late derate); sign-off's mean clock arrival 531.5 ps; port register skew 30.8 ps against 47.2 ps | tree and ECO stages, `signoff run`, `scripts/clock_taps.tcl` |
-| Top hold buffers | at most 2,500 | 7,521 (5,739 at the tree stage): 4,556 on scan shift steps, 2,592 on input ports, 363 on functional and tile paths | tree, ECO and patch stages; `scripts/hold_census/run.sh` |
+| Top hold buffers | at most 2,500 | at least 7,775 (5,739 at the tree stage); of the 7,521 named `hold<N>`, 4,556 on scan shift steps, 2,592 on input ports, 363 on functional and tile paths | tree, ECO and patch stages; `scripts/hold_census/run.sh` |
+| Tile hold buffers | at most 1,520 in release 1.1 (half of 1.0's) | 3,041: 1,832 on input ports, 947 on scan shift steps, 219 into the memories, 43 functional | `scripts/hold_census/run.sh npu_tile` (`runs/tile_hold_census.rst`) |
 | Flat timing across both levels, extracted | 0 ps | FLAT TIMING PASS: setup +20.4 ps, hold +10.5 ps (SS) and +3.1 ps (FF), no failing endpoint; earliest tile input change 35.0 ps against 20 ps (tile 3, FF) | `scripts/flat_timing/run.sh` |
 | Routing, DRC, LVS | clean | no router violations; DRC and LVS pass at both levels | `signoff run` of each level |
 | Power, tile / top with its four tiles | none | 63.2 mW / 283.6 mW (tiles counted) | same |
@@ -119,34 +125,32 @@ Closed:
   SIGNOFF PASS at both levels.
 
 Open:
-- The top carries 7,521 hold buffers against 2,500. The hold census
-  (`runs/cluster_hold_census.rst`, `scripts/hold_census/`) names the
-  paths: 4,556 pad scan shift steps from a register on an early leaf to
-  one on a later leaf (the top's chains are cut at global placement,
-  before the tree), 2,592 pad input ports, which the tree stage padded
-  against a reference register 46 ps under the mean clock arrival (49.7 ps
-  of routed hold slack left on average), and 363 pad functional and tile
-  paths. The flow at HEAD takes on both causes (`runs/cluster_scan_order.rst`):
-  each scan segment runs through its leaves from the latest clock to the
-  earliest once the tree is built, and the input ports' hold is repaired
-  at the ECO stage only. Built by hand on the release's placed top, it
-  leaves 3,508 hold buffers after the ECO stage against 7,461, with setup
-  +34.1 ps and hold +3.0 ps. The input ports still carry 2,754: their
-  0 ps minimum delay is referenced to a register's clock pin, and the
-  hold check gets no reconvergence credit between that pin and the
-  capture clock (about 42 ps at FF), which is a floor above 2,500 on its
-  own. After its patch the trial holds 3,570 hold buffers; sign-off's
-  timing, clock and electrical groups pass but for one input path's setup
-  (-1.3 ps at SS, `lnk_kind[1]`, through hold buffers that the ECO stage
-  put on the input's own net). Its other sign-off groups, flat timing and
-  the own checks have not run.
+- Release 1.1, whose flow is at HEAD. Its first build
+  (`runs/hold_recovery_build.rst`), on this machine at 8 threads, gave a
+  tile with 495 hold cells against release 1.0's 3,041, 39,448 cells
+  against 41,963, 5,204.4 um2 of cell area against 5,372.1, setup
+  +19.3 ps and hold +8.0 ps after its ECO stage, and a scan shift
+  simulation that passes through its reordered chains. The census of
+  release 1.0 (`runs/tile_hold_census.rst`, `runs/cluster_hold_census.rst`)
+  and the records of each change (`runs/delay_cells.rst`,
+  `runs/input_hold.rst`, `runs/tile_scan_order.rst`,
+  `runs/hold_margin.rst`, `runs/eco_access_points.rst`) give the causes
+  and the figures. The release build from an empty folder, at two thread
+  counts, has not run.
+- ECO detailed route can stop on a pin without an access point
+  (DRT-1231), at a pin of a cell that the round did not touch
+  (`runs/eco_access_points.rst`). The stage routes the stopped cells' nets
+  again, up to seven stops, but why the router loses the access point is
+  not known, and a route that runs clean on one machine can stop on
+  another.
 - The tiles' registers against the top's: the routed taps came out later
   than the tree stage estimated, most of all the tile-launch taps, and the
   ECO's trim left 36 taps late with no stage to shed. Sign-off passes, but
   the 20 ps target between the groups is not met as a whole.
-- The tree's port register procedure leaves out the scan chains' last
-  flops, which sign-off counts as port registers (`scan_out` is timed in
-  func too); only the patch stage handles them.
+- In release 1.0 the top's tree leaves out the scan chains' last flops
+  from its port registers, which sign-off counts (`scan_out` is timed in
+  func too), and only the patch stage handles them. HEAD's tree counts
+  them, which is not yet signed off.
 - Mutants survive in the whole runs: at the tile 5, 13, 22 and 29 of the
   general draw and 92 and 110 of the control draw, at the top 16, 19, 20
   and 26 (both levels above their bars). `doc/testbench.rst` gives, for
