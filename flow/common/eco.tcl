@@ -24,9 +24,7 @@ proc routed_slack { } {
   exec env EXTRACT_DB=$build_dir/eco.odb EXTRACT_SPEF=$spef \
     openroad -no_init -exit -threads 4 $flow_dir/common/extract.tcl \
     > $build_dir/logs/eco_extract.log 2>@1
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+  read_extracted $spef
   return [list [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
@@ -94,9 +92,7 @@ if { $trim_pending } {
 set rounds 0
 if { $resume } {
   source $build_dir/eco_state.tcl
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/eco.spef
-  }
+  read_extracted $build_dir/eco.spef
   puts [format "ECO resumed after round %d: setup %.1f ps, hold %.1f ps" $rounds $setup $hold]
 }
 while { ($setup < 0 || $hold < 0 || $trim_pending) && $rounds < $max_rounds } {

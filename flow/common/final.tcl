@@ -48,9 +48,7 @@ write_verilog -include_pwr_gnd $build_dir/final_power.v
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/final.spef
-}
+read_extracted $build_dir/final.spef
 report_stage_timing final
 report_worst_slack -min -digits 1
 report_design_area

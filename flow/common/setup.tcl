@@ -84,6 +84,20 @@ proc load_stage { name corners } {
   read_constraints
 }
 
+# Extracted parasitics of both corners, then the constraints again.
+# Sign-off reads the SPEF before the SDC, whose port delays are referenced
+# to the register nearest the mean clock arrival, picked on the parasitics
+# that the timer has when the SDC is read. Read before the SPEF, the first
+# 1.1 tile's ECO stage took a reference whose clock read 15.6 ps later at
+# SS, saw +8.0 ps of hold on wgt_data[29] where sign-off saw -7.6 ps, and
+# left 53 input paths short.
+proc read_extracted { spef } {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  read_constraints
+}
+
 proc save_stage { name } {
   global build_dir
   write_db $build_dir/$name.odb.tmp

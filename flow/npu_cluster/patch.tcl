@@ -29,10 +29,7 @@ source $flow_dir/npu_cluster/route_rules.tcl
 
 load_stage eco {slow fast}
 set ::clock_tree_built 1
-read_constraints
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/eco.spef
-}
+read_extracted $build_dir/eco.spef
 apply_platform_dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer \
   -clock $min_clock_layer-$max_signal_layer
@@ -294,9 +291,7 @@ save_stage patch
 exec env EXTRACT_DB=$build_dir/patch.odb EXTRACT_SPEF=$build_dir/patch.spef \
   openroad -no_init -exit -threads 4 $flow_dir/common/extract.tcl \
   > $build_dir/logs/patch_extract.log 2>@1
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/patch.spef
-}
+read_extracted $build_dir/patch.spef
 set_clock_uncertainty -hold 8 [get_pins $tile_pins]
 puts [format "Patch, after: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 report_stage_timing patch
