@@ -43,27 +43,41 @@ build's, against release 1.0's tile rebuilt on this machine at
    * - Figure
      - Release 1.0
      - 1.1 flow (``b55b85d``)
+     - ECO and final again (``02c9205``)
    * - Hold cells inserted at the tree stage (``RSZ-0032``)
      - 3,031 ``BUFx2``
      - 133
+     - 133
    * - Hold cells inserted by the ECO rounds
      - 10
-     - 347 and 15 ``BUFx2`` at three pins
+     - 347, and 15 ``BUFx2`` at three pins
+     - 513, and 21 ``BUFx2`` at three pins
    * - Hold cells in ``final.odb``
      - 3,041
-     - 495 (480 ``HB4xp67``, 15 ``BUFx2``)
+     - 495
+     - 669
    * - Standard cells with taps
      - 41,963
      - 39,448
+     - 39,622
    * - Their area
      - 5,372.1 um2
      - 5,204.4 um2
+     - 5,222.0 um2
    * - Hold cells' area
      - 221.7 um2
      - 50.1 um2
+     - 67.7 um2
    * - Setup / hold after the ECO stage
      - +20.4 / +9.2 ps
      - +19.3 / +8.0 ps
+     - +2.5 / +8.4 ps
+
+The middle build's ECO stage read the constraints before the extracted
+parasitics and took the inputs' reference register 15.6 ps late, so it
+padded too few inputs, and sign-off failed on 53 of them
+(``runs/input_hold.rst``). The last column is the same routed tile with
+that fixed, its ECO and final stages run by hand at 7 threads.
 
 Cell counts and areas are from ``scripts/cell_breakdown/cell_breakdown.tcl``.
 Sign-off of the 1.1 tile is recorded in ``runs/hold_recovery_build.rst``.

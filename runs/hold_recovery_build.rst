@@ -40,3 +40,27 @@ Tile
        one stop on DRT-1231, routed at the second attempt, hold -34.4 ps
        at three unchanged scan paths; round 2: those mended with 15
        ``BUFx2``, 2 hold cells; after: setup +19.3 ps, hold +8.0 ps
+
+Whole sign-off run of this tile (``signoff run signoff/npu_tile.toml -j 2``,
+without ``--record``)::
+
+    FAIL  slack        30 of 36 items passed
+        fail hold/func/SS: -0.007645 ns (at least 0), wgt_data[29] to wgt_data_q[29]$_DFF_P_/D; 53 of 10773 endpoints miss
+    FAIL  record       17 of 19 items passed
+        fail cell_area_um2: 5143, recorded as 5310.7 (within 106)
+        fail wire_length_um: 2.6925e+05, recorded as 2.6156e+05 (within 5.23e+03)
+    SIGNOFF FAIL npu_tile (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other group passed, DRC and LVS with the delay cells among them.
+The record fails because the cell area fell 3.2% and the wire length
+rose 2.9% against release 1.0's recorded figures; a release run records
+the new ones. The hold misses are input paths that the ECO stage timed
+against another reference register than sign-off's
+(``runs/input_hold.rst``). With that fixed (``02c9205``), the ECO and
+final stages were run again by hand at 7 threads on the same routed
+tile (``build/tile_fix``), and ``signoff run --only
+slack,clocks,electrical -D stage=final_fix`` passed slack (36 of 36) and
+electrical (13 of 13).
+
+Power at TT on the workload (sign-off's power group): 63.223 mW with
+1.090 mW of leakage, against 63.240 mW in release 1.0.
