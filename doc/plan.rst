@@ -1179,9 +1179,9 @@ Budgets
    * - Item
      - Tile
      - Top
-   * - Cells (estimate)
-     - 25,000 before hold repair
-     - 14,000 own
+   * - Cells, routed (first build of the 1.1 flow)
+     - 39,622
+     - 22,558 own, at least
    * - Macros
      - 8
      - 4
@@ -1198,8 +1198,47 @@ Budgets
      - 48%
      - no target
 
-With four tiles the cluster has about 114,000 cells before hold repair and
-36 macros.
+The first estimate was 25,000 cells a tile before hold repair and 14,000
+at the top, 114,000 in all. Routed, the cluster has about 181,000
+cells with taps and 36 macros. The routed cells by origin, from
+``scripts/cell_breakdown/cell_breakdown.tcl`` on the first build of the 1.1
+flow (``runs/hold_recovery_build.rst``). The tile is routed and through
+its ECO stage. The top is routed, before its ECO stage; the ECO stage's
+first round added 757 hold cells, which the hold row counts, and its later
+round and the patch stage had not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Origin
+     - Tile
+     - Top
+   * - Synthesis (cells that synthesis mapped, 37,312 at the tile and
+       10,035 at the top before placement)
+     - 34,287
+     - 9,708
+   * - Scan (port buffers, lockup latches)
+     - 8
+     - 32
+   * - Clock tree (buffers, taps, delay stages, clock gate copies)
+     - 392
+     - 803
+   * - Hold buffers and delay cells
+     - 669
+     - 1,090
+   * - Repair buffers (placement, global route, ports)
+     - 2,160
+     - 5,247
+   * - Tap cells
+     - 2,106
+     - 5,678
+   * - In all
+     - 39,622
+     - 22,558
+
+The scan flops replace the synthesized flops one for one, so scan adds
+area and not cells. The tile's sign-off limit of 50,000 cells and the
+top's of 28,000 are twice the first estimate.
 
 The tile's data ports keep about 250 ps of the cycle on the tile's side of
 their boundary registers, from pin to input register and from output

@@ -53,6 +53,21 @@ routes again on the kept guides, up to seven stops; an eighth, or any
 other error, ends the stage. Each attempt repeats the router's pin access
 and its iterations on the round's nets, about 3 minutes at the tile.
 
+The first 1.1 top (``make cluster THREADS=8`` at ``7029a38``, the ECO
+stage with ``02c9205``'s constraint order) stopped in the same way in its
+ECO stage's first round, which had inserted 757 hold cells::
+
+    [INFO DRT-0195] Start 2nd optimization iteration.
+        Completing 90% with 321 violations.
+    [ERROR DRT-1231] Pin u_mouth3/tile_wgt_data\[70\]$_DFF_P_/SI does not have access point
+    Detailed route: no access point at u_mouth3/tile_wgt_data\[70\]$_DFF_P_/SI, 5 nets of 1 cells routed again
+
+again a mouth station flop's ``SI``, in a repair iteration, after a pin
+access stage with no pin lacking an access point. The second attempt had
+not ended when the session's time ran out, 40 minutes later, and the
+build was stopped there, so this record does not show that the top's
+round completes.
+
 Not found: why the router loses the access point. The stop depends on the
 route, which differs between machines, so a build that runs clean here
 does not show that it would run clean elsewhere.

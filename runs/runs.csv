@@ -34,3 +34,7 @@ cluster_port_lag,npu_cluster,patch,593.41x202.23,29522,3455,72.9,+41.8,0,+3.3,0,
 release_1.0_tile,npu_tile,eco,118.80x159.84,41963,5372,48.0,+20.4,0,+9.2,0,0,"release 1.0 (623e528): make signoff from a fresh clone at 8 threads; final.odb byte for byte the empty-folder build's; SIGNOFF PASS in make signoff and with --release"
 release_1.0_top,npu_cluster,patch,593.41x202.23,29522,3455,72.9,+41.8,0,+3.3,0,0,"release 1.0 (623e528): same netlist as cluster_port_lag; make signoff 14 of 14 steps passed (SIGNOFF PASS, flat timing, own checks); --release run in runs/release_1.0.rst"
 cluster_scan_order,npu_cluster,eco,593.41x202.23,25903,,,+34.1,0,+3.0,0,0,"trial on the placed top: scan segments ordered by clock arrival after the tree, input hold left to the ECO stage; hold buffers 420 at the tree stage, 3,508 at ECO and 3,570 after patch (5,485, 7,461 and 7,521 in the release); after patch setup +16.3, hold +1.1; signoff --only slack,clocks,electrical: setup -1.3 ps on lnk_kind[1], rest pass"
+tile_release_rebuild,npu_tile,eco,118.80x159.84,41963,5372,48.0,+20.4,0,+9.2,0,0,"release 1.0 tile flow (482b005) from an empty folder on a second machine at 8 threads, 66 min; final.odb byte for byte release 1.0's; 3,041 hold buffers; hold census of both levels (runs/tile_hold_census.rst)"
+tile_1.1_first,npu_tile,eco,118.80x159.84,39448,5204,47.1,+19.3,0,+8.0,0,0,"1.1 flow at b55b85d, 8 threads: delay cells, scan order by clock, input hold at ECO, 12 ps tree margin; 495 hold cells; one DRT-1231 stop in ECO round 1; whole sign-off SIGNOFF FAIL on input hold (53 endpoints, -7.6 ps at SS: ECO read the SDC before the SPEF) and record"
+tile_1.1_fix,npu_tile,eco,118.80x159.84,39622,5222,47.2,+2.3,0,+7.9,0,0,"same routed tile, ECO and final again by hand at 7 threads with the constraints read after the parasitics (02c9205); 669 hold cells; signoff --only slack,clocks,electrical pass; power 63.224 mW (1.090 mW leakage)"
+cluster_1.1_first,npu_cluster,eco,593.41x202.23,21801,2916,,+47.3,0,-66.3,0,,"1.1 flow at 7029a38 on the first 1.1 tile's views, 8 threads; 329 hold cells at the tree stage, 757 in ECO round 1, which stopped on DRT-1231 at u_mouth3/tile_wgt_data[70] SI; stopped unfinished at the session's end; figures are before the ECO stage"

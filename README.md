@@ -44,10 +44,16 @@ release 1.1 (at most half of release 1.0's 3,041 hold buffers).
 ## Targets and measured results
 
 Figures come from the release build of commit `623e528`
-(`runs/release_1.0.rst`, 8 threads). It reproduced the tile's databases
-of `runs/cluster_launch_lag.rst` and the top's netlist of
-`runs/cluster_port_lag.rst`, whose records give the stage figures. Sign-off figures are from
-whole runs (`runs/signoff.csv`). RTL figures come from the frozen RTL
+(`runs/release_1.0.rst`), made at 8 threads on one 15-core machine. On
+that machine it reproduced the tile's databases of
+`runs/cluster_launch_lag.rst` and the top's netlist of
+`runs/cluster_port_lag.rst`, whose records give the stage figures. A
+second machine of the same kind, also at 8 threads, rebuilt the tile's
+`final.odb` byte for byte (`runs/tile_hold_census.rst`); on a third the
+tile's detailed route and the top's tree stage came out different, and
+the top's ECO stage did not end (`runs/eco_access_points.rst`), so the
+release is not shown to rebuild exactly everywhere. Sign-off figures are
+from whole runs (`runs/signoff.csv`). RTL figures come from the frozen RTL
 (commit `6dc4c17`). Timing is extracted, with 5% derates and 28 ps setup
 and 8 ps hold uncertainty; memory paths, power and IR drop rest on the
 kit's typical-only SRAM views and are estimates.
@@ -125,18 +131,25 @@ Closed:
   SIGNOFF PASS at both levels.
 
 Open:
-- Release 1.1, whose flow is at HEAD. Its first build
-  (`runs/hold_recovery_build.rst`), on this machine at 8 threads, gave a
-  tile with 495 hold cells against release 1.0's 3,041, 39,448 cells
-  against 41,963, 5,204.4 um2 of cell area against 5,372.1, setup
-  +19.3 ps and hold +8.0 ps after its ECO stage, and a scan shift
-  simulation that passes through its reordered chains. The census of
-  release 1.0 (`runs/tile_hold_census.rst`, `runs/cluster_hold_census.rst`)
-  and the records of each change (`runs/delay_cells.rst`,
-  `runs/input_hold.rst`, `runs/tile_scan_order.rst`,
-  `runs/hold_margin.rst`, `runs/eco_access_points.rst`) give the causes
-  and the figures. The release build from an empty folder, at two thread
-  counts, has not run.
+- Release 1.1, whose flow is at HEAD. Its first build on this machine
+  (`runs/hold_recovery_build.rst`) gave a tile whose whole sign-off run
+  failed hold on 53 input paths: the ECO stage had timed them against
+  another reference register than sign-off's. With the constraints read
+  after the parasitics, the same routed tile's ECO and final stages give
+  669 hold cells against release 1.0's 3,041, 39,622 cells against 41,963,
+  5,222.0 um2 of cell area against 5,372.1, setup +2.3 ps and hold
+  +7.9 ps in sign-off's slack group, which passes with its clocks and
+  electrical groups; the scan shift simulation passes through its
+  reordered chains. The first 1.1 top inserted 329 hold cells at its tree stage (5,739 in
+  release 1.0) and 757 in its ECO stage's first round, which then stopped
+  on a pin without an access point and was cut off unfinished when the
+  session's time ran out, so the top has no routed 1.1 result yet. The census of release 1.0
+  (`runs/tile_hold_census.rst`, `runs/cluster_hold_census.rst`) and the
+  records of each change (`runs/delay_cells.rst`, `runs/input_hold.rst`,
+  `runs/tile_scan_order.rst`, `runs/hold_margin.rst`,
+  `runs/eco_access_points.rst`) give the causes and the figures. The
+  release build from an empty folder, at two thread counts, has not run,
+  nor have flat timing and the other own checks on the 1.1 databases.
 - ECO detailed route can stop on a pin without an access point
   (DRT-1231), at a pin of a cell that the round did not touch
   (`runs/eco_access_points.rst`). The stage routes the stopped cells' nets
@@ -179,7 +192,9 @@ floorplan checks, runs `signoff run --early` at both levels (the tile on its
 placed database, the top on its netlist), and measures the latencies. The
 tile's source and bench runs, the cluster's, and the flow steps run side by
 side; at 4 threads with an empty `HOME`, from a fresh clone of `623e528`
-and beside the 8-thread release build, the whole took 9 min 17 s. It ends
+and beside the 8-thread release build, the whole took 9 min 17 s; from a
+fresh clone of `6a2bce2`, beside an 8-thread ECO stage and two sign-off
+runs, it passed in 19 min 30 s. It ends
 with a line `N passed, N failed`. `.ci/run` installs what these use and calls
 it. `make signoff` (`scripts/signoff.sh`) builds both levels, runs
 `signoff run` on each with `--record`, and then the own checks; a step
