@@ -64,7 +64,7 @@ ECO stage's first round, which had inserted 757 hold cells::
 
 again a mouth station flop's ``SI``, in a repair iteration, after a pin
 access stage with no pin lacking an access point. The second attempt had
-not ended when the session's time ran out, 40 minutes later, and the
+not ended when the session's time ran out, 45 minutes later, and the
 build was stopped there, so this record does not show that the top's
 round completes.
 
