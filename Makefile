@@ -65,6 +65,20 @@ build/$(1)/$(2).odb: build/$(1)/$(2).hash
 	$$(call run_openroad,$(1),$(2),$(4))
 endef
 
+# The ECO stage on the routed database: LEVEL, SCRIPTS_IT_SOURCES. Its
+# rounds may run in sessions of their own, one after another.
+define eco_stage
+build/$(1)/eco.hash: build/$(1)/droute.odb FORCE
+	@STAGE_VARS="$(THREADS) $(VT_TAGS)" scripts/stage_hash.sh $$@ build/$(1)/droute.odb \
+	  flow/common/eco.tcl flow/common/eco_rounds.sh $(2) \
+	  flow/common/setup.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(VIEWS_$(1))
+
+build/$(1)/eco.odb: build/$(1)/eco.hash
+	mkdir -p build/$(1)/logs && LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=$(SDC_$(1)) NPU_SDC_USE=flow \
+	  THREADS=$(THREADS) flow/common/eco_rounds.sh > build/$(1)/logs/eco.log 2>&1 \
+	  || { grep -h '^FAIL' build/$(1)/logs/eco.log; tail -5 build/$(1)/logs/eco.log; exit 1; }
+endef
+
 # A level's route rules and the scripts they source (the top's clock trim
 # takes the trunk's procs)
 route_rule_files = $(wildcard flow/$(1)/route_rules.tcl flow/$(1)/buses.tcl flow/$(1)/trunk_procs.tcl) \
@@ -85,7 +99,7 @@ $(eval $(call openroad_stage,npu_tile,cts,build/npu_tile/placed.odb,flow/common/
 $(eval $(call openroad_stage,npu_cluster,cts,build/npu_cluster/placed.odb,flow/npu_cluster/cts.tcl,flow/npu_cluster/trunk.tcl flow/npu_cluster/trunk_procs.tcl flow/common/restitch.tcl flow/common/scan.tcl flow/common/cts_repair.tcl flow/common/clock.tcl flow/common/reports.tcl))
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),groute,build/$(level)/cts.odb,flow/common/groute.tcl,flow/common/reports.tcl $(call route_rule_files,$(level)))))
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),droute,build/$(level)/groute.odb,flow/common/droute.tcl)))
-$(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),eco,build/$(level)/droute.odb,flow/common/eco.tcl,flow/common/reports.tcl flow/common/reroute.tcl flow/common/extract.tcl $(call route_rule_files,$(level)))))
+$(foreach level,npu_tile npu_cluster,$(eval $(call eco_stage,$(level),flow/common/reports.tcl flow/common/reroute.tcl flow/common/extract.tcl $(call route_rule_files,$(level)))))
 # The top's last fixes on its routed database, after the ECO stage
 $(eval $(call openroad_stage,npu_cluster,patch,build/npu_cluster/eco.odb,flow/npu_cluster/patch.tcl,build/npu_cluster/eco.spef flow/common/reports.tcl flow/common/reroute.tcl flow/common/extract.tcl $(call route_rule_files,npu_cluster)))
 $(eval $(call openroad_stage,npu_tile,final,build/npu_tile/eco.odb,flow/common/final.tcl,flow/common/reports.tcl))

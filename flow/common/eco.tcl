@@ -133,7 +133,9 @@ while { ($setup < 0 || $hold < 0 || $trim_pending) && $rounds < $max_rounds } {
 
   # The top's router crashed in pin access (Signal 11) in the second
   # detailed route of one session, twice, so there the next round runs in
-  # a new session.
+  # a new session, which eco_rounds.sh starts once this one has ended. A
+  # session that waited on the next one held its memory: three nested
+  # sessions of the top took 44 GB, and the kernel killed one.
   if { [info exists eco_round_sessions] && ($setup < 0 || $hold < 0 || $trim_pending) && \
          $rounds < $max_rounds } {
     set channel [open $build_dir/eco_state.tcl w]
@@ -141,9 +143,7 @@ while { ($setup < 0 || $hold < 0 || $trim_pending) && $rounds < $max_rounds } {
       puts $channel [list set $name [set $name]]
     }
     close $channel
-    flush stdout
-    exec env ECO_RESUME=1 openroad -no_init -exit -threads [thread_count] $flow_dir/common/eco.tcl \
-      >@ stdout 2>@ stderr
+    close [open $build_dir/eco_next w]
     exit
   }
 }

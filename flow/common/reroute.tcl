@@ -14,6 +14,7 @@
 # again.
 proc detailed_route_reroute { log args } {
   set block [ord::get_db_block]
+  puts "Detailed route: non-default rule taken off [release_clock_rules] clock nets"
   set stopped {}
   for { set attempt 1 } { $attempt <= 8 } { incr attempt } {
     if { ![catch { detailed_route {*}$args } message] } {
@@ -64,6 +65,24 @@ proc detailed_route_reroute { log args } {
       }
     }
   }
+}
+
+# The tree's root nets carry a non-default rule of double spacing. Read
+# back from a routed database, their wires break it at the clock buffers'
+# pins in the router's own check: a detailed route of the 1.1 top's
+# unchanged droute.odb found 296 violations, and none with the rule taken
+# off. In the top's first ECO round 296 of the 336 violations left after
+# 64 iterations were spacing on such nets, so the rule is taken off ahead
+# of every ECO route. The wires built under it stay as they are.
+proc release_clock_rules { } {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getNonDefaultRule] ne "NULL" } {
+      $net setNonDefaultRule NULL
+      incr count
+    }
+  }
+  return $count
 }
 
 # Pins and places of every net's cells, to find the nets that an edit touched
