@@ -38,3 +38,6 @@ tile_release_rebuild,npu_tile,eco,118.80x159.84,41963,5372,48.0,+20.4,0,+9.2,0,0
 tile_1.1_first,npu_tile,eco,118.80x159.84,39448,5204,47.1,+19.3,0,+8.0,0,0,"1.1 flow at b55b85d, 8 threads: delay cells, scan order by clock, input hold at ECO, 12 ps tree margin; 495 hold cells; one DRT-1231 stop in ECO round 1; whole sign-off SIGNOFF FAIL on input hold (53 endpoints, -7.6 ps at SS: ECO read the SDC before the SPEF) and record"
 tile_1.1_fix,npu_tile,eco,118.80x159.84,39622,5222,47.2,+2.3,0,+7.9,0,0,"same routed tile, ECO and final again by hand at 7 threads with the constraints read after the parasitics (02c9205); 669 hold cells; signoff --only slack,clocks,electrical pass; power 63.224 mW (1.090 mW leakage)"
 cluster_1.1_first,npu_cluster,eco,593.41x202.23,21801,2916,,+47.3,0,-66.3,0,,"1.1 flow at 7029a38 on the first 1.1 tile's views, 8 threads; 329 hold cells at the tree stage, 757 in ECO round 1, which stopped on DRT-1231 at u_mouth3/tile_wgt_data[70] SI; stopped unfinished at the session's end; figures are before the ECO stage"
+tile_1.1_second,npu_tile,final,118.80x159.84,39622,5161,47.2,+2.3,0,+7.9,0,0,"1.1 flow at 1b4a7a1 from an empty folder on a new machine, 8 threads, 36 min; same stage figures as tile_1.1_fix; 669 hold cells; whole sign-off SIGNOFF PASS; power 63.224 mW (1.090 mW leakage)"
+cluster_1.1_second,npu_cluster,final,593.41x202.23,22964,2867,72.5,+12.3,0,+4.9,0,0,"1.1 flow at 1b4a7a1 on tile_1.1_second's views, 8 threads; 474 hold cells at the tree stage, 1,549 in all; ECO round 1 stopped once on DRT-1231 and left 336 router violations, cleared in round 2; whole sign-off SIGNOFF FAIL on clock pin slew (118.0 ps at TT, 4 pins); flat timing FAIL on input hold (-14.3 ps SS, -7.0 ps FF); power 283.0 mW"
+cluster_eco_clock_rules,npu_cluster,eco,593.41x202.23,,,,+15.5,0,+8.0,0,0,"ECO stage of ebc84a9 on cluster_1.1_second's droute.odb, 6 threads, scratch folder: clock non-default rule taken off before each ECO route, sessions one after another; rounds routed in 6, 4 and 4 iterations with no DRT-1231 stop"

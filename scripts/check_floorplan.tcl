@@ -323,8 +323,8 @@ foreach inst [$block getInsts] {
 verdict [expr $loose == 0] gate_test_enable "$loose of $gates clock gates off test_mode"
 verdict [expr $no_twin == 0] scan_twins "$no_twin flops without a scan twin"
 
-# Chains: traced back from each scan_out through buffers, scan flops and
-# tile chains to its own scan_in. Every scan flop of the level lies on
+# Chains: traced back from each scan_out through buffers, hold repair's
+# delay cells, scan flops and tile chains to its own scan_in. Every scan flop of the level lies on
 # exactly one chain, and no plain flop is left.
 proc trace_chain { block port } {
   set net [[$block findBTerm $port] getNet]
@@ -347,7 +347,7 @@ proc trace_chain { block port } {
       return [list "" $flops]
     }
     set master [[$driver getMaster] getName]
-    if { [string match BUF* $master] } {
+    if { [regexp {^(BUF|HB[1-4]xp67)} $master] } {
       set net [[$driver findITerm A] getNet]
     } elseif { [string match SDFH* $master] } {
       lappend flops [$driver getName]

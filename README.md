@@ -31,15 +31,25 @@ hold to the ECO stage, and repairs the tree stage's hold to 12 ps in
 place of 15 ps. The top's tree counts the scan chains' last flops as port
 registers, global route routes every net again where the incremental
 route ends congested, and an ECO route that stops on a pin without an
-access point routes only the stopped cells' nets again. Its first build
-is recorded in `runs/hold_recovery_build.rst` (see Open below). Every
-figure in the table is release 1.0's.
+access point routes only the stopped cells' nets again. Since `ebc84a9`
+an ECO route also takes the clock tree's non-default rule off first, and
+the top's ECO rounds run in sessions one after another.
 
-The design is signed off, but it does not meet every target of the
-specification. Release 1.0's top carries at least 7,775 hold buffers
-against 2,500, and the tiles' registers and the top's do not meet within
-20 ps as a whole. `signoff/pending` lists both, and the tile's target for
-release 1.1 (at most half of release 1.0's 3,041 hold buffers).
+The second build of that flow (commit `1b4a7a1`, from an empty folder at
+8 threads, `runs/hold_recovery_rebuild.rst`) gave a tile with SIGNOFF PASS
+from the whole `signoff run`, 669 hold cells against release 1.0's 3,041,
+and a top with 1,549 hold cells against at least 7,775. The top's whole
+run failed on clock pin slew at 4 pins (118.0 ps at TT against 60 ps),
+and flat timing across both levels failed hold on 46 input-port paths
+(see Open). That build ran before `ebc84a9`, so HEAD's ECO stage has not
+run in a whole build. Every figure in the table below is release 1.0's;
+the table after it sets release 1.0 against the second 1.1 build.
+
+The signed-off design does not meet every target of the specification.
+Release 1.0's top carries at least 7,775 hold buffers against 2,500, its
+tile 3,041 against the 1,520 asked of release 1.1, and the tiles'
+registers and the top's do not meet within 20 ps as a whole.
+`signoff/pending` lists all three.
 
 ## Targets and measured results
 
@@ -84,6 +94,27 @@ kit's typical-only SRAM views and are estimates.
 | Control outputs known after reset | all | 42 signals, RTL and routed netlists | `scripts/reset_x/run.sh` |
 | Mutants caught | 26 of 30 and 14 of 20 | tile 26 and 18, top 26 and 20 | `signoff run --only mutants` |
 | Coverage, lines and branches | 90% | pass at both levels | `signoff run --only coverage` |
+
+## Release 1.0 against the second 1.1 build
+
+The 1.1 figures come from the second build of `1b4a7a1`
+(`runs/hold_recovery_rebuild.rst`), at 8 threads on one machine, and from
+the whole `signoff run` of each level; release 1.0's from
+`runs/release_1.0.rst`, `runs/signoff.csv` at `623e528` and
+`runs/hold_recovery_build.rst`. Power is at TT on the workload.
+
+| Figure | Tile, 1.0 | Tile, 1.1 build | Top, 1.0 | Top, 1.1 build |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (clock pin slew, 4 pins) |
+| Cells with taps | 41,963 | 39,622 | 29,522 | 22,964 |
+| Cell area (sign-off) | 5,310.7 um2 | 5,160.5 um2 | 3,289.5 um2 | 2,866.8 um2 |
+| Hold cells | 3,041 | 669 | at least 7,775 | 1,549 |
+| Power, leakage part | 63.240 mW, 1.093 mW | 63.224 mW, 1.090 mW | 283.6 mW (tiles counted), not recorded | 283.0 mW (tiles counted), 0.589 mW |
+| Setup WNS, SS / FF | +20.4 ps / not recorded | +2.3 ps / +107.0 ps | +41.8 ps / not recorded | +12.3 ps / +247.0 ps |
+| Hold WNS, SS / FF | not recorded / +9.2 ps | +9.2 ps / +7.9 ps | +10.5 ps / +3.3 ps | +18.2 ps / +4.9 ps |
+
+Flat timing across both levels passed on release 1.0 and fails hold on
+the 1.1 build at its input ports (-14.3 ps at SS, -7.0 ps at FF).
 
 ## What is closed and what is open
 
@@ -131,31 +162,36 @@ Closed:
   SIGNOFF PASS at both levels.
 
 Open:
-- Release 1.1, whose flow is at HEAD. Its first build on this machine
-  (`runs/hold_recovery_build.rst`) gave a tile whose whole sign-off run
-  failed hold on 53 input paths: the ECO stage had timed them against
-  another reference register than sign-off's. With the constraints read
-  after the parasitics, the same routed tile's ECO and final stages give
-  669 hold cells against release 1.0's 3,041, 39,622 cells against 41,963,
-  5,222.0 um2 of cell area against 5,372.1, setup +2.3 ps and hold
-  +7.9 ps in sign-off's slack group, which passes with its clocks and
-  electrical groups; the scan shift simulation passes through its
-  reordered chains. The first 1.1 top inserted 329 hold cells at its tree stage (5,739 in
-  release 1.0) and 757 in its ECO stage's first round, which then stopped
-  on a pin without an access point and was cut off unfinished when the
-  session's time ran out, so the top has no routed 1.1 result yet. The census of release 1.0
-  (`runs/tile_hold_census.rst`, `runs/cluster_hold_census.rst`) and the
-  records of each change (`runs/delay_cells.rst`, `runs/input_hold.rst`,
-  `runs/tile_scan_order.rst`, `runs/hold_margin.rst`,
-  `runs/eco_access_points.rst`) give the causes and the figures. The
-  release build from an empty folder, at two thread counts, has not run,
-  nor have flat timing and the other own checks on the 1.1 databases.
+- Release 1.1, whose flow is at HEAD. Its second build
+  (`runs/hold_recovery_rebuild.rst`) gave a tile that passes its whole
+  sign-off run, and a top that meets the hold-cell target (1,549 against
+  2,500) and passes every group but one:
+  - Clock pin slew at the top: 4 pins over 60 ps at TT (118.0 ps worst),
+    all on `clk_split_4`, a copy that the tree stage's slew split placed
+    90 um from one of its three registers. The patch stage leaves nets of
+    fewer than four pins alone. Why that leaf spans 134 um is not traced.
+  - Flat timing fails hold at 46 input-port paths (-14.3 ps at SS on
+    `s_axi_awaddr[4]`, -7.0 ps at FF on `lnk_data[64]`). In the flat
+    netlist the port delays count from the mean of every register, the
+    tiles' included, about 32 ps earlier at SS than the top's own mean,
+    against which the 1.1 ECO stage repairs input hold to 8 ps. Release
+    1.0 passed on the margin of its 2,581 input hold buffers.
+  - The tile's setup slack is +2.3 ps, on an input path whose delay cells
+    take the tile's side of the port budget.
+  - HEAD's ECO stage (since `ebc84a9`) has run on the top's first three
+    rounds only, in a scratch folder (`runs/eco_clock_rules.rst`), not in
+    a whole build. The release build from an empty folder at two thread
+    counts, `signoff run --release` and `make handoff` on 1.1 have not
+    run.
 - ECO detailed route can stop on a pin without an access point
   (DRT-1231), at a pin of a cell that the round did not touch
   (`runs/eco_access_points.rst`). The stage routes the stopped cells' nets
-  again, up to seven stops, but why the router loses the access point is
-  not known, and a route that runs clean on one machine can stop on
-  another.
+  again, up to seven stops. The second 1.1 build stopped once, in the
+  top's first round, whose second attempt then left 336 router
+  violations after 64 iterations, most of them on the clock tree's
+  non-default rule, which ECO routes now take off
+  (`runs/eco_clock_rules.rst`). Why the router loses the access point is
+  not known.
 - The tiles' registers against the top's: the routed taps came out later
   than the tree stage estimated, most of all the tile-launch taps, and the
   ECO's trim left 36 taps late with no stage to shed. Sign-off passes, but
