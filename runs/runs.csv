@@ -41,3 +41,4 @@ cluster_1.1_first,npu_cluster,eco,593.41x202.23,21801,2916,,+47.3,0,-66.3,0,,"1.
 tile_1.1_second,npu_tile,final,118.80x159.84,39622,5161,47.2,+2.3,0,+7.9,0,0,"1.1 flow at 1b4a7a1 from an empty folder on a new machine, 8 threads, 36 min; same stage figures as tile_1.1_fix; 669 hold cells; whole sign-off SIGNOFF PASS; power 63.224 mW (1.090 mW leakage)"
 cluster_1.1_second,npu_cluster,final,593.41x202.23,22964,2867,72.5,+12.3,0,+4.9,0,0,"1.1 flow at 1b4a7a1 on tile_1.1_second's views, 8 threads; 474 hold cells at the tree stage, 1,549 in all; ECO round 1 stopped once on DRT-1231 and left 336 router violations, cleared in round 2; whole sign-off SIGNOFF FAIL on clock pin slew (118.0 ps at TT, 4 pins); flat timing FAIL on input hold (-14.3 ps SS, -7.0 ps FF); power 283.0 mW"
 cluster_eco_clock_rules,npu_cluster,eco,593.41x202.23,,,,+15.5,0,+8.0,0,0,"ECO stage of ebc84a9 on cluster_1.1_second's droute.odb, 6 threads, scratch folder: clock non-default rule taken off before each ECO route, sessions one after another; rounds routed in 6, 4 and 4 iterations with no DRT-1231 stop"
+cluster_clock_split,npu_cluster,final,593.41x202.23,22962,,,+11.5,0,+4.2,0,0,"patch and final stages with the clock leaf split at the widest gap, on cluster_eco_clock_rules's ECO database, 8 threads, scratch folder; 6 leaves split; signoff --only clocks,slack,electrical pass, clock pin slew 33.8 ps at TT"

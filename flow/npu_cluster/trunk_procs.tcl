@@ -444,9 +444,13 @@ proc trim_taps { taps target step } {
 }
 
 # A leaf of a local tree whose clock pins see more slew than limit (ps, at
-# the slowest corner) is split in two along its longer side: the leaf buffer
-# keeps one half and moves to it, and a copy beside it on the same input
-# takes the other, so the registers keep their depth.
+# the slowest corner) is split in two along its longer side, at the widest
+# gap between its pins in the middle half of their order: the leaf buffer
+# keeps one part and moves to it, and a copy beside it on the same input
+# takes the other, so the registers keep their depth. Cut in the middle,
+# a leaf of three pins at 66, 66 and 200 um along the strip gave a copy
+# between the two ends, 90 um from one of them (118 ps at TT against
+# 60 ps), and a net of fewer than four pins was not split again.
 proc split_slow_leaves { limit } {
   set block [ord::get_db_block]
   set nets {}
@@ -477,13 +481,23 @@ proc split_slow_leaves { limit } {
         lappend ys $y
       }
     }
-    if { [llength $loads] < 4 } {
+    if { [llength $loads] < 2 } {
       continue
     }
     set width [expr [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]]
     set height [expr [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]]
-    set loads [lsort -integer -index [expr { $width >= $height ? 1 : 2 }] $loads]
-    set half [expr [llength $loads] / 2]
+    set axis [expr { $width >= $height ? 1 : 2 }]
+    set loads [lsort -integer -index $axis $loads]
+    set count [llength $loads]
+    set half [expr $count / 2]
+    set widest -1
+    for { set cut [expr max(1, $count / 4)] } { $cut <= min($count - 1, $count - $count / 4) } { incr cut } {
+      set gap [expr [lindex $loads $cut $axis] - [lindex $loads [expr $cut - 1] $axis]]
+      if { $gap > $widest } {
+        set widest $gap
+        set half $cut
+      }
+    }
     set kept {}
     foreach load [lrange $loads 0 [expr $half - 1]] {
       lappend kept [lindex $load 0]

@@ -33,7 +33,8 @@ registers, global route routes every net again where the incremental
 route ends congested, and an ECO route that stops on a pin without an
 access point routes only the stopped cells' nets again. Since `ebc84a9`
 an ECO route also takes the clock tree's non-default rule off first, and
-the top's ECO rounds run in sessions one after another.
+the top's ECO rounds run in sessions one after another. A clock leaf over
+its slew limit is split at the widest gap between its pins.
 
 The second build of that flow (commit `1b4a7a1`, from an empty folder at
 8 threads, `runs/hold_recovery_rebuild.rst`) gave a tile with SIGNOFF PASS
@@ -41,8 +42,9 @@ from the whole `signoff run`, 669 hold cells against release 1.0's 3,041,
 and a top with 1,549 hold cells against at least 7,775. The top's whole
 run failed on clock pin slew at 4 pins (118.0 ps at TT against 60 ps),
 and flat timing across both levels failed hold on 46 input-port paths
-(see Open). That build ran before `ebc84a9`, so HEAD's ECO stage has not
-run in a whole build. Every figure in the table below is release 1.0's;
+(see Open). That build ran before `ebc84a9`, so HEAD's ECO stage and clock
+split have run only on its databases in a scratch folder, where the top
+passed sign-off's slack, electrical and clocks groups. Every figure in the table below is release 1.0's;
 the table after it sets release 1.0 against the second 1.1 build.
 
 The signed-off design does not meet every target of the specification.
@@ -168,8 +170,12 @@ Open:
   2,500) and passes every group but one:
   - Clock pin slew at the top: 4 pins over 60 ps at TT (118.0 ps worst),
     all on `clk_split_4`, a copy that the tree stage's slew split placed
-    90 um from one of its three registers. The patch stage leaves nets of
-    fewer than four pins alone. Why that leaf spans 134 um is not traced.
+    90 um from one of its three registers, on a net that the patch stage
+    did not split again. HEAD splits a leaf at the widest gap between its
+    pins and takes nets of two or three pins too; on a scratch run of the
+    patch stage the clocks group passed at 33.8 ps
+    (`runs/clock_leaf_split.rst`). Why that leaf spans 134 um is not
+    traced.
   - Flat timing fails hold at 46 input-port paths (-14.3 ps at SS on
     `s_axi_awaddr[4]`, -7.0 ps at FF on `lnk_data[64]`). In the flat
     netlist the port delays count from the mean of every register, the
