@@ -1179,9 +1179,9 @@ Budgets
    * - Item
      - Tile
      - Top
-   * - Cells, routed (first build of the 1.1 flow)
+   * - Cells, routed (second build of the 1.1 flow)
      - 39,622
-     - 22,558 own, at least
+     - 22,964 own
    * - Macros
      - 8
      - 4
@@ -1199,13 +1199,10 @@ Budgets
      - no target
 
 The first estimate was 25,000 cells a tile before hold repair and 14,000
-at the top, 114,000 in all. Routed, the cluster has about 181,000
+at the top, 114,000 in all. Routed, the cluster has about 181,500
 cells with taps and 36 macros. The routed cells by origin, from
-``scripts/cell_breakdown/cell_breakdown.tcl`` on the first build of the 1.1
-flow (``runs/hold_recovery_build.rst``). The tile is routed and through
-its ECO stage. The top is routed, before its ECO stage; the ECO stage's
-first round added 757 hold cells, which the hold row counts, and its later
-round and the patch stage had not run.
+``scripts/cell_breakdown/cell_breakdown.tcl`` on the final databases of
+the second build of the 1.1 flow (``runs/hold_recovery_rebuild.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1222,19 +1219,19 @@ round and the patch stage had not run.
      - 32
    * - Clock tree (buffers, taps, delay stages, clock gate copies)
      - 392
-     - 803
+     - 920
    * - Hold buffers and delay cells
      - 669
-     - 1,090
+     - 1,549
    * - Repair buffers (placement, global route, ports)
      - 2,160
-     - 5,247
+     - 5,077
    * - Tap cells
      - 2,106
      - 5,678
    * - In all
      - 39,622
-     - 22,558
+     - 22,964
 
 The scan flops replace the synthesized flops one for one, so scan adds
 area and not cells. The tile's sign-off limit of 50,000 cells and the
