@@ -195,15 +195,21 @@ in the top's own sign-off run), ``lnk_data[64]`` to
 ``u_ingress/beat_data[64]`` (-7.0 ps at FF), and ``lnk_dest[1]`` and
 ``lnk_kind[1]`` into ``u_ingress/act_valid[*]`` in shift mode. The port
 delays count from the register nearest the mean clock arrival
-(``at_mean_arrival``), and in the flat netlist that mean takes the
-tiles' 19,888 registers, which sit about 40 ps ahead of the top's own at
-SS (the tile-launch registers run 60 ps late, the other port registers
-40 ps), so the flat reference is earlier by about 32 ps and the inputs'
-hold is shorter by as much. Release 1.0 passed flat timing because its
+(``at_mean_arrival`` of sign-off's ``sdc.tcl``). At the top alone that
+mean leaves the tile blocks out, since they are macros there; in the flat
+netlist it takes the tiles' 19,888 registers, which sit about 40 ps ahead
+of the top's own at SS by design (the tile-launch registers run 60 ps
+late, the other port registers 40 ps). The flat reference is therefore
+earlier, by 32.5 ps on ``s_axi_awaddr[4]`` at SS, and the inputs' hold is
+shorter by as much. Release 1.0 passed flat timing because its
 input ports carried 2,581 hold buffers at 49.7 ps of mean slack. The 1.1
 ECO stage repairs input hold to 8 ps against the top's own reference, so
-the flat run finds the difference. The ECO stage has to repair the
-inputs against the flat reference; that change is not made yet.
+the flat run finds the difference. The ECO or patch stage has to repair the
+inputs' hold against the flat reference as well. Extra hold uncertainty
+at the capturing registers' clock pins, as the patch stage gives the
+tiles' clock pins, would also tighten the scan steps into those
+registers, so the fix should shift only the ports' minimum input delay;
+it is not made yet.
 
 ``check_floorplan.tcl`` traced the scan chains through buffers only, so it
 stopped at the first delay cell that hold repair had put on a chain (4 of
