@@ -208,8 +208,23 @@ the flat run finds the difference. The ECO or patch stage has to repair the
 inputs' hold against the flat reference as well. Extra hold uncertainty
 at the capturing registers' clock pins, as the patch stage gives the
 tiles' clock pins, would also tighten the scan steps into those
-registers, so the fix should shift only the ports' minimum input delay;
-it is not made yet.
+registers, so the fix should shift only the ports' minimum input delay.
+
+That was tried once, by hand, on the scratch ECO database of
+``runs/eco_clock_rules.rst``: the patch stage repaired hold with every
+input's minimum delay 33 ps earlier (all inputs but ``clk`` and the
+resets). It inserted 200 hold cells in place of 10 and routed, but setup
+fell from +13.6 to -113.5 ps on link inputs whose nets also feed other
+registers (``lnk_dest[0]`` to ``u_ingress/act_valid[0]``, ``lnk_addr[7]``
+to ``u_store/pending_address[7]``), since the 380 ps input budget leaves
+little room once hold must be met against a reference 33 ps earlier. The
+change was not kept. A fix has to narrow the difference between the two
+references instead, for example through the clock arrival of the
+registers that capture the inputs, within the port register skew limit.
+Flat timing of the build's own ``final.v`` and ``final.spef`` with the
+tile's sign-off netlist and parasitics gave the same three misses as the
+run above (-14.3, -7.0 and -8.6 ps), so the flow's extraction and
+sign-off's agree here.
 
 ``check_floorplan.tcl`` traced the scan chains through buffers only, so it
 stopped at the first delay cell that hold repair had put on a chain (4 of
