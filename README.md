@@ -181,7 +181,11 @@ Open:
     netlist the port delays count from the mean of every register, the
     tiles' included, about 32 ps earlier at SS than the top's own mean,
     against which the 1.1 ECO stage repairs input hold to 8 ps. Release
-    1.0 passed on the margin of its 2,581 input hold buffers.
+    1.0 passed on the margin of its 2,581 input hold buffers. Repairing
+    the inputs against a reference 33 ps earlier in the patch stage broke
+    setup on link inputs (-113.5 ps), so the two references have to be
+    brought together, for example through the clock arrival of the
+    registers that capture the inputs.
   - The tile's setup slack is +2.3 ps, on an input path whose delay cells
     take the tile's side of the port budget.
   - HEAD's ECO stage (since `ebc84a9`) has run on the top's first three
