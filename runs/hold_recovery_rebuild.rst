@@ -88,6 +88,10 @@ Top
      - 12 nets over 288 ps of slew (the tiles' ``scan_in`` among them)
        buffered, 10 hold cells; setup +10.5 ps, hold +4.9 ps
 
+The routed top (``flow/common/image.tcl``, the build's ``final.png``):
+
+.. image:: cluster_1.1_second.png
+
 ``cell_breakdown.tcl`` on the top's ``final.odb``: 22,964 cells with taps
 and 3,032.4 um2, of which 1,549 hold cells, 920 clock cells and 5,077
 other repair cells, against 29,522 cells and at least 7,775 hold cells in
