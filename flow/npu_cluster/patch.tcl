@@ -21,7 +21,10 @@
 #   tiles' clock pins (flat timing read those paths 8.2 ps worse than the
 #   tile views, and the ECO left them at 6.9 ps; with 2 ps the trial left
 #   one endpoint at -0.1 ps in flat timing), with the ECO's 8 ps margin
-#   everywhere.
+#   everywhere;
+# - register pins whose hold from an input port is short once the inputs
+#   count from the tiles' registers, as in flat timing, get BUFx2 stages at
+#   the pin (runs/flat_input_hold.rst).
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/common/reports.tcl
 source $flow_dir/common/reroute.tcl
@@ -282,6 +285,127 @@ if { [sta::worst_slack -max] < 0 } {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5 -skip_buffer_removal
 }
 repair_hold -hold_margin 8 -max_buffer_percent 60
+
+# 5. input hold against the tiles' registers. Sign-off's port delays count
+# from the mean clock arrival of the top's registers, which the tile-launch
+# and port register lags put after the tiles' registers (548.2 against
+# 509.1 ps at SS and 376.3 against 352.4 ps at FF on a trial ECO stage,
+# runs/flat_input_hold.rst). In the flat netlist the same SDC counts from
+# the mean of every register, the tiles' 19,888 included, which lies between
+# the two, about 32 ps before the top's at SS. Repaired against the top's
+# mean alone, the second 1.1 build's inputs read -14.3 ps of hold at SS and
+# -7.0 ps at FF in flat timing. Here the inputs' minimum delay counts from
+# the top register whose clock is nearest the tiles' registers at both
+# corners (the views' insertion on each tile's clock pin), which is never
+# later than the flat mean. Each register pin whose hold from an input is
+# then under 9 ps at either corner gets BUFx2 stages right at the pin, at
+# least 9 ps each at FF and 14 ps at SS, as many as its setup at SS takes
+# at 20 ps a stage with 20 ps to spare; a pin without that room is listed.
+# - At the pin, each new cell drives a short net, and the input's own wire
+#   keeps its extraction. repair_timing put its cells at the ports' ends of
+#   the long nets instead: on the extraction its new nets had no wire, and
+#   setup fell from +15.5 to -113.5 ps (lnk_dest[0] to
+#   u_ingress/act_valid[0]); with placement estimates, which read these
+#   paths up to 51 ps faster than the extraction, it padded them to -24.7 ps
+#   of setup (lnk_data[120] to u_ingress/beat_data[120]).
+# - The margin: with 4 ps, flat timing read +4.2 ps at FF in func mode and
+#   +0.2 ps in shift mode (lnk_valid to u_ingress/beat_stage[0]), whose
+#   reference came 4.8 ps earlier; 9 ps leaves about 4 ps in both modes.
+# - The constraints are read again before the cells go in.
+lassign [::clock_arrival::measure clk] clock_name register_pins top_means
+set tile_means [dict create]
+set tile_count 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ni $block_masters } {
+    continue
+  }
+  incr tile_count
+  set at [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0] rise 1]
+  if { ![dict exists $at clk] } {
+    error "clock pin of [$inst getName] is not timed"
+  }
+  dict for {corner time} [dict get $at clk] {
+    set total [expr { [dict exists $tile_means $corner] ? [dict get $tile_means $corner] : 0.0 }]
+    dict set tile_means $corner [expr { $total + $time + [block_view_insertion [[$inst getMaster] getName] $corner] * 1e-12 }]
+  }
+}
+set tile_means [dict map {corner total} $tile_means { expr { $total / $tile_count } }]
+set input_reference ""
+dict for {pin corners} $register_pins {
+  set offset 0.0
+  dict for {corner time} $corners {
+    set offset [expr { max($offset, abs($time - [dict get $tile_means $corner])) }]
+  }
+  if { $input_reference eq "" || $offset < $reference_offset } {
+    set input_reference $pin
+    set reference_offset $offset
+  }
+}
+dict for {corner time} $top_means {
+  puts [format "Patch: %s: top's registers %.1f ps, tiles' registers %.1f ps, input reference %.1f ps" $corner \
+    [expr { $time * 1e12 }] [expr { [dict get $tile_means $corner] * 1e12 }] \
+    [expr { [dict get $register_pins $input_reference $corner] * 1e12 }]]
+}
+puts "Patch: input reference [get_full_name $input_reference]"
+set data_inputs [dict create]
+foreach port [all_inputs] {
+  if { [get_full_name $port] ni {clk rst_n axi_rst_n} } {
+    dict set data_inputs [get_full_name $port] 1
+  }
+}
+set_input_delay -min 0 -clock clk -reference_pin $input_reference \
+  [get_ports [dict keys $data_inputs]]
+set input_margin 9
+set short [dict create]
+foreach corner {slow fast} {
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $input_margin \
+                      -group_path_count 5000 -endpoint_path_count 1] {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end [get_full_name [$path_end pin]]
+    if { ![dict exists $data_inputs $start] || [llength [get_ports -quiet $end]] > 0 } {
+      continue
+    }
+    dict set short $end $corner [sta::time_sta_ui [$path_end slack]]
+  }
+}
+read_constraints
+set_clock_uncertainty -hold 12 [get_pins $tile_pins]
+set padded 0
+set stage_count 0
+dict for {name slacks} $short {
+  set stages 0
+  foreach {corner step} {fast 9.0 slow 14.0} {
+    if { [dict exists $slacks $corner] } {
+      set stages [expr { max($stages, int(ceil(($input_margin - [dict get $slacks $corner]) / $step))) }]
+    }
+  }
+  set setup_end [lindex [find_timing_paths -path_delay max -corner slow -to [get_pins $name]] 0]
+  if { $setup_end eq "" } {
+    error "input hold at $name: no setup path to judge its room by"
+  }
+  set setup [sta::time_sta_ui [get_property $setup_end slack]]
+  set room [expr { int(floor(($setup - 20) / 20.0)) }]
+  if { $room < $stages } {
+    puts [format "Patch: input hold at %s: %s, setup %.1f ps, room for %d of %d stages" \
+      $name $slacks $setup [expr max($room, 0)] $stages]
+    set stages [expr max($room, 0)]
+  }
+  set box [[[sta::sta_to_db_pin [get_pins $name]] getInst] getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  for { set stage 0 } { $stage < $stages } { incr stage } {
+    set index 0
+    while { [$block findInst hold_input_$index] ne "NULL" } {
+      incr index
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_$primary_vt -load_pins [get_pins $name] \
+      -location $location -buffer_name hold_input_$index -net_name hold_input_${index}_net
+  }
+  if { $stages > 0 } {
+    incr padded
+    incr stage_count $stages
+  }
+}
+puts "Patch: input hold against the tiles' registers: [dict size $short] pins under $input_margin ps, $padded padded with $stage_count stages"
 
 puts "Patch: [reroute_edits $masters $before patch] nets touched"
 save_stage patch
