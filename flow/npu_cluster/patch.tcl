@@ -299,8 +299,12 @@ repair_hold -hold_margin 8 -max_buffer_percent 60
 # corners (the views' insertion on each tile's clock pin), which is never
 # later than the flat mean. Each register pin whose hold from an input is
 # then under 9 ps at either corner gets BUFx2 stages right at the pin, at
-# least 9 ps each at FF and 14 ps at SS, as many as its setup at SS takes
-# at 20 ps a stage with 20 ps to spare; a pin without that room is listed.
+# least 9 ps each at FF and 20 ps at SS, as many as its setup at SS takes
+# at 25 ps a stage with 30 ps to spare; a pin without that room is listed.
+# The first release candidate counted 14 and 20 ps at SS with 20 ps to
+# spare: u_store/pending_address[4] took two stages of 23.9 and 21.7 ps
+# where one was enough, and sign-off read -2.8 ps of setup on it from
+# lnk_valid (+1.4 ps in the flow).
 # - At the pin, each new cell drives a short net, and the input's own wire
 #   keeps its extraction. repair_timing put its cells at the ports' ends of
 #   the long nets instead: on the extraction its new nets had no wire, and
@@ -374,7 +378,7 @@ set padded 0
 set stage_count 0
 dict for {name slacks} $short {
   set stages 0
-  foreach {corner step} {fast 9.0 slow 14.0} {
+  foreach {corner step} {fast 9.0 slow 20.0} {
     if { [dict exists $slacks $corner] } {
       set stages [expr { max($stages, int(ceil(($input_margin - [dict get $slacks $corner]) / $step))) }]
     }
@@ -384,7 +388,7 @@ dict for {name slacks} $short {
     error "input hold at $name: no setup path to judge its room by"
   }
   set setup [sta::time_sta_ui [get_property $setup_end slack]]
-  set room [expr { int(floor(($setup - 20) / 20.0)) }]
+  set room [expr { int(floor(($setup - 30) / 25.0)) }]
   if { $room < $stages } {
     puts [format "Patch: input hold at %s: %s, setup %.1f ps, room for %d of %d stages" \
       $name $slacks $setup [expr max($room, 0)] $stages]
