@@ -101,7 +101,7 @@ $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),grout
 $(foreach level,npu_tile npu_cluster,$(eval $(call openroad_stage,$(level),droute,build/$(level)/groute.odb,flow/common/droute.tcl)))
 $(foreach level,npu_tile npu_cluster,$(eval $(call eco_stage,$(level),flow/common/reports.tcl flow/common/reroute.tcl flow/common/extract.tcl $(call route_rule_files,$(level)))))
 # The top's last fixes on its routed database, after the ECO stage
-$(eval $(call openroad_stage,npu_cluster,patch,build/npu_cluster/eco.odb,flow/npu_cluster/patch.tcl,build/npu_cluster/eco.spef flow/common/reports.tcl flow/common/reroute.tcl flow/common/extract.tcl $(call route_rule_files,npu_cluster)))
+$(eval $(call openroad_stage,npu_cluster,patch,build/npu_cluster/eco.odb,flow/npu_cluster/patch.tcl,build/npu_cluster/eco.spef build/npu_tile/final.v flow/common/reports.tcl flow/common/reroute.tcl flow/common/extract.tcl $(call route_rule_files,npu_cluster)))
 $(eval $(call openroad_stage,npu_tile,final,build/npu_tile/eco.odb,flow/common/final.tcl,flow/common/reports.tcl))
 $(eval $(call openroad_stage,npu_cluster,final,build/npu_cluster/patch.odb,flow/common/final.tcl,flow/common/reports.tcl))
 $(foreach level,npu_tile npu_cluster,$(foreach stage,placed final,$(eval $(call picture,$(level),$(stage)))))

@@ -295,16 +295,18 @@ repair_hold -hold_margin 8 -max_buffer_percent 60
 # the two, about 32 ps before the top's at SS. Repaired against the top's
 # mean alone, the second 1.1 build's inputs read -14.3 ps of hold at SS and
 # -7.0 ps at FF in flat timing. Here the inputs' minimum delay counts from
-# the top register whose clock is nearest the tiles' registers at both
-# corners (the views' insertion on each tile's clock pin), which is never
-# later than the flat mean. Each register pin whose hold from an input is
-# then under 9 ps at either corner gets BUFx2 stages right at the pin, at
-# least 9 ps each at FF and 20 ps at SS, as many as its setup at SS takes
-# at 25 ps a stage with 30 ps to spare; a pin without that room is listed.
-# The first release candidate counted 14 and 20 ps at SS with 20 ps to
-# spare: u_store/pending_address[4] took two stages of 23.9 and 21.7 ps
-# where one was enough, and sign-off read -2.8 ps of setup on it from
-# lnk_valid (+1.4 ps in the flow).
+# the top register whose clock is nearest the flat mean at both corners:
+# the top's registers as sign-off counts them, and each tile's registers
+# (flops and latches of the tile's netlist) at its clock pin plus the
+# view's insertion. Each register pin whose hold from an input is then
+# under 9 ps at either corner gets BUFx2 stages right at the pin, at least
+# 9 ps each at FF and 20 ps at SS, as many as its setup at SS takes at
+# 25 ps a stage with 30 ps to spare; a pin without that room is listed.
+# The first release candidate counted from the register nearest the tiles'
+# registers (358.1 ps at FF against a flat mean of about 366 ps) and 14 ps
+# a stage at SS: u_store/pending_address[4] took two stages of 23.9 and
+# 21.7 ps where one was enough, and sign-off read -2.8 ps of setup on it
+# from lnk_valid (+1.4 ps in the flow).
 # - At the pin, each new cell drives a short net, and the input's own wire
 #   keeps its extraction. repair_timing put its cells at the ports' ends of
 #   the long nets instead: on the extraction its new nets had no wire, and
@@ -334,11 +336,33 @@ foreach inst [$block getInsts] {
   }
 }
 set tile_means [dict map {corner total} $tile_means { expr { $total / $tile_count } }]
+# the tile's registers, from its routed netlist beside its views
+set tile_netlist [file join [file dirname [lindex $block_views 1]] final.v]
+if { ![file readable $tile_netlist] } {
+  error "tile netlist $tile_netlist not found"
+}
+set channel [open $tile_netlist]
+set tile_registers 0
+while { [gets $channel line] >= 0 } {
+  if { [regexp {^\s*(DFF|SDF|DLL|DHL)\S*_ASAP7_75t_\S+\s} $line] } {
+    incr tile_registers
+  }
+}
+close $channel
+if { $tile_registers == 0 } {
+  error "no register in $tile_netlist"
+}
+set top_registers [dict size $register_pins]
+set flat_means [dict map {corner time} $top_means {
+  expr { ($top_registers * $time + $tile_count * $tile_registers * [dict get $tile_means $corner]) /
+         ($top_registers + $tile_count * $tile_registers) }
+}]
+puts "Patch: $top_registers registers at the top, $tile_registers in each of $tile_count tiles"
 set input_reference ""
 dict for {pin corners} $register_pins {
   set offset 0.0
   dict for {corner time} $corners {
-    set offset [expr { max($offset, abs($time - [dict get $tile_means $corner])) }]
+    set offset [expr { max($offset, abs($time - [dict get $flat_means $corner])) }]
   }
   if { $input_reference eq "" || $offset < $reference_offset } {
     set input_reference $pin
@@ -346,9 +370,9 @@ dict for {pin corners} $register_pins {
   }
 }
 dict for {corner time} $top_means {
-  puts [format "Patch: %s: top's registers %.1f ps, tiles' registers %.1f ps, input reference %.1f ps" $corner \
-    [expr { $time * 1e12 }] [expr { [dict get $tile_means $corner] * 1e12 }] \
-    [expr { [dict get $register_pins $input_reference $corner] * 1e12 }]]
+  puts [format "Patch: %s: top's registers %.1f ps, tiles' registers %.1f ps, flat mean %.1f ps, input reference %.1f ps" \
+    $corner [expr { $time * 1e12 }] [expr { [dict get $tile_means $corner] * 1e12 }] \
+    [expr { [dict get $flat_means $corner] * 1e12 }] [expr { [dict get $register_pins $input_reference $corner] * 1e12 }]]
 }
 puts "Patch: input reference [get_full_name $input_reference]"
 set data_inputs [dict create]
