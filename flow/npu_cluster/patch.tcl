@@ -358,16 +358,30 @@ set flat_means [dict map {corner time} $top_means {
          ($top_registers + $tile_count * $tile_registers) }
 }]
 puts "Patch: $top_registers registers at the top, $tile_registers in each of $tile_count tiles"
+# The reference is the register nearest the flat mean among those that are
+# not later than it at either corner: the nearest at both corners without
+# that bound was 4.8 ps later than the flat mean at FF, which the margin
+# for shift mode does not cover.
 set input_reference ""
 dict for {pin corners} $register_pins {
   set offset 0.0
+  set late 0
   dict for {corner time} $corners {
-    set offset [expr { max($offset, abs($time - [dict get $flat_means $corner])) }]
+    set offset [expr { max($offset, [dict get $flat_means $corner] - $time) }]
+    if { $time > [dict get $flat_means $corner] } {
+      set late 1
+    }
+  }
+  if { $late } {
+    continue
   }
   if { $input_reference eq "" || $offset < $reference_offset } {
     set input_reference $pin
     set reference_offset $offset
   }
+}
+if { $input_reference eq "" } {
+  error "no register of the top is clocked before the flat mean at both corners"
 }
 dict for {corner time} $top_means {
   puts [format "Patch: %s: top's registers %.1f ps, tiles' registers %.1f ps, flat mean %.1f ps, input reference %.1f ps" \
