@@ -294,19 +294,20 @@ repair_hold -hold_margin 8 -max_buffer_percent 60
 # the mean of every register, the tiles' 19,888 included, which lies between
 # the two, about 32 ps before the top's at SS. Repaired against the top's
 # mean alone, the second 1.1 build's inputs read -14.3 ps of hold at SS and
-# -7.0 ps at FF in flat timing. Here the inputs' minimum delay counts from
-# the top register whose clock is nearest the flat mean at both corners:
-# the top's registers as sign-off counts them, and each tile's registers
-# (flops and latches of the tile's netlist) at its clock pin plus the
-# view's insertion. Each register pin whose hold from an input is then
-# under 9 ps at either corner gets BUFx2 stages right at the pin, at least
-# 9 ps each at FF and 20 ps at SS, as many as its setup at SS takes at
-# 25 ps a stage with 30 ps to spare; a pin without that room is listed.
-# The first release candidate counted from the register nearest the tiles'
-# registers (358.1 ps at FF against a flat mean of about 366 ps) and 14 ps
-# a stage at SS: u_store/pending_address[4] took two stages of 23.9 and
-# 21.7 ps where one was enough, and sign-off read -2.8 ps of setup on it
-# from lnk_valid (+1.4 ps in the flow).
+# -7.0 ps at FF in flat timing. Here the flat mean is computed from the
+# top's registers as sign-off counts them and each tile's registers (flops
+# and latches of the tile's netlist) at its clock pin plus the view's
+# insertion, and the inputs' minimum delay counts from the top register
+# nearest that mean that is not later than it at either corner. Each
+# register pin whose hold from an input is then under the margin at either
+# corner (9 ps against the flat mean, at least 4 ps against the reference)
+# gets BUFx2 stages right at the pin, at least 9 ps each at FF and 20 ps at
+# SS, as many as its setup at SS takes at 25 ps a stage with 30 ps to
+# spare; a pin without that room is listed. The first release candidate
+# counted 9 ps from a reference 8.2 ps ahead of the flat mean at FF:
+# u_store/pending_address[4] took two stages of 23.9 and 21.7 ps at SS
+# where one was enough, and sign-off read -2.8 ps of setup on it from
+# lnk_valid (+1.4 ps in the flow).
 # - At the pin, each new cell drives a short net, and the input's own wire
 #   keeps its extraction. repair_timing put its cells at the ports' ends of
 #   the long nets instead: on the extraction its new nets had no wire, and
@@ -314,9 +315,10 @@ repair_hold -hold_margin 8 -max_buffer_percent 60
 #   u_ingress/act_valid[0]); with placement estimates, which read these
 #   paths up to 51 ps faster than the extraction, it padded them to -24.7 ps
 #   of setup (lnk_data[120] to u_ingress/beat_data[120]).
-# - The margin: with 4 ps, flat timing read +4.2 ps at FF in func mode and
-#   +0.2 ps in shift mode (lnk_valid to u_ingress/beat_stage[0]), whose
-#   reference came 4.8 ps earlier; 9 ps leaves about 4 ps in both modes.
+# - The margin: with 4 ps against the tiles' registers, flat timing read
+#   +4.2 ps at FF in func mode and +0.2 ps in shift mode (lnk_valid to
+#   u_ingress/beat_stage[0]), whose reference came 4.8 ps earlier; 9 ps
+#   against the flat mean leaves about 4 ps in both modes.
 # - The constraints are read again before the cells go in.
 lassign [::clock_arrival::measure clk] clock_name register_pins top_means
 set tile_means [dict create]
@@ -397,10 +399,18 @@ foreach port [all_inputs] {
 }
 set_input_delay -min 0 -clock clk -reference_pin $input_reference \
   [get_ports [dict keys $data_inputs]]
-set input_margin 9
+# The margin is 9 ps against the flat mean, less the reference's lead on
+# it at that corner, and at least 4 ps against the reference.
+set input_margins [dict create]
+foreach corner {slow fast} {
+  set lead [expr { ([dict get $flat_means $corner] - [dict get $register_pins $input_reference $corner]) * 1e12 }]
+  dict set input_margins $corner [expr { max(4.0, 9.0 - $lead) }]
+}
+puts [format "Patch: input hold margin %.1f ps at SS and %.1f ps at FF" \
+  [dict get $input_margins slow] [dict get $input_margins fast]]
 set short [dict create]
 foreach corner {slow fast} {
-  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $input_margin \
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max [dict get $input_margins $corner] \
                       -group_path_count 5000 -endpoint_path_count 1] {
     set start [get_full_name [get_property $path_end startpoint]]
     set end [get_full_name [$path_end pin]]
@@ -418,7 +428,7 @@ dict for {name slacks} $short {
   set stages 0
   foreach {corner step} {fast 9.0 slow 20.0} {
     if { [dict exists $slacks $corner] } {
-      set stages [expr { max($stages, int(ceil(($input_margin - [dict get $slacks $corner]) / $step))) }]
+      set stages [expr { max($stages, int(ceil(([dict get $input_margins $corner] - [dict get $slacks $corner]) / $step))) }]
     }
   }
   set setup_end [lindex [find_timing_paths -path_delay max -corner slow -to [get_pins $name]] 0]
@@ -447,7 +457,7 @@ dict for {name slacks} $short {
     incr stage_count $stages
   }
 }
-puts "Patch: input hold against the tiles' registers: [dict size $short] pins under $input_margin ps, $padded padded with $stage_count stages"
+puts "Patch: input hold against the tiles' registers: [dict size $short] pins under the margin, $padded padded with $stage_count stages"
 
 puts "Patch: [reroute_edits $masters $before patch] nets touched"
 save_stage patch
