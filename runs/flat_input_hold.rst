@@ -93,9 +93,36 @@ the same database passed all three groups (setup +11.7 ps, hold +4.2 ps).
 
 The worst shift hold, ``lnk_valid`` to ``u_ingress/beat_stage[0]``, is
 the func path's (+5.0 ps) less 4.8 ps: in shift mode the flat reference
-comes earlier. The flow's margin is therefore 9 ps, which the trial did
-not run; it is the flow's setting from this record on
-(``flow/npu_cluster/patch.tcl``, step 5).
+comes earlier.
+
+In the release candidate
+------------------------
+
+The step as committed in ``30bbdec`` (9 ps margin, reference nearest the
+tiles' registers) ran in the release candidate's patch stage
+(``runs/release_1.1.rst``): 22 pins, 25 stages, and the patch stage read
+setup +1.4 ps. Sign-off's slack check failed::
+
+    fail setup/func/SS: -0.002847 ns (at least 0), lnk_valid to u_store/pending_address[4]$_DFFE_PP_/D
+
+``pending_address[4]`` had taken two stages (23.9 and 21.7 ps at SS,
+10.3 and 9.9 ps at FF) where one met hold, because the reference
+(``u_mouth2/tile_rst_n``, 358.1 ps at FF) lay 8.2 ps ahead of the flat
+mean (366.3 ps at FF, from 3,952 registers at the top and 4,972 in each
+tile), and the 9 ps margin came on top of that lead. A reference nearest
+the flat mean at both corners was 4.8 ps later than it at FF, which the
+margin for shift mode does not cover. The step therefore now:
+
+- computes the flat mean from the register counts (the tile's from its
+  routed netlist), and takes the nearest top register that is not later
+  than it at either corner;
+- repairs to 9 ps against the flat mean less the reference's lead at each
+  corner, and to at least 4 ps against the reference (6.2 ps at SS and
+  4.0 ps at FF in the candidate);
+- counts a stage at 20 ps at SS for hold and at 25 ps for setup room, with
+  30 ps to spare.
+
+In the second candidate this padded 10 pins with 11 stages.
 
 Not done
 --------

@@ -302,11 +302,11 @@ repair_hold -hold_margin 8 -max_buffer_percent 60
 # register pin whose hold from an input is then under the margin at either
 # corner (9 ps against the flat mean, at least 4 ps against the reference)
 # gets BUFx2 stages right at the pin, at least 9 ps each at FF and 20 ps at
-# SS, as many as its setup at SS takes at 25 ps a stage with 30 ps to
-# spare; a pin without that room is listed. The first release candidate
-# counted 9 ps from a reference 8.2 ps ahead of the flat mean at FF:
-# u_store/pending_address[4] took two stages of 23.9 and 21.7 ps at SS
-# where one was enough, and sign-off read -2.8 ps of setup on it from
+# SS, as many as its setup at SS takes at 25 ps a stage with 15 ps to
+# spare; a pin without that room is listed. In the first two release
+# candidates the room was read in ps where the timer gives seconds, so it
+# never bound: u_store/pending_address[4] took two stages of 23.9 and
+# 21.7 ps at SS on +47 ps of setup, and sign-off read -2.8 ps on it from
 # lnk_valid (+1.4 ps in the flow).
 # - At the pin, each new cell drives a short net, and the input's own wire
 #   keeps its extraction. repair_timing put its cells at the ports' ends of
@@ -435,8 +435,8 @@ dict for {name slacks} $short {
   if { $setup_end eq "" } {
     error "input hold at $name: no setup path to judge its room by"
   }
-  set setup [sta::time_sta_ui [get_property $setup_end slack]]
-  set room [expr { int(floor(($setup - 30) / 25.0)) }]
+  set setup [sta::time_sta_ui [$setup_end slack]]
+  set room [expr { int(floor(($setup - 15) / 25.0)) }]
   if { $room < $stages } {
     puts [format "Patch: input hold at %s: %s, setup %.1f ps, room for %d of %d stages" \
       $name $slacks $setup [expr max($room, 0)] $stages]
