@@ -1179,9 +1179,9 @@ Budgets
    * - Item
      - Tile
      - Top
-   * - Cells, routed (second build of the 1.1 flow)
+   * - Cells, routed (1.1 release candidate)
      - 39,622
-     - 22,964 own
+     - 23,230 own
    * - Macros
      - 8
      - 4
@@ -1199,10 +1199,11 @@ Budgets
      - no target
 
 The first estimate was 25,000 cells a tile before hold repair and 14,000
-at the top, 114,000 in all. Routed, the cluster has about 181,500
+at the top, 114,000 in all. Routed, the cluster has about 181,700
 cells with taps and 36 macros. The routed cells by origin, from
 ``scripts/cell_breakdown/cell_breakdown.tcl`` on the final databases of
-the second build of the 1.1 flow (``runs/hold_recovery_rebuild.rst``).
+the 1.1 release candidate (``runs/release_1.1_candidate.rst``; its tile
+is the second 1.1 build's, ``runs/hold_recovery_rebuild.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1219,19 +1220,19 @@ the second build of the 1.1 flow (``runs/hold_recovery_rebuild.rst``).
      - 32
    * - Clock tree (buffers, taps, delay stages, clock gate copies)
      - 392
-     - 920
+     - 1,024
    * - Hold buffers and delay cells
      - 669
-     - 1,549
+     - 1,764
    * - Repair buffers (placement, global route, ports)
      - 2,160
-     - 5,077
+     - 5,024
    * - Tap cells
      - 2,106
      - 5,678
    * - In all
      - 39,622
-     - 22,964
+     - 23,230
 
 The scan flops replace the synthesized flops one for one, so scan adds
 area and not cells. The tile's sign-off limit of 50,000 cells and the

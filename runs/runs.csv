@@ -42,3 +42,5 @@ tile_1.1_second,npu_tile,final,118.80x159.84,39622,5161,47.2,+2.3,0,+7.9,0,0,"1.
 cluster_1.1_second,npu_cluster,final,593.41x202.23,22964,2867,72.5,+12.3,0,+4.9,0,0,"1.1 flow at 1b4a7a1 on tile_1.1_second's views, 8 threads; 474 hold cells at the tree stage, 1,549 in all; ECO round 1 stopped once on DRT-1231 and left 336 router violations, cleared in round 2; whole sign-off SIGNOFF FAIL on clock pin slew (118.0 ps at TT, 4 pins); flat timing FAIL on input hold (-14.3 ps SS, -7.0 ps FF); power 283.0 mW"
 cluster_eco_clock_rules,npu_cluster,eco,593.41x202.23,,,,+15.5,0,+8.0,0,0,"ECO stage of ebc84a9 on cluster_1.1_second's droute.odb, 6 threads, scratch folder: clock non-default rule taken off before each ECO route, sessions one after another; rounds routed in 6, 4 and 4 iterations with no DRT-1231 stop"
 cluster_clock_split,npu_cluster,final,593.41x202.23,22962,,,+11.5,0,+4.2,0,0,"patch and final stages with the clock leaf split at the widest gap, on cluster_eco_clock_rules's ECO database, 8 threads, scratch folder; 6 leaves split; signoff --only clocks,slack,electrical pass, clock pin slew 33.8 ps at TT"
+cluster_flat_input_trial,npu_cluster,final,593.41x202.23,,,,+11.7,0,+4.2,0,0,"patch stage with input hold against the tiles' registers (76 pins, 124 BUFx2 stages at the pins) on cluster_eco_clock_rules's ECO database, 4 threads, scratch folder; flat timing PASS (hold +12.8 ps SS, +4.2 ps FF, +0.2 ps shift FF); signoff --only clocks,slack,electrical pass"
+cluster_1.1_candidate,npu_cluster,final,593.41x202.23,23230,2888,72.5,+19.2,0,+4.0,0,0,"1.1 candidate: clean clone of 396e541, empty build, 8 threads; patch stage at c48475f; tile byte-identical to tile_1.1_second; 1,764 hold cells; ECO 2 rounds, no DRT-1231; whole sign-off SIGNOFF PASS at both levels; flat timing PASS; power 283.1 mW (0.592 mW leakage); 6 threads gave the same databases"

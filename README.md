@@ -24,28 +24,28 @@ then gave SIGNOFF PASS at `npu_tile` (29 groups) and at `npu_cluster`
 (30 groups). The release run is recorded in `runs/release_1.0.rst`. The RTL is frozen.
 
 The flow at HEAD is the one planned for release 1.1, and it is not
-signed off. At both levels it repairs hold with the kit's delay cells
+released. At both levels it repairs hold with the kit's delay cells
 (`HB1xp67` to `HB4xp67`) and never at the cost of setup, orders the scan
 chains by clock arrival once the tree is built, leaves the input ports'
 hold to the ECO stage, and repairs the tree stage's hold to 12 ps in
 place of 15 ps. The top's tree counts the scan chains' last flops as port
 registers, global route routes every net again where the incremental
 route ends congested, and an ECO route that stops on a pin without an
-access point routes only the stopped cells' nets again. Since `ebc84a9`
-an ECO route also takes the clock tree's non-default rule off first, and
-the top's ECO rounds run in sessions one after another. A clock leaf over
-its slew limit is split at the widest gap between its pins.
+access point routes only the stopped cells' nets again. ECO routes take
+the clock tree's non-default rule off first, the top's ECO rounds run in
+sessions one after another, and a clock leaf over its slew limit is split
+at the widest gap between its pins. The top's patch stage repairs input
+hold against the mean clock arrival of every register, the tiles'
+included, as flat timing counts it (`runs/flat_input_hold.rst`).
 
-The second build of that flow (commit `1b4a7a1`, from an empty folder at
-8 threads, `runs/hold_recovery_rebuild.rst`) gave a tile with SIGNOFF PASS
-from the whole `signoff run`, 669 hold cells against release 1.0's 3,041,
-and a top with 1,549 hold cells against at least 7,775. The top's whole
-run failed on clock pin slew at 4 pins (118.0 ps at TT against 60 ps),
-and flat timing across both levels failed hold on 46 input-port paths
-(see Open). That build ran before `ebc84a9`, so HEAD's ECO stage and clock
-split have run only on its databases in a scratch folder, where the top
-passed sign-off's slack, electrical and clocks groups. Every figure in the table below is release 1.0's;
-the table after it sets release 1.0 against the second 1.1 build.
+A release candidate of that flow (`runs/release_1.1_candidate.rst`) was
+built from an empty folder at 8 threads, from commit `396e541` with the
+top's patch stage redone at `c48475f`, and gave SIGNOFF PASS in the whole
+`signoff run` of both levels, with 669 hold cells in the tile against
+release 1.0's 3,041 and 1,764 at the top against at least 7,775. The
+release itself (`make signoff` from a clean checkout of one commit, then
+`signoff run --release`) has not run. Every figure in the table below is
+release 1.0's; the table after it sets release 1.0 against the candidate.
 
 The signed-off design does not meet every target of the specification.
 Release 1.0's top carries at least 7,775 hold buffers against 2,500, its
@@ -97,26 +97,32 @@ kit's typical-only SRAM views and are estimates.
 | Mutants caught | 26 of 30 and 14 of 20 | tile 26 and 18, top 26 and 20 | `signoff run --only mutants` |
 | Coverage, lines and branches | 90% | pass at both levels | `signoff run --only coverage` |
 
-## Release 1.0 against the second 1.1 build
+## Release 1.0 against the 1.1 candidate
 
-The 1.1 figures come from the second build of `1b4a7a1`
-(`runs/hold_recovery_rebuild.rst`), at 8 threads on one machine, and from
-the whole `signoff run` of each level; release 1.0's from
-`runs/release_1.0.rst`, `runs/signoff.csv` at `623e528` and
-`runs/hold_recovery_build.rst`. Power is at TT on the workload.
+The 1.1 figures come from the release candidate
+(`runs/release_1.1_candidate.rst`: built from an empty folder at 8 threads
+on one machine, the top's patch stage at `c48475f`) and from the whole
+`signoff run` of each level; release 1.0's from `runs/release_1.0.rst`,
+`runs/signoff.csv` at `623e528` and `runs/hold_recovery_build.rst`. Power
+is at TT on the workload.
 
-| Figure | Tile, 1.0 | Tile, 1.1 build | Top, 1.0 | Top, 1.1 build |
+| Figure | Tile, 1.0 | Tile, 1.1 candidate | Top, 1.0 | Top, 1.1 candidate |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (clock pin slew, 4 pins) |
-| Cells with taps | 41,963 | 39,622 | 29,522 | 22,964 |
-| Cell area (sign-off) | 5,310.7 um2 | 5,160.5 um2 | 3,289.5 um2 | 2,866.8 um2 |
-| Hold cells | 3,041 | 669 | at least 7,775 | 1,549 |
-| Power, leakage part | 63.240 mW, 1.093 mW | 63.224 mW, 1.090 mW | 283.6 mW (tiles counted), not recorded | 283.0 mW (tiles counted), 0.589 mW |
-| Setup WNS, SS / FF | +20.4 ps / not recorded | +2.3 ps / +107.0 ps | +41.8 ps / not recorded | +12.3 ps / +247.0 ps |
-| Hold WNS, SS / FF | not recorded / +9.2 ps | +9.2 ps / +7.9 ps | +10.5 ps / +3.3 ps | +18.2 ps / +4.9 ps |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Cells with taps | 41,963 | 39,622 | 29,522 | 23,230 |
+| Cell area (sign-off) | 5,310.7 um2 | 5,160.5 um2 | 3,289.5 um2 | 2,888.2 um2 |
+| Hold cells | 3,041 | 669 | at least 7,775 | 1,764 |
+| Power, leakage part | 63.240 mW, 1.093 mW | 63.224 mW, 1.090 mW | 283.6 mW (tiles counted), not recorded | 283.1 mW (tiles counted), 0.592 mW |
+| Setup WNS, SS / FF | +20.4 ps / not recorded | +2.3 ps / +107.0 ps | +41.8 ps / not recorded | +19.2 ps / +245.2 ps |
+| Hold WNS, SS / FF | not recorded / +9.2 ps | +9.2 ps / +7.9 ps | +10.5 ps / +3.3 ps | +9.1 ps / +4.0 ps |
 
-Flat timing across both levels passed on release 1.0 and fails hold on
-the 1.1 build at its input ports (-14.3 ps at SS, -7.0 ps at FF).
+The candidate's tile is byte for byte the tile of the second 1.1 build
+(`runs/hold_recovery_rebuild.rst`). The own checks passed on the
+candidate: floorplan checks, scan shift at both levels, reset X on RTL and
+netlists, latencies on RTL and netlists, flat timing across both levels
+(setup +19.3 ps, hold +9.1 ps at SS and +4.0 ps at FF in func and shift,
+against +10.5 and +3.1 ps on release 1.0), the bus plan, the IR split and
+the hand-off build.
 
 ## What is closed and what is open
 
@@ -164,35 +170,15 @@ Closed:
   SIGNOFF PASS at both levels.
 
 Open:
-- Release 1.1, whose flow is at HEAD. Its second build
-  (`runs/hold_recovery_rebuild.rst`) gave a tile that passes its whole
-  sign-off run, and a top that meets the hold-cell target (1,549 against
-  2,500) and passes every group but one:
-  - Clock pin slew at the top: 4 pins over 60 ps at TT (118.0 ps worst),
-    all on `clk_split_4`, a copy that the tree stage's slew split placed
-    90 um from one of its three registers, on a net that the patch stage
-    did not split again. HEAD splits a leaf at the widest gap between its
-    pins and takes nets of two or three pins too; on a scratch run of the
-    patch stage the clocks group passed at 33.8 ps
-    (`runs/clock_leaf_split.rst`). Why that leaf spans 134 um is not
-    traced.
-  - Flat timing fails hold at 46 input-port paths (-14.3 ps at SS on
-    `s_axi_awaddr[4]`, -7.0 ps at FF on `lnk_data[64]`). In the flat
-    netlist the port delays count from the mean of every register, the
-    tiles' included, about 32 ps earlier at SS than the top's own mean,
-    against which the 1.1 ECO stage repairs input hold to 8 ps. Release
-    1.0 passed on the margin of its 2,581 input hold buffers. Repairing
-    the inputs against a reference 33 ps earlier in the patch stage broke
-    setup on link inputs (-113.5 ps), so the two references have to be
-    brought together, for example through the clock arrival of the
-    registers that capture the inputs.
+- Release 1.1, whose flow is at HEAD. Its candidate
+  (`runs/release_1.1_candidate.rst`) passed sign-off at both levels and
+  the own checks, but its patch stage was redone at a later commit than
+  the rest, so `make signoff` from a clean checkout of one commit and
+  `signoff run --release` at both levels are still to run.
   - The tile's setup slack is +2.3 ps, on an input path whose delay cells
     take the tile's side of the port budget.
-  - HEAD's ECO stage (since `ebc84a9`) has run on the top's first three
-    rounds only, in a scratch folder (`runs/eco_clock_rules.rst`), not in
-    a whole build. The release build from an empty folder at two thread
-    counts, `signoff run --release` and `make handoff` on 1.1 have not
-    run.
+  - A second thread count (6) gave the same databases as 8 threads, so no
+    different detailed route has been shown to pass.
 - ECO detailed route can stop on a pin without an access point
   (DRT-1231), at a pin of a cell that the round did not touch
   (`runs/eco_access_points.rst`). The stage routes the stopped cells' nets
@@ -200,8 +186,8 @@ Open:
   top's first round, whose second attempt then left 336 router
   violations after 64 iterations, most of them on the clock tree's
   non-default rule, which ECO routes now take off
-  (`runs/eco_clock_rules.rst`). Why the router loses the access point is
-  not known.
+  (`runs/eco_clock_rules.rst`); the candidate's ECO routes did not stop.
+  Why the router loses the access point is not known.
 - The tiles' registers against the top's: the routed taps came out later
   than the tree stage estimated, most of all the tile-launch taps, and the
   ECO's trim left 36 taps late with no stage to shed. Sign-off passes, but
