@@ -98,7 +98,7 @@ Cluster ports
      - in
      - 9
      - west
-     - Activation beats: word offset in the row (bits 4:0). Weight beats: store word
+     - Activation beats: word offset in the row (bits 4:0, bits 8:5 are ignored). Weight beats: store word
    * - ``lnk_data[255:0]``
      - in
      - 256
@@ -164,7 +164,8 @@ Link beats
 The word offset of an activation word is ``m*CB + b`` for column quad ``m``
 and channel block ``b`` (``CB`` blocks of eight channels). A row has
 ``ROW_WORDS = (WIDTH/4)*CB`` words, at most 32. The sender writes each word of
-a row exactly once, in any order, and flags the last one it sends.
+a row exactly once, in any order, and flags the last one it sends. An
+activation beat with ``lnk_dest`` 0 writes no tile and returns its credit.
 
 Credits
 ~~~~~~~
@@ -187,12 +188,13 @@ and removal window. A release inside that window may be taken one edge
 later, and in ``test_mode``, with the synchronizers bypassed, ``lnk_up``
 rises on edge 2.
 
-From the edge on which ``lnk_up`` rises the top drives ``lnk_credit`` high
-for eight consecutive cycles. Every accepted beat then has its credit
-returned after it has been written (bank or store), at most one credit a
-cycle, in the order of the beats. A beat is accepted at the earliest at edge
-7, in the cycle right after ``lnk_up`` rises, since the first credit is seen
-at edge 6.
+From the edge on which ``lnk_up`` rises the top drives ``lnk_credit`` high for
+eight consecutive cycles. Every accepted beat then has its credit returned
+after it has been written (bank or store), at most one credit a cycle, in the
+order of the beats. A credit is returned on the third edge after its beat is
+sampled, or later only while earlier credits are still owed. A beat is
+accepted at the earliest at edge 7, in the cycle right after ``lnk_up`` rises,
+since the first credit is seen at edge 6.
 
 A beat that arrives while ``lnk_up`` is low is dropped and returns no credit.
 ``lnk_up`` falls within three edges of ``rst_n`` asserting, and a beat
@@ -205,16 +207,20 @@ The credit of a beat is never returned before the edge that writes the beat.
 Weight store
 ~~~~~~~~~~~~
 
-The store has 512 words of 256 bits in two halves: words 0 to 255 (half 0)
-and 256 to 511 (half 1). A half is filled by the sender and then read out by
-the broadcast. Its full flag is set by a ``2'b11`` beat into it and cleared
-when the broadcast has read its last record, and both flags are visible in
-``STATUS``. The sender writes a half only while its flag is clear. A link
-write to a macro pair in the same cycle as a broadcast read of that pair wins
-the cycle, and the read is repeated one cycle later.
+The store has 512 words of 256 bits in two halves: words 0 to 255 (half 0) and
+256 to 511 (half 1). A half is filled by the sender and then read out by the
+broadcast. Its full flag is set by a ``2'b11`` beat into it and cleared when
+the broadcast has read its last record, and both flags are visible in
+``STATUS``. The flag reads as set from the second edge after its closing beat
+is sampled, before that beat's credit is returned. The sender writes a half
+only while its flag is clear. A link write to a macro pair in the same cycle
+as a broadcast read of that pair wins the cycle, and the read is repeated one
+cycle later.
 
 A half holds channel records from word 0 of the half onwards. A record is one
 parameter word followed by ``NB = ceil(9*CB/4)`` filter words.
+``HALF_CHANNELS`` is 1 to 255, and ``min(HALF_CHANNELS, OCHAN) * (1 + NB)``
+must not exceed 256.
 
 Parameter word: bits 15:0 ``scale`` (unsigned), bits 21:16 ``shift``
 (0 to 47), other bits zero.
@@ -328,14 +334,15 @@ of 0 (hold) and 380 ps (setup), and the ``s_axi_`` ports are timed over two
 core cycles.
 
 A write is accepted when address and data are both valid: ``awready`` and
-``wready`` rise together for one AXI cycle, and ``bvalid`` follows on the next
-qualified edge and holds until ``bready``. No new write is accepted while
-``bvalid`` is high. A read is accepted with ``arready`` for one AXI cycle and
-answered by ``rvalid`` on the next qualified edge, held until ``rready``. A
-read and a write may be accepted in the same AXI cycle. A read of a register
-that a write changes in that same cycle returns the old value. Byte strobes
-are honoured. Every response is OKAY. Unmapped addresses read as zero and
-ignore writes.
+``wready`` rise together for one AXI cycle, and ``bvalid`` rises on the
+qualified edge that accepts the write and holds until ``bready``. No new write
+is accepted while ``bvalid`` is high. A read is accepted with ``arready`` for
+one AXI cycle and answered by ``rvalid``, which rises on the qualified edge
+that accepts the read and holds until ``rready``. A read and a write may be
+accepted in the same AXI cycle. A read of a register that a write changes in
+that same cycle returns the old value. Byte strobes are honoured. Every
+response is OKAY. Unmapped addresses read as zero and ignore writes. Address
+bits 1:0 are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +358,7 @@ ignore writes.
    * - 0x04
      - ``STATUS``
      - R
-     - 0: ``BUSY``, 1: ``LINK_UP``, 2: ``CORE_RESET``, 5:4: ``HALF_FULL``, 11:8: ``TILE_BUSY``
+     - 0: ``BUSY``, 1: ``LINK_UP``, 2: ``CORE_RESET``, 5:4: ``HALF_FULL`` (bit 4+h is half h), 11:8: ``TILE_BUSY`` (bit 8+k is high while tile k works on the layer, from ``START`` until its last result beat)
    * - 0x08
      - ``WIDTH``
      - RW
@@ -383,15 +390,19 @@ ignore writes.
    * - 0x30
      - ``CHANNELS_SENT``
      - R
-     - 15:0, records broadcast since the last ``START``
+     - 15:0, records broadcast since the last ``START`` or core reset
 
-Writable registers reset to zero. Writing 1 to ``START`` starts a layer with
-the register values of that moment, which the tiles and the broadcast latch.
+Bits outside the listed fields read as zero and ignore writes. Writable
+registers reset to zero. Writing 1 to ``START`` starts a layer with the
+register values of that moment, which the tiles and the broadcast latch.
 ``START`` is ignored while ``BUSY`` is high, while the core is in reset
 (``CORE_RESET``), or when ``WIDTH``, ``CBLOCKS``, ``OCHAN`` or ``ROUNDS`` is
-zero. ``BUSY`` is high from the accepted ``START`` until every tile has sent
-its last result beat. Register values outside the ranges above give undefined
-results.
+zero. ``BUSY`` is set on the edge after the qualified edge that takes a
+``START`` write that is not ignored, so that any later ``STATUS`` read shows
+it, and it falls on the second edge after the edge that drives the last result
+beat. How many edges ``TILE_BUSY``, ``ROWS_RELEASED_k`` and ``CHANNELS_SENT``
+take to follow their events is free. Register values outside the ranges above
+give undefined results.
 
 Resets
 ------
@@ -417,11 +428,12 @@ least four ``clk`` cycles with the clock running.
        running layer is aborted and its remaining results are never sent
      - AXI registers, the store's contents
    * - ``axi_rst_n`` alone
-     - The AXI channel state and every AXI register
+     - The AXI channel state and every writable register
      - A running layer, which goes on with the values latched at ``START``
 
 No port accepts a transfer while the logic behind it is in reset. During the
-core reset ``lnk_up`` is low, ``res_valid`` is low and ``START`` is ignored.
+core reset ``lnk_up`` is low, ``res_valid`` is low from the fourth edge after
+``rst_n`` asserts and ``START`` is ignored.
 During the AXI reset ``awready``, ``wready`` and ``arready`` are low and
 ``bvalid`` and ``rvalid`` are low. A transfer in the first cycle after a
 reset ends (the first beat after ``lnk_up`` rises, the first qualified AXI

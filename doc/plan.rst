@@ -516,7 +516,8 @@ through two plain flops, and every synchronous register of the domain is
 reset from the second. The tiles take the core reset from one more register
 beside each tile, so they enter and leave reset one edge after the top's
 logic. In test mode the reset port reaches the logic directly, bypassing
-the synchronizer, the plain flops and the register beside each tile.
+the synchronizer and the plain flops. The tiles still take it through the
+register beside each tile.
 
 The two plain flops are there because a reset that asserts between clock
 edges reaches synchronously reset flops at different times. For example,
@@ -535,7 +536,7 @@ edges of the assertion and rises when the top and all four tiles are out of
 reset. The sender zeroes its credit count while ``lnk_up`` is low, and the
 top then returns its eight initial credits one per cycle, so the two sides
 agree on the count after every reset. An AXI reset alone clears the AXI
-channel state and every AXI register, while a running layer goes on with
+channel state and every writable register, while a running layer goes on with
 the values it latched at ``START``. No port accepts a transfer while the
 logic behind it is in reset. The exact edges are in the interface
 specification.
